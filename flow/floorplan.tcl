@@ -1,0 +1,85 @@
+# Floorplan: outline from the netlist, macros, pins, taps and the scan flop swap
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(RESULTS_DIR)
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+foreach view $::env(BLOCK_LEFS) {
+    read_lef $view
+}
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# area to plan for
+# Every DFFHQN becomes its SDFH twin below, and placement adds buffers and larger sizes, so the
+# core is sized for the swapped cells times the growth that the last placement showed.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> size suffix]} {
+        set twin [$db findMaster SDFHx${size}_$suffix]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# outline
+# The core holds cells, taps and macros at the target utilization. Each row gets a tap in every
+# tap distance and an endcap at both ends.
+set site_width 0.054
+set row_height 0.27
+set aspect $::env(CORE_ASPECT_RATIO)
+set filled [expr {$cell_area * $::env(PLACE_GROWTH) + $macro_area}]
+set width [expr {sqrt($filled / ($::env(CORE_UTILIZATION) / 100.0) / $aspect)}]
+set tap_share [expr {0.108 * (1.0 / $::env(TAP_DISTANCE) + 2.0 / $width)}]
+set planned [expr {$filled / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
+set width [expr {ceil(sqrt($planned / $aspect) / $site_width) * $site_width}]
+set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $platform/openRoad/make_tracks.tcl
+puts "floorplan: core $width x $height um for $cell_area um2 of cells and $macro_area um2 of macros"
+
+# macros
+source [file join [file dirname [info script]] $::env(MACRO_PLACEMENT_TCL)]
+
+# keep-outs and taps
+# Rows stop a keep-out away from every macro. The taps' own distance is well inside the 30 um
+# that sign-off allows.
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_KEEPOUT) -halo_width_y $::env(MACRO_KEEPOUT)
+
+# pins
+source [file join [file dirname [info script]] $::env(IO_CONSTRAINTS)]
+
+# scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+write_verilog $build/floorplan.v

@@ -1,0 +1,45 @@
+# kva_attn layout settings, by stage
+
+export DESIGN_NAME = kva_attn
+export MACROS = fakeram7_64x256 fakeram7_256x34 fakeregfile_32x46
+export BLOCKS =
+export BLOCK_LEFS =
+export BLOCK_LIBS =
+
+# synthesis
+# Flops without a scan twin (DFFHQx4, the falling-edge ones) and latches are barred next to the
+# platform's smallest sizes, so that every register can take an SDFH.
+export ASAP7_USE_VT = LVT RVT
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export SYNTH_EFFORT = high
+
+# floorplan
+# The outline is sized for CORE_UTILIZATION percent of cells, taps and macros over the core after
+# placement; PLACE_GROWTH is the cell area that placement added in the last run. Aspect is
+# height over width, set so that the top's outline comes out at 2:1.
+export CORE_UTILIZATION = 66
+export PLACE_GROWTH = 1.04
+export CORE_ASPECT_RATIO = 0.548
+export CORE_MARGIN = 0.54
+export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
+export MACRO_KEEPOUT = 1.0
+export MACRO_CHANNEL = 8.0
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export IO_CONSTRAINTS = kva_attn.pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export IO_SPINE_SHARE = 0.6
+export IO_CLOCK_OFFSET = 2.0
+
+# power grid
+export PDN_TCL = kva_attn.pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.70
+export SCAN_CHAINS = clk 16
+export SCAN_CHAIN_LIMIT = 1250
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

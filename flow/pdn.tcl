@@ -1,0 +1,12 @@
+# Power grid
+set build $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $build/floorplan.odb
+
+source [file join [file dirname [info script]] $::env(PDN_TCL)]
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/pdn.odb
+write_def $build/pdn.def
