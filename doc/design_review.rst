@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan of sunstone-kva was reviewed against the statement of work by reviewers who had no
+part in it and who had only the statement of work and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults they could show with
+a failing case. The plan was then fixed, and no requirement was eased. A second review of the
+fixed plan found four more cases (S1 to S4), which held for the plan and are fixed in the
+interface chapter. The specification and the interface chapter describe the design as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back steps of L = 1,024 at B = 4 with a new query each. A query load had to wait
+       for the end of the step, and pages 0 to 3 then arrived one partition at a time, so about
+       700 idle cycles a step gave 92% of B/32.
+     - high
+     - Loads are written between passes and delay the next pass by their beats. Query beats
+       come in pair order, 8 whole words a beat. RUN n+1 is accepted during step n and its
+       fetch starts as slots free. Step n's accumulators are read out before step n+1's first
+       value pass.
+     - ``+test=workload`` (``throughput_ratio`` at least 0.95), ``+test=loads``
+   * - R2
+     - All four partitions change page in the same pass and a slave returns four whole 50-beat
+       bursts in turn. The fourth page's first beat comes 600 cycles after the first, so any
+       read latency above about 280 cycles stalled every page.
+     - medium
+     - Each page is read as a 16-beat coefficient burst and a 34-beat value burst, coefficient
+       bursts first, and a coefficient slot refills once its last pass has taken its tokens.
+       The target is full throughput at 300 cycles of latency.
+     - ``+test=workload`` (in-order slave, whole bursts, 300 cycles), ``+test=ooo``
+   * - R3
+     - ``rst_n`` pulses with four pages in flight. Old beats still arrive on ID 0 after the
+       release and are taken as the next step's page, and a cut basis load is decoded as
+       commands. Port registers still show valid or ready on the reset edge, so a beat is
+       accepted and lost.
+     - high
+     - ``rst_n`` is the interface reset of all three AXI ports, so both sides reset together.
+       Valid and ready outputs are forced low from the asynchronously asserted synchronizer
+       output, under a written maximum-delay exception.
+     - ``+test=reset_main`` (reset with reads outstanding, a command in the first cycle after
+       release)
+   * - R4
+     - A toggle handshake whose ends reset separately. After one BIST start, ``rst_n`` alone
+       makes the main side run BIST again and zero all 37 macros. After two control writes
+       the main copy keeps its reset value while the ring reads back the written one. A ring
+       frame in the first cycle after ``ring_rst_n`` is lost.
+     - high
+     - Both ends of every crossing reset with either reset, and after either release the ring
+       side sends its configuration and the main side its status again. The BIST start is a
+       level with an acknowledge. The node drops frames for 16 ring cycles after its reset.
+     - ``+test=reset_main`` and ``+test=reset_ring`` (after odd and even numbers of ring
+       writes), ``+test=ring``
+   * - R5
+     - A ring write starts BIST 10,000 cycles into a step. The collars take the macros, fill
+       writes are lost and the step still sends 16 result beats. A RUN after BIST uses slots
+       that BIST has zeroed.
+     - medium
+     - BIST starts only when the engine is idle, and is otherwise refused with a sticky error.
+       ``cmd_tready`` is low during BIST. BIST clears every loaded mark, and a RUN on an
+       unloaded slot is illegal.
+     - ``+test=bist`` (start during a step refused, RUN right after BIST), ``+test=illegal``
+   * - R6
+     - L = 1. Partitions 1 to 3 get no page and never learn that a step began. A masked score
+       of minus infinity gives alpha = exp(-inf + inf), a NaN, and the first value pass
+       multiplies 0 by accumulator words that hold NaN.
+     - high
+     - Each partition gets its page count, 0 allowed, at RUN. Every token slot has a valid bit,
+       and an invalid token takes no part in the maximum and gets p = 0. An empty flag holds
+       until the first valid token, which writes m, l and the accumulators without reading
+       them. An empty partition gets w = 0 at the merge.
+     - ``+test=lengths`` (L = 1 to 129), ``+test=long`` (L = 16,384), ``+test=nan_start``
+   * - R7
+     - The broadcast address registers at edge 0, the memory samples at edge 1 and the data is
+       captured at edge 2. A copy stage in the top put the operand registers at edge 5, not 4,
+       with no cycle to spare.
+     - low
+     - The capture registers drive the four partitions' input registers directly at edge 3,
+       the operand registers load at edge 4, and the fifth cycle is kept in reserve.
+     - RTL assertions on the latency in the top and in each partition, the flat timing script
+   * - R8
+     - A KV base of 0xE00 with entry 0 makes the 3,200-byte page span 0xE00 to 0x1A7F, across a
+       4 KB boundary. An entry of 2^28 or more overflows the 40-bit address.
+     - low
+     - The base must have bits 11:0 zero and every entry must be below 2^28, otherwise the RUN
+       is dropped with the illegal-command error.
+     - ``+test=illegal`` (unaligned base, entry of 2^28)
+   * - R9
+     - 64.5 mW of macros and an estimated 150 to 200 mW of logic on about 0.1 mm2 make 2.0 to
+       2.5 W/mm2. Scaled from an ASAP7 mesh with bumps 50 um apart, the top drops 1.6 to 4.2%
+       against the 2% it was given, while a partition's own grid drops about 0.2%.
+     - medium (estimate)
+     - The 3% per rail is split 0.5% inside a partition and 2.5% at the top. Bumps are at most
+       50 um apart, with the power sources on the M9 straps under each pad.
+     - the sign-off's IR check at both levels, the IR sum script
+   * - R10
+     - 9,360 um2 of cells and 3,363 um2 of macros on a 194 x 106 um partition is 61.9%, not
+       66%.
+     - low
+     - Utilization is counted as the sign-off counts it (cells, taps and macros over the
+       core), and the partition is 188 x 103 um in a 448 x 224 um die.
+     - the CI floorplan script (66% +/- 1 at the first placement)
+   * - S1
+     - Cold start at B = 4, L = 2,048. Partition 3's codes arrive at cycles 664 to 800 while
+       passes start at 256, 384 and 512, so score passes make batches that the value side has
+       no room for. A long ``res_tready`` stall between steps does the same.
+     - high
+     - ``step_ready`` also needs a free batch buffer. A value pass starts only after its codes
+       are written, and a step's first value pass only after the previous step's accumulators
+       are read out.
+     - ``+test=workload`` (cold start), ``+test=ooo`` (long result stall)
+   * - S2
+     - Back-to-back steps. The next step's softmax overwrites m, l and the empty flag before
+       the top has read them.
+     - high
+     - Readout registers hold m, l and the empty flag from one ``step_done`` to the next.
+     - ``+test=workload``, ``+test=lengths``
+   * - S3
+     - BIST starts in the middle of a load. It zeroes the slot, the load's last beat then sets
+       the slot's mark, and a half-zero slot counts as loaded.
+     - medium
+     - The command decoder must be between commands for the engine to count as idle, so a
+       start in mid-load is refused.
+     - ``+test=bist`` (start in mid-load)
+   * - S4
+     - BIST zeroes the rotary frequencies, but nothing marks the frequency table unloaded, so
+       a RUN after BIST scores with zero frequencies.
+     - medium
+     - The frequency table has a loaded mark, cleared by reset and by BIST, and a RUN without
+       it is illegal.
+     - ``+test=illegal``, ``+test=bist``
