@@ -1,0 +1,48 @@
+// Simulation model of the fakeram7_256x32 macro, with the kit's pin names
+
+// A read puts the addressed word on rd_out after the sampling edge, and rd_out holds until the
+// next read; a write leaves rd_out alone. +sram_fault=TEXT holds bit 0 of every word at 1 in
+// each instance whose path contains TEXT.
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] memory [256];
+  logic [31:0] stuck;
+
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // fault injection
+  initial begin
+    string part;
+    stuck = '0;
+    if ($value$plusargs("sram_fault=%s", part) && part.len() > 0) begin
+      if (path_contains($sformatf("%m"), part)) begin
+        stuck[0] = 1'b1;
+        $display("%m: bit 0 of every word stuck at 1");
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in] | stuck;
+    end
+  end
+
+endmodule

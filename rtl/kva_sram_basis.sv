@@ -1,0 +1,82 @@
+// Basis memory (fakeram_256x128) with its BIST collar
+
+// The caller drives enable, write_enable, address and write_data straight from its own
+// registers, because the collar mux is the only gate allowed between those registers and the
+// macro pins. read_data is the functional capture register: it loads the macro output on the
+// edge after a read is sampled and holds until the next read.
+module kva_sram_basis (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data,
+  input  logic         bist_en,
+  input  logic         bist_we,
+  input  logic         bist_re,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_clear,
+  output logic         bist_fail
+);
+
+  logic         bist_access;
+  logic         macro_enable;
+  logic         macro_write;
+  logic [7:0]   macro_address;
+  logic [127:0] macro_write_data;
+  logic [127:0] macro_read_data;
+  logic         read_sampled;
+  logic         check_sampled;
+  logic         check_captured;
+  logic         expect_sampled;
+  logic         expect_captured;
+  logic         mismatch;
+
+  // collar muxes
+  assign bist_access = bist_we | bist_re;
+  assign macro_enable = bist_en ? bist_access : enable;
+  assign macro_write = bist_en ? bist_we : write_enable;
+  assign macro_address = bist_en ? bist_addr : address;
+  assign macro_write_data = bist_en ? {128{bist_data}} : write_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (macro_read_data)
+  );
+
+  // functional capture
+  always_ff @(posedge clk) begin
+    read_sampled <= macro_enable & ~macro_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_sampled) begin
+      read_data <= macro_read_data;
+    end
+  end
+
+  // compare one cycle after the capture
+  always_ff @(posedge clk) begin
+    check_sampled <= bist_en & bist_re;
+    check_captured <= check_sampled;
+    expect_sampled <= bist_data;
+    expect_captured <= expect_sampled;
+  end
+
+  assign mismatch = check_captured & (read_data != {128{expect_captured}});
+
+  // sticky fail
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
