@@ -143,7 +143,7 @@ the partitions.
    * - Merge (``kva_merge``)
      - reads out the partitions, combines them and drives the result stream
      - centre, beside the channel's east arm
-   * - Ring node (``kva_ring_node``) and crossings (``kva_ring_cdc``)
+   * - Ring node (``kva_ring_node``) and crossings
      - frame handling, registers, and the handshakes between the ring and main domains
      - beside the channel's west arm
    * - BIST controller (``kva_bist_ctrl``)
@@ -701,8 +701,8 @@ estimates too.
 Period budget
 -------------
 
-The flop figures come from the kit's SS Liberty for the RVT scan flop at a typical clock slew
-and load, and the gate delay is an estimate.
+The flop figures come from the kit's SS Liberty for the LVT scan flop, which the flow uses for
+every register, at a typical clock slew and load. The gate delay is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -713,23 +713,23 @@ and load, and the gate delay is an estimate.
      - 851
    * - setup uncertainty
      - 25
-   * - clock-to-output of the launching flop (SDFHx1, SS)
-     - about 95
+   * - clock-to-output of the launching flop (SDFHx1, LVT, SS)
+     - about 75
    * - setup of the capturing flop
-     - about 35
+     - about 25
    * - OCV on the uncommon clock path (5% early and late on about 100 ps)
      - about 10
    * - left for logic and wire, after the 5% late derate on the data path
-     - about 650
+     - about 680
 
-At about 25 ps for a loaded gate at SS, 650 ps is 26 gate levels, which is the depth we
+At about 25 ps for a loaded gate at SS, 680 ps is 27 gate levels, which is the depth we
 pipeline every stage to.
 
 The SRAM read stage is the edge 1 to edge 2 path of the broadcast. The read takes 218 ps in
 the view, 240 ps with the 10% derate. With about 20 ps of wire to the capture register beside
-the macro, its setup and the uncertainty, the stage uses about 330 ps and keeps over 500 ps
+the macro, its setup and the uncertainty, the stage uses about 320 ps and keeps over 500 ps
 of slack. The collar adds nothing to it. The address side (edge 0 to edge 1) holds the
-register, the collar's mux, a short wire and the macro's 50 ps setup, about 240 ps in all.
+register, the collar's mux, a short wire and the macro's 50 ps setup, about 210 ps in all.
 
 Port budgets
 ------------
@@ -777,9 +777,10 @@ Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
 The partition's own budget is 35% outside, in and out, because every partition port is
 registered on both sides. On the top's side a boundary path holds the register's
-clock-to-output (about 95 ps), the fan-out buffers and up to 75 um of wire (about 100 ps),
-which is about 200 ps of the 298 allowed. On the partition's side the remaining 553 ps hold
-only a pin buffer, the register's setup and the uncertainty.
+clock-to-output (about 75 ps), the fan-out buffers and up to 75 um of wire (about 100 ps),
+which is about 175 ps of the 298 allowed, and the rest covers skew between the two clock trees.
+On the partition's side the remaining 553 ps hold only a pin buffer, the register's setup and
+the uncertainty.
 
 Broadcast latency
 -----------------
