@@ -289,6 +289,14 @@ Value passes run in pass order. The second condition of each rule is what keeps 
 side from outrunning the value side. Without it a cold start, or a long ``res_tready`` stall
 between steps, lets score passes produce batches that have no buffer to go to.
 
+A batch buffer counts as taken from the start of its pass until its value pass starts, and the
+value unit then keeps the batch's alpha, weights and flags in registers of its own. Counting
+the buffer until the value pass ends instead would cost throughput at B = 4. A batch leaves the
+softmax about 180 cycles after its pass starts and its value pass ends about 320 cycles after
+the start, so a buffer held that long would let a pass start only every 160 cycles. With the
+count above, a pass starts while the previous batch is still being scored and the one before it
+is in its value pass, which is what B/32 tokens a cycle needs.
+
 Readout
 -------
 
@@ -337,12 +345,14 @@ cycles 8r to 8r + 7, since one row holds elements 32r to 32r + 31.
 A cold start
 ------------
 
-Take B = 4, L = 2,048 and, to keep the numbers simple, a read slave with no latency. The four
-coefficient bursts fill the read path until cycle 256, because a partition drains a 512-bit
-beat in 4 cycles, so the first pass starts at 256. The value bursts follow, and partition 3's
-codes arrive at cycles 664 to 800. Passes at 256 and 384 fill both of partition 3's batch
+Take B = 4, L = 2,048 and, to keep the numbers simple, a read slave with no latency. Every
+slot is free, and coefficient bursts take priority, so the walker first sends the coefficient
+bursts of pages 0 to 7, two for each partition. A partition drains a 512-bit beat in 4 cycles,
+so each burst holds the read path for 64 cycles. Partition 3 has its first page at cycle 256,
+and the first pass starts then. The value bursts follow from cycle 512, and partition 3's
+codes arrive at cycles 920 to 1,056. The passes at 256 and 384 take both of partition 3's batch
 buffers, so partition 3 drops ``step_ready`` and the third pass waits until its first value
-pass has run. From then on the fills stay ahead of the passes.
+pass starts, at about cycle 940. From then on the fills stay ahead of the passes.
 
 .. include:: numerics.rst
 
@@ -814,10 +824,12 @@ that yield to compute reads. Before the split a page waited for its value slot a
 hid only about 220 to 280 cycles.
 
 The sustained workload of three back-to-back steps of L = 2,048 scores 6,144 tokens in
-3 x 16,384 cycles of passes. A cold start of about 850 cycles at 300 cycles of latency, the
-loads between steps, the wait of each step's first value pass for the previous readout and the
-final merge add about 1,400 cycles. We therefore expect about 121 tokens per 1,000 cycles,
-0.97 of B/32, against the goal of 0.95 (an estimate that the workload run measures).
+3 x 16,384 cycles of passes, and about 1,800 cycles come on top. A cold start takes about
+1,000 cycles at 300 cycles of latency, and the two loads between the steps hold the passes for
+136 cycles. At each of the two step boundaries the first value pass waits about 160 cycles for
+the previous readout, because the merge reads one accumulator word every four cycles, and the
+last step's value pass and merge add about 350. We therefore expect about 120 tokens per 1,000
+cycles, 0.96 of B/32, against the goal of 0.95 (an estimate that the workload run measures).
 
 BIST cycles
 -----------
@@ -828,14 +840,14 @@ handshake and pipeline stages bring the run to about 2,600 cycles, within 20,000
 IR drop
 -------
 
-At the statement of work's figures the macros draw 64.5 mW, which is 13.5 mW in each
-partition (3 mW for the 64x256 and 1.5 mW for each of the seven others) and 10.5 mW at the
-top (3 mW for each 256x128 and 1.5 mW for each 256x32). With an estimated 150 to 200 mW of logic on the die's
+At the statement of work's figures the macros draw 64.5 mW, which is 13.5 mW in each partition
+(3 mW for the 64x256 and 1.5 mW for each of the seven others) and 10.5 mW at the top (3 mW for
+each 256x128 and 1.5 mW for each 256x32). With an estimated 150 to 200 mW of logic on the die's
 0.100 mm2, the density is 2.1 to 2.6 W/mm2. At 1.6 W/mm2 an ASAP7 mesh up to M9 with each
 rail's bumps 50 um apart drops about 2.7% when each bump is one source point and about 1.3%
 with the sources spread along the M9 straps under each pad. Scaled to our density that gives
-1.7 to 2.1% at the top with spread sources, within its 2.5%, while a partition's own grid
-drops about 0.2%, within its 0.5% (all estimates).
+1.7 to 2.1% at the top with spread sources, within its 2.5%, while a partition's own grid drops
+about 0.2%, within its 0.5% (all estimates).
 
 Flops per chain
 ---------------
