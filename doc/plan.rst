@@ -190,7 +190,7 @@ sides of the boundary, so no path inside the partition depends on the top's timi
      - one mux a macro input and a comparator on each capture register
 
 The broadcast and score pipeline of one pass is below, counted in cycles from the address of
-the pass's first column. The first five edges are fixed by the floorplan. The later cycles
+the pass's first column. The first five rows are fixed by the broadcast timing. The later cycles
 follow from the package latencies (``LAT_DOT`` 3, ``LAT_MUL`` 2, ``LAT_ADD`` 3, ``LAT_SINCOS``
 6, ``LAT_EXP`` 12), so they are estimates that the RTL may move by a cycle or two.
 
@@ -285,9 +285,10 @@ A value pass starts only when both of these hold:
 1. The code rows of its tokens are written.
 2. For the first value pass of a step, the previous step's accumulators have been read out.
 
-Value passes run in pass order. The second condition of each rule is what keeps a fast score
-side from outrunning the value side. Without it a cold start, or a long ``res_tready`` stall
-between steps, lets score passes produce batches that have no buffer to go to.
+Value passes run in pass order. The batch-buffer condition and the conditions on value passes
+keep a fast score side from outrunning the value side. Without them a cold start, or a long
+``res_tready`` stall between steps, lets score passes produce batches that have no buffer to
+go to.
 
 A batch buffer counts as taken from the start of its pass until its value pass starts, and the
 value unit then keeps the batch's alpha, weights and flags in registers of its own. Counting
@@ -345,14 +346,15 @@ cycles 8r to 8r + 7, since one row holds elements 32r to 32r + 31.
 A cold start
 ------------
 
-Take B = 4, L = 2,048 and, to keep the numbers simple, a read slave with no latency. Every
-slot is free, and coefficient bursts take priority, so the walker first sends the coefficient
-bursts of pages 0 to 7, two for each partition. A partition drains a 512-bit beat in 4 cycles,
-so each burst holds the read path for 64 cycles. Partition 3 has its first page at cycle 256,
-and the first pass starts then. The value bursts follow from cycle 512, and partition 3's
-codes arrive at cycles 920 to 1,056. The passes at 256 and 384 take both of partition 3's batch
-buffers, so partition 3 drops ``step_ready`` and the third pass waits until its first value
-pass starts, at about cycle 940. From then on the fills stay ahead of the passes.
+Take B = 4, L = 2,048 and, to keep the numbers simple, a read slave with no latency. Every slot
+is free, and coefficient bursts take priority, so the walker first sends the coefficient bursts
+of pages 0 to 7, two for each partition. A partition drains a 512-bit beat in 4 cycles, so each
+burst holds the read path for 64 cycles. The first pass starts at about cycle 200, once
+partition 3 has its first four tokens, and the second 128 cycles later. The value bursts follow
+from cycle 512, and partition 3's codes arrive at cycles 920 to 1,056. The first two passes
+take both of partition 3's batch buffers, so partition 3 drops ``step_ready`` and the third
+pass waits until its first value pass starts, at about cycle 940. From then on the fills stay
+ahead of the passes.
 
 .. include:: numerics.rst
 
@@ -461,8 +463,8 @@ A reset of one domain alone does what the table says.
      - ``axi_arvalid``, ``axi_rready``, ``cmd_tready`` and ``res_tvalid`` are low from the
        asynchronously asserted synchronizer output until the logic behind them leaves reset
    * - ``ring_rst_n`` alone
-     - every ring register (``AXI_ATTR`` returns to 0x03 in the main domain too) and the ring
-       end of every crossing, and error events in flight are lost
+     - every ring register (``AXI_ATTR`` returns to 0x03 in the main domain too), the ring end
+       of every crossing and the error events in flight
      - the whole main domain, which goes on with its steps, and a running BIST, whose result
        and the current status are sent again after the release
      - ``ring_out_valid`` is low and incoming bytes are dropped
@@ -498,12 +500,12 @@ built on ``kva_sync``.
        (RRESP error, illegal command, BIST refused) and the answer to a BIST request
 
 The sender holds the data stable while its request is up, and the receiver samples the data
-only after the synchronized request, so every data bit has a bound and no bit needs its own
-synchronizer. Both ends of every crossing reset when either domain resets, and after either
-release the ring side sends its configuration again and the main side its status. A
-handshake with separately reset ends would replay or lose a transfer. A main reset after one
-BIST start, for example, would make the main side see the old toggle as new and run BIST again.
-The BIST start is a level with an acknowledge for the same reason.
+only after the synchronized request, so the data bits need no synchronizers of their own. Both
+ends of every crossing reset when either domain resets, and after either release the ring side
+sends its configuration again and the main side its status. A handshake with separately reset
+ends would replay or lose a transfer. A main reset after one BIST start, for example, would
+make the main side see the old toggle as new and run BIST again. The BIST start is a level with
+an acknowledge for the same reason.
 
 The constraints bound each crossing's data and request paths, and the paths from the
 asynchronous reset copy to the valid and ready outputs, with a maximum delay of one main
@@ -636,8 +638,8 @@ margins) and move with the first synthesis.
      - 188 x 8 each
 
 The margins to the die edge are 4.5 um on the west and east and 5 um on the south and north,
-within the 8 um allowed. Utilization is counted as the sign-off counts it, cells, taps and
-macros over the core.
+within the 8 um allowed. Utilization is counted as the sign-off counts it (cells, taps and
+macros over the core).
 
 The basis memories stand on either side of the spine's centre line at the die centre, in MY
 and R0, so that their pins face a 29 um column between them that holds the query memory, the
