@@ -18,3 +18,18 @@ $(addprefix kva_attn-,$(STAGES)): kva_attn-%:
 # top
 $(addprefix kva_engine-,$(STAGES)): kva_engine-%:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine $*
+
+# floorplan and scan targets on the placed levels
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan:
+	python3 scripts/check_floorplan.py flow/kva_attn.mk build/kva_attn/place.def
+
+# The check must fail every rule on its bad input.
+check-floorplan-cases:
+	mkdir -p build/tests
+	! python3 scripts/check_floorplan.py --set MAX_ROUTING_LAYER=M7 flow/kva_attn.mk \
+	    tests/cases/floorplan/kva_attn_bad.def > build/tests/floorplan_bad.txt
+	for check in placed utilization keepouts pin_sides orientations layers chains; do \
+	    grep -q "^FAIL $$check:" build/tests/floorplan_bad.txt || { echo "floorplan check passed $$check on a bad input"; exit 1; }; \
+	done
+	@echo "floorplan check: every rule failed on its bad input"

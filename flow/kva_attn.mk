@@ -23,7 +23,7 @@ export CORE_ASPECT_RATIO = 0.548
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
 export MACRO_KEEPOUT = 1.0
-export MACRO_CHANNEL = 8.0
+export MACRO_CHANNEL = 10.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_attn.pins.tcl
@@ -43,3 +43,7 @@ export SCAN_CHAINS = clk 16
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# floorplan checks
+export PIN_SIDES = scan_*=S test_mode=S *=E
+export PLANNED_ORIENTATIONS = fakeram7_64x256=MY fakeregfile_32x46=MY fakeram7_256x34=MY,R0
