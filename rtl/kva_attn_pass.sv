@@ -21,6 +21,7 @@ module kva_attn_pass #(
   input  logic [TOKENS*256-1:0]  coefficient,
   input  logic [TOKENS*32-1:0]   position_active,
   input  logic [TOKENS*32-1:0]   position_next,
+  output logic                   pass_end,
   output logic [TOKENS-1:0]      score_valid,
   output logic [TOKENS*32-1:0]   score
 );
@@ -46,6 +47,8 @@ module kva_attn_pass #(
       column_count <= column + 7'd1;
     end
   end
+
+  assign pass_end = operand_valid && (column == 7'd127);
 
   logic [5:0] control;
 
