@@ -140,8 +140,8 @@ module kva_cmd
 
   assign live_count = write_count - retire_count;
   assign retire_pointer = retire_count[0];
-  assign live[retire_pointer] = live_count != 2'd0;
-  assign live[!retire_pointer] = live_count == 2'd2;
+  assign live[0] = retire_pointer ? (live_count == 2'd2) : (live_count != 2'd0);
+  assign live[1] = retire_pointer ? (live_count != 2'd0) : (live_count == 2'd2);
   assign busy = live_count != 2'd0;
   assign idle = (state == S_HEADER) && !busy && !head_valid;
 

@@ -1,11 +1,11 @@
 // Read data steering and fill distribution
 //
 // Each read beat is steered by RID into its partition's 512-bit holding register and sent on
-// that partition's fill port as four 128-bit beats, low quarter first. Before the first beat of
-// each burst we send a header beat built from the burst's descriptor, which the walker queued
-// per partition in issue order; reads of one ID return in order, so the oldest descriptor is
-// always the one arriving. RREADY is a register that is high only while all four holding
-// registers are free, so it never waits on RID.
+// that partition's fill port as four 128-bit beats, low quarter first. Ahead of each burst we
+// send a header beat built from the burst's descriptor, which the walker queued per partition
+// in issue order; reads of one ID return in order, so the oldest descriptor always belongs to
+// the next data of that ID, and RLAST ends its burst. RREADY is a register that is high only
+// while all four holding registers are free, so it never waits on RID.
 module kva_fetch
   import kva_pkg::*;
 (
@@ -58,6 +58,7 @@ module kva_fetch
     logic [DESCRIPTORS-1:0][39:0] descriptor;
     logic [1:0] write_pointer;
     logic [1:0] read_pointer;
+    logic       descriptor_full;
     logic [39:0] head;
 
     assign head = descriptor[read_pointer];
@@ -71,63 +72,74 @@ module kva_fetch
     // holding register
     logic         arriving;
     logic         hold_valid;
+    logic         hold_last;
     logic [511:0] hold_data;
     logic [1:0]   quarter;
-    logic         header_pending;
-    logic         in_burst;
+    logic         header_sent;
+    logic         descriptor_ready;
     logic         advance;
     logic         send_header;
     logic         send_quarter;
+    logic         send_direct;
+    logic         burst_end;
 
+    assign descriptor_ready = write_pointer != read_pointer || descriptor_full;
     assign arriving = beat_taken && (axi_rid == 2'(p));
     assign advance = !fill_valid[p] || fill_ready[p];
-    assign send_header = advance && header_pending;
-    assign send_quarter = advance && !header_pending && hold_valid;
-    assign free_next[p] = !header_pending && (!hold_valid || (send_quarter && quarter == 2'd3));
+    assign send_header = advance && !header_sent && descriptor_ready;
+    assign send_quarter = advance && header_sent && hold_valid;
+    assign send_direct = advance && header_sent && !hold_valid && arriving;
+    assign burst_end = send_quarter && quarter == 2'd3 && hold_last;
+    assign free_next[p] = !hold_valid || (send_quarter && quarter == 2'd3);
 
     always_ff @(posedge clk) begin
       if (arriving) begin
         hold_data <= axi_rdata;
+        hold_last <= axi_rlast;
       end
     end
 
+    // The header goes out as soon as the previous burst of this partition is delivered, often
+    // long before the data, and the first quarter of a beat skips the holding register when the
+    // fill port is free, so a partition drains a beat every four cycles.
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= 2'd0;
         read_pointer <= 2'd0;
+        descriptor_full <= 1'b0;
         hold_valid <= 1'b0;
         quarter <= 2'd0;
-        header_pending <= 1'b0;
-        in_burst <= 1'b0;
+        header_sent <= 1'b0;
         fill_valid[p] <= 1'b0;
       end else begin
         if (burst_push && burst_partition == 2'(p)) begin
           write_pointer <= write_pointer + 2'd1;
         end
-
-        // beats of a burst
-        if (arriving) begin
-          hold_valid <= 1'b1;
-          quarter <= 2'd0;
-          if (!in_burst) begin
-            header_pending <= 1'b1;
-          end
-          in_burst <= !axi_rlast;
-        end
-
-        // fill beats
-        if (send_header) begin
-          header_pending <= 1'b0;
+        if (burst_end) begin
           read_pointer <= read_pointer + 2'd1;
         end
-        if (send_quarter) begin
+        if ((burst_push && burst_partition == 2'(p)) != burst_end) begin
+          descriptor_full <= burst_end ? 1'b0 : (write_pointer + 2'd1 == read_pointer);
+        end
+
+        if (send_header) begin
+          header_sent <= 1'b1;
+        end else if (burst_end) begin
+          header_sent <= 1'b0;
+        end
+
+        if (arriving) begin
+          hold_valid <= 1'b1;
+          quarter <= send_direct ? 2'd1 : 2'd0;
+        end else if (send_quarter) begin
           quarter <= quarter + 2'd1;
-          if (quarter == 2'd3 && !arriving) begin
+          if (quarter == 2'd3) begin
             hold_valid <= 1'b0;
           end
         end
+
         if (advance) begin
-          fill_valid[p] <= header_pending || hold_valid;
+          fill_valid[p] <= send_header || send_quarter || send_direct;
         end
       end
     end
@@ -139,6 +151,9 @@ module kva_fetch
       end else if (send_quarter) begin
         fill_header[p] <= 1'b0;
         fill_data[p] <= hold_data[128 * quarter +: 128];
+      end else if (send_direct) begin
+        fill_header[p] <= 1'b0;
+        fill_data[p] <= axi_rdata[127:0];
       end
     end
   end
