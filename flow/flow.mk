@@ -40,3 +40,17 @@ place: pdn
 	    --inputs $(SETTINGS) $(RESULTS_DIR)/pdn.odb flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/place.def \
 	    -- $(PNR) flow/place.tcl
+
+# Abstract views for the top, from the partition's placed database: one session a corner.
+ABSTRACT_SOURCE ?= place
+export ABSTRACT_SOURCE
+.PHONY: abstract
+abstract: $(ABSTRACT_SOURCE)
+	mkdir -p $(RESULTS_DIR)/abstract
+	for corner in ss ff tt; do \
+	    CORNERS=$$corner $(STAGE) --stage $(LEVEL).abstract.$$corner --stamp $(RESULTS_DIR)/abstract/$$corner.stamp \
+	        --log $(LOG_DIR)/abstract.$$corner.log --variables CORNERS \
+	        --inputs $(SETTINGS) $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/libraries.tcl \
+	        --outputs $(RESULTS_DIR)/abstract/$(DESIGN_NAME).$$corner.lib \
+	        -- $(PNR) flow/abstract.tcl || exit 1; \
+	done

@@ -27,13 +27,20 @@ export MACRO_CHANNEL = 10.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_attn.pins.tcl
-export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export IO_SPINE_SHARE = 0.6
 export IO_CLOCK_OFFSET = 2.0
+export IO_CORNER_BAND = 40
+export IO_FUNCTIONAL_SPAN = 40
+export PIN_SIDES = scan_*=S test_mode=S *=E
+export PLANNED_ORIENTATIONS = fakeram7_64x256=MY fakeregfile_32x46=MY fakeram7_256x34=MY,R0
 
 # power grid
+# The M6 straps are the block's supply pins; the floorplan keeps signal pins off them.
 export PDN_TCL = kva_attn.pdn.tcl
+export PDN_STRAP_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
 
 # placement
 export MIN_ROUTING_LAYER = M2
@@ -43,7 +50,3 @@ export SCAN_CHAINS = clk 16
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-
-# floorplan checks
-export PIN_SIDES = scan_*=S test_mode=S *=E
-export PLANNED_ORIENTATIONS = fakeram7_64x256=MY fakeregfile_32x46=MY fakeram7_256x34=MY,R0

@@ -2,10 +2,12 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
 
-# Setup is closed at SS and hold at FF. The macros have a typical view only, which serves both
-# corners under the derates of the constraints.
-define_corners ss ff
-foreach corner {ss ff} {
+# Setup is closed at SS and hold at FF. The macros have a typical view only, which serves every
+# corner under the derates of the constraints. A partition's timing views are written in
+# sessions of one corner each.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
     set code [string toupper $corner]
     foreach vt $::env(ASAP7_USE_VT) {
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
@@ -18,5 +20,5 @@ foreach corner {ss ff} {
     }
 }
 foreach {corner view} $::env(BLOCK_LIBS) {
-    read_liberty -corner $corner $view
+    if {$corner in $corners} { read_liberty -corner $corner $view }
 }

@@ -1,0 +1,24 @@
+# kva_engine, functional mode
+set main_period 851
+set ring_period 4000
+set crossing_bound 851
+# The scan ports carry no data here and are timed against the whole period.
+set scan_share 0
+
+# clk
+create_clock -name clk -period $main_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# test controls
+# Scan and test mode are off in functional use. The BIST collars stay live, so every BIST path is
+# timed here too.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] kva_engine.ports.sdc]
