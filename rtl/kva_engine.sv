@@ -532,14 +532,16 @@ module kva_engine
   logic [1:0]  ring_report_errors;
 
   kva_ring_node u_ring_node (
-    .clk(ring_clk),
-    .reset(ring_reset),
-    .reset_async(ring_reset_async),
+    .ring_clk(ring_clk),
+    .ring_reset(ring_reset),
+    .ring_reset_async(ring_reset_async),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .bist_done(bist_done),
+    .bist_pass(bist_pass),
     .main_reset(ring_main_reset),
-    .in_valid(ring_in_valid),
-    .in_data(ring_in_data),
-    .out_valid(ring_out_valid),
-    .out_data(ring_out_data),
     .axi_attr(ring_axi_attr),
     .axi_attr_write(ring_axi_attr_write),
     .bist_start(ring_bist_start),
@@ -548,9 +550,7 @@ module kva_engine
     .report_valid(ring_report_valid),
     .report_status(ring_report_status),
     .report_fail(ring_report_fail),
-    .report_errors(ring_report_errors),
-    .bist_done(bist_done),
-    .bist_pass(bist_pass)
+    .report_errors(ring_report_errors)
   );
 
   // crossings
