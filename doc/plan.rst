@@ -641,15 +641,15 @@ The margins to the die edge are 4.5 um on the west and east and 5 um on the sout
 within the 8 um allowed. Utilization is counted as the sign-off counts it (cells, taps and
 macros over the core).
 
-The basis memories stand on either side of the spine's centre line at the die centre, in MY
-and R0, so that their pins face a 29 um column between them that holds the query memory, the
-capture registers and the broadcast sequencer. The broadcast therefore reaches the four
-partitions' inner corners over equal distances. The page tables, walker, fetch unit and
-command decoder sit at the spine's south end beside the AXI and command pins. The merge sits at
-the centre beside the channel's east arm, and the result output registers sit at the channel's
-east mouth, so that the 45% output budget covers only the pin buffers and the merge has a cycle
-of its own to reach them. The ring node, crossings and BIST controller sit beside the channel's
-west arm.
+The basis memories stand at the spine's west and east edges around the die centre, in MY and
+R0, so that their pins face a 29 um column between them that holds the query memory, the
+capture registers and the broadcast sequencer. The broadcast leaves that column on M6 over the
+macros and reaches the four partitions' inner corners over equal distances. The page tables,
+walker, fetch unit and command decoder sit at the spine's south end beside the AXI and command
+pins. The merge sits at the centre beside the channel's east arm, and the result output
+registers sit at the channel's east mouth, so that the 45% output budget covers only the pin
+buffers and the merge has a cycle of its own to reach them. The ring node, crossings and BIST
+controller sit beside the channel's west arm.
 
 Inside a partition
 ------------------
@@ -689,8 +689,11 @@ Pins
      - 168
 
 The 844 south pins fit the spine's width on M5 and M7 at two tracks each (656 and 492 sites).
-Each partition has its 675 functional pins on its spine-side edge near the inner corner, on M4
-and M6, and its 34 scan and test pins on the edge that faces the channel, on M5.
+Each partition has its 675 functional pins on its spine-side edge near the inner corner. The
+clock and the broadcast take M6 in the first 40 um from the corner, where the top's basis
+memories stand against the edge and block M4, and the other functional pins take M4 beyond
+that band. The 34 scan and test pins are on the edge that faces the channel, on M5, and no
+signal pin sits under the partition's M6 supply straps.
 
 Layers and power
 ----------------
