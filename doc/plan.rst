@@ -143,7 +143,7 @@ the partitions.
    * - Merge (``kva_merge``)
      - reads out the partitions, combines them and drives the result stream
      - centre, beside the channel's east arm
-   * - Ring node (``kva_ring_node``) and crossings
+   * - Ring node (``kva_ring_node``) and crossings (``kva_ring_cdc``)
      - frame handling, registers, and the handshakes between the ring and main domains
      - beside the channel's west arm
    * - BIST controller (``kva_bist_ctrl``)
