@@ -288,8 +288,8 @@ module kva_attn_softmax #(
       batch_page_last <= job_page_last;
       batch_step_first <= job_step_first;
       batch_step_last <= job_step_last;
-      batch_m <= any_valid ? maximum : state_m;
-      batch_l <= any_valid ? next_l : state_l;
+      batch_m <= any_valid ? maximum : (start_empty ? 32'd0 : state_m);
+      batch_l <= any_valid ? next_l : (start_empty ? 32'd0 : state_l);
       batch_empty <= start_empty & ~any_valid;
     end
   end
