@@ -210,7 +210,7 @@ def exp_fixed(y):
     significand = np.where(positive, 0, significand)
     # |y| x 2^24 truncated, with |y| = significand x 2^(exponent - 150)
     shift = exponent - 150 + EXP_FRAC_BITS
-    big = shift >= 8
+    big = (shift >= 8) & (significand != 0)
     magnitude = np.where(shift >= 0, significand << np.clip(shift, 0, 7), significand >> np.clip(-shift, 0, 63))
     whole = magnitude >> EXP_FRAC_BITS
     fraction = (-magnitude) & ((1 << EXP_FRAC_BITS) - 1)
