@@ -14,6 +14,7 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
   logic [127:0] stuck;
+  string        instance_path = $sformatf("%m");
 
   function automatic bit path_contains(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -29,9 +30,9 @@ module fakeram_256x128 (
     string part;
     stuck = '0;
     if ($value$plusargs("sram_fault=%s", part) && part.len() > 0) begin
-      if (path_contains($sformatf("%m"), part)) begin
+      if (path_contains(instance_path, part)) begin
         stuck[0] = 1'b1;
-        $display("%m: bit 0 of every word stuck at 1");
+        $display("%s: bit 0 of every word stuck at 1", instance_path);
       end
     end
   end

@@ -23,6 +23,7 @@ module fakeregfile_32x46 (
   logic [45:0]  memory [32];
   logic [45:0]  stuck;
   logic [137:0] nan_word;
+  string        instance_path = $sformatf("%m");
 
   function automatic bit path_contains(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -36,20 +37,18 @@ module fakeregfile_32x46 (
   // fault injection and start pattern
   initial begin
     string part;
-    string path;
     int slice;
-    path = $sformatf("%m");
     stuck = '0;
     if ($value$plusargs("sram_fault=%s", part) && part.len() > 0) begin
-      if (path_contains(path, part)) begin
+      if (path_contains(instance_path, part)) begin
         stuck[0] = 1'b1;
-        $display("%m: bit 0 of every word stuck at 1");
+        $display("%s: bit 0 of every word stuck at 1", instance_path);
       end
     end
     if ($test$plusargs("sram_init_nan")) begin
-      slice = int'(path.getc(path.len() - 1)) - int'("0");
+      slice = int'(instance_path.getc(instance_path.len() - 1)) - int'("0");
       if (slice < 0 || slice > 2) begin
-        $fatal(1, "%m: +sram_init_nan needs an instance name ending in 0, 1 or 2");
+        $fatal(1, "%s: +sram_init_nan needs an instance name ending in 0, 1 or 2", instance_path);
       end
       nan_word = {10'b0, {4{32'h7FC0_0000}}};
       for (int word = 0; word < 32; word++) begin
