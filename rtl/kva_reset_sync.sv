@@ -1,11 +1,10 @@
-// Reset synchronizer: asynchronous assertion, release on the third edge, test-mode bypass
+// Reset synchronizer: asynchronous assertion, synchronized release, test-mode bypass
 
 // reset_async rises as soon as reset_n falls and falls on the second clock edge with reset_n
-// high; it forces valid and ready outputs low and resets other synchronizer chains. reset is
-// one register later and is the synchronous reset of the domain, so the first edge on which the
-// domain's logic leaves reset is the fourth with reset_n high. These two chain registers are
-// the only flip-flops of the design with an asynchronous reset. In test mode both outputs follow
-// reset_n directly, so scan controls every reset.
+// high; we use it to force valid and ready outputs low and to hold other synchronizer chains.
+// reset, one register later, is the domain's synchronous reset, so the domain's logic first
+// works on the fourth edge with reset_n high. In test mode both outputs follow reset_n, so scan
+// controls every reset.
 module kva_reset_sync (
   input  logic clk,
   input  logic reset_n,
