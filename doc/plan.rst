@@ -122,19 +122,20 @@ the partitions.
      - Place in the spine
    * - Command decoder (``kva_cmd``)
      - takes commands in order, checks framing and RUN fields, keeps the loaded marks and the
-       512 page-entry valid marks, holds one running and one accepted step, and reports idle to
-       the BIST controller
+       512 page-entry valid marks, holds one running and one accepted step, gives each partition
+       its page count at RUN, and reports idle to the BIST controller
      - south end, beside the command pins
    * - Stores (``kva_store``)
      - basis, query and frequency memory, and the two page-table memories, with their BIST
        collars
      - basis and query memories at the centre, page tables at the south end
    * - Walker (``kva_walker``)
-     - reads entry first + k for page k and gives each partition its page count at RUN
-     - south end
+     - walks the pages of the running and accepted steps, looks up each page's entry, and
+       issues its coefficient and value bursts when the partition has a free slot of that kind
+     - south end, beside the AXI pins
    * - Fetch (``kva_fetch``)
-     - issues the coefficient and value bursts, steers each R beat by RID into one of four
-       512-bit holding registers, sends header and fill beats, counts slot credits
+     - steers each R beat by RID into one of four 512-bit holding registers and sends each
+       burst to its partition as a header beat and fill beats
      - south end, beside the AXI pins
    * - Broadcast sequencer (``kva_bcast``)
      - applies the pass start rule, drives the column order and flags, and fits loads of the
