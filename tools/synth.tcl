@@ -5,7 +5,7 @@ set_thread_count $::env(NUM_CORES)
 
 # libraries at the slow corner
 # The first file sets the units (ps, fF). Macros come last, since their views are in ns.
-foreach vt $::env(ASAP7_USE_VT) {
+foreach vt $::env(SYNTH_USE_VT) {
     foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
     }
