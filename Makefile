@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 export NUM_CORES
 export FLOW_HOME ?= /opt/orfs/flow
 
-STAGES = synth floorplan pdn place
+STAGES = synth floorplan pdn place abstract image
 
 .PHONY: all $(addprefix kva_attn-,$(STAGES)) $(addprefix kva_engine-,$(STAGES))
 
@@ -15,14 +15,18 @@ all: kva_engine-place
 $(addprefix kva_attn-,$(STAGES)): kva_attn-%:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn $*
 
-# top
-$(addprefix kva_engine-,$(STAGES)): kva_engine-%:
+# top; its layout stages read the partition's abstract
+kva_engine-synth:
+	$(MAKE) -f flow/flow.mk LEVEL=kva_engine synth
+
+$(addprefix kva_engine-,$(filter-out synth,$(STAGES))): kva_engine-%: kva_attn-abstract kva_engine-synth
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine $*
 
 # floorplan and scan targets on the placed levels
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan:
 	python3 scripts/check_floorplan.py flow/kva_attn.mk build/kva_attn/place.def
+	python3 scripts/check_floorplan.py flow/kva_engine.mk build/kva_engine/place.def
 
 # The check must fail every rule on its bad input.
 check-floorplan-cases:

@@ -69,6 +69,10 @@ set sta_preset_clear_arcs_enabled 1
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# The ring node's outputs, which a reset forces low, are read by the test controller on ring_clk,
+# so that path is bounded by one ring period less the 40% outside, as the other ring outputs are.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [outputs_of {ring_out_* bist_*}]
+
 # crossings between clk and ring_clk
 # Every crossing is a request and acknowledge handshake whose data stay stable while the request
 # is up, so the data and request paths need only settle within one main period; they have no

@@ -44,25 +44,41 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core holds cells, taps and macros at the target utilization. Each row gets a tap in every
-# tap distance and an endcap at both ends.
 set site_width 0.054
 set row_height 0.27
-set aspect $::env(CORE_ASPECT_RATIO)
-set filled [expr {$cell_area * $::env(PLACE_GROWTH) + $macro_area}]
-set width [expr {sqrt($filled / ($::env(CORE_UTILIZATION) / 100.0) / $aspect)}]
-set tap_share [expr {0.108 * (1.0 / $::env(TAP_DISTANCE) + 2.0 / $width)}]
-set planned [expr {$filled / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
-set width [expr {ceil(sqrt($planned / $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+if {[llength $::env(BLOCKS)]} {
+    # The partitions stand in two rows around the spine with the channel between the rows, and
+    # the core stops at their outer edges.
+    set partition [$db findMaster [lindex $::env(BLOCKS) 0]]
+    set partition_width [expr {[$partition getWidth] / double($dbu)}]
+    set partition_height [expr {[$partition getHeight] / double($dbu)}]
+    set die_height [expr {2 * $partition_height + $::env(CHANNEL_WIDTH) + 2 * $::env(DIE_MARGIN_Y)}]
+    set die_width [expr {2 * $die_height}]
+    set core [list $::env(DIE_MARGIN_X) $::env(DIE_MARGIN_Y) \
+        [expr {$die_width - $::env(DIE_MARGIN_X)}] [expr {$die_height - $::env(DIE_MARGIN_Y)}]]
+    set spine [expr {$die_width - 2 * $partition_width - 2 * $::env(DIE_MARGIN_X)}]
+    set free [expr {($die_width - 2 * $::env(DIE_MARGIN_X)) * ($die_height - 2 * $::env(DIE_MARGIN_Y)) - 4 * $partition_width * $partition_height}]
+    set own_macros [expr {$macro_area - 4 * $partition_width * $partition_height}]
+    puts [format "floorplan: die %.3f x %.3f um, spine %.3f um wide; cells and macros fill %.1f%% of the spine and channel" \
+        $die_width $die_height $spine [expr {100.0 * ($cell_area + $own_macros) / $free}]]
+} else {
+    # The core holds cells, taps and macros at the target utilization. Each row gets a tap in
+    # every tap distance and an endcap at both ends.
+    set aspect $::env(CORE_ASPECT_RATIO)
+    set filled [expr {$cell_area * $::env(PLACE_GROWTH) + $macro_area}]
+    set width [expr {sqrt($filled / ($::env(CORE_UTILIZATION) / 100.0) / $aspect)}]
+    set tap_share [expr {0.108 * (1.0 / $::env(TAP_DISTANCE) + 2.0 / $width)}]
+    set planned [expr {$filled / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
+    set width [expr {ceil(sqrt($planned / $aspect) / $site_width) * $site_width}]
+    set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
+    set margin $::env(CORE_MARGIN)
+    set die_width [expr {$width + 2 * $margin}]
+    set die_height [expr {$height + 2 * $margin}]
+    set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+    puts "floorplan: core $width x $height um for $cell_area um2 of cells and $macro_area um2 of macros"
+}
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $platform/openRoad/make_tracks.tcl
-puts "floorplan: core $width x $height um for $cell_area um2 of cells and $macro_area um2 of macros"
 
 # macros
 source [file join [file dirname [info script]] $::env(MACRO_PLACEMENT_TCL)]

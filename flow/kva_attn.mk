@@ -9,7 +9,7 @@ export BLOCK_LIBS =
 # synthesis
 # Flops without a scan twin (DFFHQx4, the falling-edge ones) and latches are barred next to the
 # platform's smallest sizes, so that every register can take an SDFH.
-export ASAP7_USE_VT = LVT RVT
+export SYNTH_USE_VT = LVT RVT
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 export SYNTH_EFFORT = high
 
@@ -18,7 +18,7 @@ export SYNTH_EFFORT = high
 # placement; PLACE_GROWTH is the cell area that placement added in the last run. Aspect is
 # height over width, set so that the top's outline comes out at 2:1.
 export CORE_UTILIZATION = 66
-export PLACE_GROWTH = 1.04
+export PLACE_GROWTH = 1.07
 export CORE_ASPECT_RATIO = 0.548
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
@@ -43,6 +43,9 @@ export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096
 
 # placement
+# Repair may also take SLVT, which stays under a quarter of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SLVT_LIMIT = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70

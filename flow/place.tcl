@@ -27,6 +27,33 @@ detailed_placement
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# threshold mix
+# Repair takes SLVT wherever it gains. Past SLVT_LIMIT percent of the cells, the SLVT cells with
+# the most setup slack go back to their LVT twins, which have the same footprint.
+set cells 0
+set slvt {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { lappend slvt [$inst getName] }
+}
+set excess [expr {[llength $slvt] - int($cells * $::env(SLVT_LIMIT) / 100.0)}]
+if {$excess > 0} {
+    set ranked {}
+    foreach name $slvt {
+        set slack [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]
+        lappend ranked [list [tcl::mathfunc::min {*}$slack] $name]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+        set name [lindex $entry 1]
+        set twin [string range [[[$block findInst $name] getMaster] getName] 0 end-2]L
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    }
+    puts "threshold mix: $excess of [llength $slvt] SLVT cells back to LVT, limit $::env(SLVT_LIMIT)% of $cells cells"
+    estimate_parasitics -placement
+}
 detailed_placement
 check_placement
 
