@@ -22,10 +22,11 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E":
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = " ".join(found.group(2).split())
     return settings
 
 
