@@ -1,5 +1,5 @@
-// Rotary phase (position x frequency) mod 2^32 in two stages: two partial products over the
-// halves of the frequency, then their sum
+// Rotary phase (position x frequency) mod 2^32 in two stages: three 16-bit partial products,
+// then their sum
 module kva_attn_phase (
   input  logic        clk,
   input  logic [31:0] position,
@@ -8,15 +8,17 @@ module kva_attn_phase (
 );
 
   logic [31:0] low_product;
-  logic [15:0] high_product;
+  logic [15:0] cross_product_a;
+  logic [15:0] cross_product_b;
 
   always_ff @(posedge clk) begin
-    low_product <= position * {16'd0, frequency[15:0]};
-    high_product <= position[15:0] * frequency[31:16];
+    low_product <= position[15:0] * frequency[15:0];
+    cross_product_a <= position[15:0] * frequency[31:16];
+    cross_product_b <= position[31:16] * frequency[15:0];
   end
 
   always_ff @(posedge clk) begin
-    phase <= low_product + {high_product, 16'd0};
+    phase <= low_product + {cross_product_a + cross_product_b, 16'd0};
   end
 
 endmodule
