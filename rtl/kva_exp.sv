@@ -123,18 +123,20 @@ module kva_exp (
   assign fraction10 = fraction_pipe[10];
 
   // stage 11: last step's products
-  logic [38:0] high_product;
-  logic [38:0] low_product;
+  logic [34:0] high_product;
+  logic [34:0] middle_product;
+  logic [34:0] low_product;
 
   always_ff @(posedge clk) begin
-    high_product <= fraction10[23:12] * term10;
-    low_product <= fraction10[11:0] * term10;
+    high_product <= fraction10[23:16] * term10;
+    middle_product <= fraction10[15:8] * term10;
+    low_product <= fraction10[7:0] * term10;
   end
 
   // stage 12: 1 + f x term rounded to 23 fraction bits, with the exponent
   logic [51:0] total;
 
-  assign total = {high_product, 12'd0} + 52'(low_product) + 52'(1 << 27);
+  assign total = {high_product, 16'd0} + {middle_product, 8'd0} + 52'(low_product) + 52'(1 << 27);
 
   always_ff @(posedge clk) begin
     if (underflow_pipe[11]) begin

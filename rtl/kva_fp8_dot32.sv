@@ -1,7 +1,7 @@
 // Exact dot product of 32 E4M3 coefficients with 32 E4M3 basis elements, rounded once to FP32.
 // Each product of two 4-bit significands is signed, shifted by its exponent sum into a 37-bit
 // two's complement word (units of 2^-18) and offset by 2^36 so that every row is unsigned, and
-// the 32 rows are reduced by a carry-save tree. The first stage ends after four tree layers,
+// the 32 rows are reduced by a carry-save tree. The first stage ends after three tree layers,
 // the second finishes the tree, removes the offset and takes the magnitude, and the third
 // normalizes and rounds to nearest even.
 module kva_fp8_dot32 (
@@ -37,31 +37,31 @@ module kva_fp8_dot32 (
     assign terms[c] = WIDTH'({~shifted[36], shifted[35:0]});
   end
 
-  // carry-save tree, first four layers
+  // carry-save tree, first three layers
   logic [21:0][WIDTH-1:0] layer1;
   logic [14:0][WIDTH-1:0] layer2;
   logic [9:0][WIDTH-1:0]  layer3;
-  logic [6:0][WIDTH-1:0]  layer4;
 
   kva_fp_csa_layer #(.ROWS_IN(32), .WIDTH(WIDTH)) u_layer1 (.rows_in(terms), .rows_out(layer1));
   kva_fp_csa_layer #(.ROWS_IN(22), .WIDTH(WIDTH)) u_layer2 (.rows_in(layer1), .rows_out(layer2));
   kva_fp_csa_layer #(.ROWS_IN(15), .WIDTH(WIDTH)) u_layer3 (.rows_in(layer2), .rows_out(layer3));
-  kva_fp_csa_layer #(.ROWS_IN(10), .WIDTH(WIDTH)) u_layer4 (.rows_in(layer3), .rows_out(layer4));
 
-  // stage 1: seven rows
-  logic [6:0][WIDTH-1:0] partial;
+  // stage 1: ten rows
+  logic [9:0][WIDTH-1:0] partial;
 
   always_ff @(posedge clk) begin
-    partial <= layer4;
+    partial <= layer3;
   end
 
   // rest of the tree
+  logic [6:0][WIDTH-1:0] layer4;
   logic [4:0][WIDTH-1:0] layer5;
   logic [3:0][WIDTH-1:0] layer6;
   logic [2:0][WIDTH-1:0] layer7;
   logic [1:0][WIDTH-1:0] layer8;
 
-  kva_fp_csa_layer #(.ROWS_IN(7), .WIDTH(WIDTH)) u_layer5 (.rows_in(partial), .rows_out(layer5));
+  kva_fp_csa_layer #(.ROWS_IN(10), .WIDTH(WIDTH)) u_layer4 (.rows_in(partial), .rows_out(layer4));
+  kva_fp_csa_layer #(.ROWS_IN(7), .WIDTH(WIDTH)) u_layer5 (.rows_in(layer4), .rows_out(layer5));
   kva_fp_csa_layer #(.ROWS_IN(5), .WIDTH(WIDTH)) u_layer6 (.rows_in(layer5), .rows_out(layer6));
   kva_fp_csa_layer #(.ROWS_IN(4), .WIDTH(WIDTH)) u_layer7 (.rows_in(layer6), .rows_out(layer7));
   kva_fp_csa_layer #(.ROWS_IN(3), .WIDTH(WIDTH)) u_layer8 (.rows_in(layer7), .rows_out(layer8));

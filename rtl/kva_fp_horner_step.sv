@@ -10,19 +10,21 @@ module kva_fp_horner_step #(
   output logic [TERM_OUT_BITS-1:0] term_out
 );
 
-  // stage 1: products with the two halves of the fraction
-  logic [TERM_IN_BITS+11:0] high_product;
-  logic [TERM_IN_BITS+11:0] low_product;
+  // stage 1: products with the three bytes of the fraction
+  logic [TERM_IN_BITS+7:0] high_product;
+  logic [TERM_IN_BITS+7:0] middle_product;
+  logic [TERM_IN_BITS+7:0] low_product;
 
   always_ff @(posedge clk) begin
-    high_product <= fraction[23:12] * term_in;
-    low_product <= fraction[11:0] * term_in;
+    high_product <= fraction[23:16] * term_in;
+    middle_product <= fraction[15:8] * term_in;
+    low_product <= fraction[7:0] * term_in;
   end
 
   // stage 2: sum with the coefficient
   logic [TERM_OUT_BITS+23:0] total;
 
-  assign total = {high_product, 12'd0} + (TERM_OUT_BITS+24)'(low_product) + {COEFFICIENT, 24'd0};
+  assign total = {high_product, 16'd0} + {middle_product, 8'd0} + (TERM_OUT_BITS+24)'(low_product) + {COEFFICIENT, 24'd0};
 
   always_ff @(posedge clk) begin
     term_out <= total[TERM_OUT_BITS+23:24];
