@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 
 import numpy as np
 
@@ -19,6 +20,18 @@ OP_RUN = 0x05
 
 PT_ENTRIES = 512
 MAX_LENGTH = 16384
+
+
+def read_pass_tokens():
+    """B as the RTL package sets it, so that the cases follow the sizing parameter."""
+    with open(os.path.join(ROOT, "rtl", "kva_pkg.sv")) as handle:
+        found = re.search(r"parameter\s+int\s+PASS_TOKENS\s*=\s*(\d+)\s*;", handle.read())
+    if not found:
+        raise SystemExit("PASS_TOKENS not found in rtl/kva_pkg.sv")
+    return int(found.group(1))
+
+
+PASS_TOKENS = read_pass_tokens()
 
 
 # plausible data
@@ -176,7 +189,7 @@ class Case:
             frames.append(self.frames[entry])
         basis = self.basis[basis_slot]
         query = self.query[query_slot]
-        out, _ = km.step(basis, query, self.freq, frames, length, pos0)
+        out, _ = km.step(basis, query, self.freq, frames, length, pos0, PASS_TOKENS)
         self.steps.append((length, base, pos0, lost))
         if lost:
             return

@@ -2,7 +2,7 @@
 package kva_pkg;
 
   // sizing
-  parameter int PASS_TOKENS = 4;
+  parameter int PASS_TOKENS = 2;
   parameter int PARTS = 4;
   parameter int PAGE_TOKENS = 32;
   parameter int RANK = 32;
