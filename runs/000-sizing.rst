@@ -29,8 +29,9 @@ script, the func constraints and LVT and RVT cells at SS, registers kept under t
      - 14,375
      - 1 ps
 
-The B = 4 count comes from the flow's synthesis at commit 36b1760, the B = 3 and B = 2 counts
-from trial runs of the same script and RTL with only the package changed. Every B keeps the same
+The B = 4 count comes from the synthesis of run 001-attn-first-place (commit 3a08f49), the
+B = 3 and B = 2 counts from trial runs of the same script on the RTL of commit 36b1760 with only
+the package changed. Every B keeps the same
 fixed part (fill, value pass with its four FP32 lanes, softmax, readout and control), and each
 token of a pass adds one exact 32-product dot product, its rotation and its score sums, about
 20,000 cells.
