@@ -1,0 +1,78 @@
+#!/bin/bash
+# Builds the top-level bench with Verilator and runs its entries, for quick iteration outside sign-off.
+#
+#   tests/run_bench.sh                 build, then run every entry of designs/kva_engine.json
+#   tests/run_bench.sh ring bist       build, then only the entries whose test is named
+#   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
+#
+# Files and plusargs come from designs/kva_engine.json and the macro models from the sign-off
+# configuration, as the sign-off run takes them. Each run gets +period_ns=0.851 last, and passes
+# when its last line is BENCH PASS with no BENCH FAIL, %Error or non-zero exit.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/bench
+mkdir -p "$out/logs"
+
+read_json() {
+  python3 - "$1" <<'EOF'
+import json, re, sys
+design = json.load(open("designs/kva_engine.json"))
+if sys.argv[1] == "files":
+    models = re.findall(r'^model\s*=\s*\[(.*?)\]', open("signoff/kva_engine.toml").read(), re.M)
+    paths = [p for group in models for p in re.findall(r'"([^"]+)"', group)]
+    print("\n".join(paths + design["files"] + design["bench"]["files"]))
+else:
+    print("\n".join(design["bench"]["plusargs"]))
+EOF
+}
+
+mapfile -t files < <(read_json files)
+mapfile -t entries < <(read_json plusargs)
+if [ ${#files[@]} -eq 0 ] || [ ${#entries[@]} -eq 0 ]; then
+  echo "run_bench: no files or plusargs in designs/kva_engine.json"
+  exit 1
+fi
+
+if [ -z "${NO_BUILD:-}" ]; then
+  rm -rf "$out/obj"
+  start=$(date +%s)
+  # kit cells instantiated in the RTL come from the platform's models, read as a library
+  cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  if ! verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module kva_tb \
+      --x-initial unique --x-assign unique -Mdir "$out/obj" -o kva_tb -v "$cells" "${files[@]}" \
+      > "$out/logs/build.log" 2>&1 \
+    || ! make -s -C "$out/obj" -f Vkva_tb.mk -j 8 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/logs/build.log" 2>&1; then
+    grep -m 20 "%Error\|error:" "$out/logs/build.log"
+    echo "run_bench: build failed, see $out/logs/build.log"
+    exit 1
+  fi
+  echo "run_bench: built in $(( $(date +%s) - start )) s"
+fi
+
+failed=0
+total_ms=0
+for entry in "${entries[@]}"; do
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$entry")
+  if [ $# -gt 0 ] && [[ " $* " != *" $test "* ]]; then
+    continue
+  fi
+  log="$out/logs/$test.log"
+  read -r -a args <<< "$entry"
+  start=$(date +%s%N)
+  timeout 600 "$out/obj/kva_tb" +verilator+seed+1 "${args[@]}" +period_ns=0.851 > "$log" 2>&1
+  code=$?
+  ms=$(( ($(date +%s%N) - start) / 1000000 ))
+  total_ms=$(( total_ms + ms ))
+  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' "$log" | tail -n 1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$(( failed + 1 ))
+  fi
+  printf '%-5s %-12s %7.1f s  %s\n' "$verdict" "$test" "$(bc -l <<< "$ms / 1000")" "$(grep -m 1 'BENCH FAIL' "$log")"
+  grep '^FIGURE' "$log" | sed 's/^/      /'
+done
+printf 'run_bench: %d failed, %.1f s of runs\n' "$failed" "$(bc -l <<< "$total_ms / 1000")"
+[ $failed -eq 0 ]
