@@ -27,8 +27,16 @@ set boundary_share 0.35
 # ports against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set test_ports [get_ports {scan_* test_mode}]
+set data_inputs [delete_from_list [all_inputs] [concat [get_ports clk] $test_ports]]
+set data_outputs [delete_from_list [all_outputs] $test_ports]
 set_input_delay {*}$outside -max [expr {$boundary_share * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max [expr {$boundary_share * $period}] [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max [expr {$boundary_share * $period}] $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# scan and test, with the share that the mode gives them
+set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -47,15 +47,16 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.27
 if {[llength $::env(BLOCKS)]} {
-    # The partitions stand in two rows around the spine with the channel between the rows, and
-    # the core stops at their outer edges.
+    # The partitions stand in two rows around the spine with the channel between the rows. The
+    # core reaches two rows past their outer edges, so that its snapping to the site grid leaves
+    # them inside; the keep-outs cut those rows away again.
     set partition [$db findMaster [lindex $::env(BLOCKS) 0]]
     set partition_width [expr {[$partition getWidth] / double($dbu)}]
     set partition_height [expr {[$partition getHeight] / double($dbu)}]
     set die_height [expr {2 * $partition_height + $::env(CHANNEL_WIDTH) + 2 * $::env(DIE_MARGIN_Y)}]
     set die_width [expr {2 * $die_height}]
-    set core [list $::env(DIE_MARGIN_X) $::env(DIE_MARGIN_Y) \
-        [expr {$die_width - $::env(DIE_MARGIN_X)}] [expr {$die_height - $::env(DIE_MARGIN_Y)}]]
+    set core [list [expr {$::env(DIE_MARGIN_X) - 2 * $row_height}] [expr {$::env(DIE_MARGIN_Y) - 2 * $row_height}] \
+        [expr {$die_width - $::env(DIE_MARGIN_X) + 2 * $row_height}] [expr {$die_height - $::env(DIE_MARGIN_Y) + 2 * $row_height}]]
     set spine [expr {$die_width - 2 * $partition_width - 2 * $::env(DIE_MARGIN_X)}]
     set free [expr {($die_width - 2 * $::env(DIE_MARGIN_X)) * ($die_height - 2 * $::env(DIE_MARGIN_Y)) - 4 * $partition_width * $partition_height}]
     set own_macros [expr {$macro_area - 4 * $partition_width * $partition_height}]

@@ -8,6 +8,8 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export SDC_FILE = constraints/$(LEVEL).func.sdc
 export NETLIST = $(RESULTS_DIR)/synth/netlist.v
 export SCAN_PORT_OFFSET ?= 0
+NUM_CORES ?= 8
+export NUM_CORES
 
 STAGE = python3 flow/stage.py
 CONSTRAINTS = $(wildcard constraints/$(LEVEL).*.sdc)
@@ -70,9 +72,11 @@ abstract: $(ABSTRACT_SOURCE)
 	        -- $(PNR) flow/abstract.tcl || exit 1; \
 	done
 
-# Picture of the placed level for the documents, drawn by OpenROAD from the DEF.
+# Picture of the placed level for the documents, drawn by OpenROAD from the DEF. Cells show only
+# at a few pixels a row, so the level is drawn at IMAGE_WIDTH and reduced to a small PNG.
 .PHONY: image
 image: place
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/place.def IMAGE_PNG=doc/images/$(LEVEL)_place.png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/place.def IMAGE_PNG=$(RESULTS_DIR)/place.png \
 	    openroad -threads $(NUM_CORES) -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	magick $(RESULTS_DIR)/place.png -resize 800x -colors 16 doc/images/$(LEVEL)_place.png

@@ -12,7 +12,10 @@ foreach view $::env(BLOCK_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and macros over the outline, without the grid's straps
+# cells and macros over the outline, without the grid, the cells' pins or the lower metals
 save_image -width $::env(IMAGE_WIDTH) \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Misc/Instances/Pins} false} -display_option {{Misc/Instances/Names} false} \
+    -display_option {{Layers/M1} false} -display_option {{Layers/M2} false} \
+    -display_option {{Layers/M3} false} -display_option {{Layers/M4} false} \
     $::env(IMAGE_PNG)

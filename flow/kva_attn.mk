@@ -18,7 +18,7 @@ export SYNTH_EFFORT = high
 # placement; PLACE_GROWTH is the cell area that placement added in the last run. Aspect is
 # height over width, set so that the top's outline comes out at 2:1.
 export CORE_UTILIZATION = 66
-export PLACE_GROWTH = 1.07
+export PLACE_GROWTH = 1.02
 export CORE_ASPECT_RATIO = 0.548
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
@@ -53,3 +53,6 @@ export SCAN_CHAINS = clk 16
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# picture
+export IMAGE_WIDTH = 1000

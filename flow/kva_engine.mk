@@ -48,3 +48,6 @@ export SCAN_PORT_OFFSET = 64
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# picture
+export IMAGE_WIDTH = 2400

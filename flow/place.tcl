@@ -43,8 +43,10 @@ set excess [expr {[llength $slvt] - int($cells * $::env(SLVT_LIMIT) / 100.0)}]
 if {$excess > 0} {
     set ranked {}
     foreach name $slvt {
-        set slack [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]
-        lappend ranked [list [tcl::mathfunc::min {*}$slack] $name]
+        set slacks [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            get_property $pin slack_max
+        }]
+        lappend ranked [list [tcl::mathfunc::min {*}$slacks] $name]
     }
     foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
         set name [lindex $entry 1]

@@ -16,6 +16,13 @@ with open(f"build/{level}/reports/{stage}.figures") as handle:
     for line in handle:
         name, value = line.split(None, 1)
         figures[name] = value.strip()
+# global placement's last density overflow, from the stage's log
+log = f"build/{level}/logs/{stage}.log"
+if os.path.isfile(log):
+    with open(log) as handle:
+        for line in handle:
+            if "Final overflow:" in line:
+                figures["overflow"] = line.split()[-1]
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 row = {
     "run": run,

@@ -18,8 +18,10 @@ foreach {clock_name chain_count} $::env(SCAN_CHAINS) {
     }
     set count [llength $flops]
     set per_chain [expr {($count + $chain_count - 1) / $chain_count}]
+    # A chain over the limit is stitched all the same, so that placement and timing go on; the
+    # floorplan check fails it.
     if {$per_chain > $::env(SCAN_CHAIN_LIMIT)} {
-        error "scan: $count flops of $clock_name need $per_chain a chain, over $::env(SCAN_CHAIN_LIMIT)"
+        puts "scan: $count flops of $clock_name need $per_chain a chain, over the limit of $::env(SCAN_CHAIN_LIMIT)"
     }
 
     # strips across the longer side
