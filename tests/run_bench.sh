@@ -3,6 +3,7 @@
 #
 #   tests/run_bench.sh                 build, then run every entry of designs/kva_engine.json
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
+#   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
 #
 # Files and plusargs come from designs/kva_engine.json and the macro models from the sign-off
@@ -50,6 +51,58 @@ if [ -z "${NO_BUILD:-}" ]; then
   echo "run_bench: built in $(( $(date +%s) - start )) s"
 fi
 
+# a run passes on its last line alone, with no failure printed and a clean exit
+judge() {
+  local log=$1 code=$2 last
+  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' "$log" | tail -n 1)
+  [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"
+}
+
+if [ "${1:-}" = "--self-test" ]; then
+  bad=$out/selftest
+  rm -rf "$bad"
+  mkdir -p "$bad/result" "$bad/data" "$bad/missing"
+  cp -r tests/cases/lengths "$bad/result/"
+  cp -r tests/cases/lengths "$bad/data/"
+  # one bit of one result, and one bit of the first value code of every frame
+  python3 - "$bad" <<'EOF'
+import sys
+def flip(source, target, line, digit, mask):
+    lines = open(source).read().split("\n")
+    data = [i for i, text in enumerate(lines) if text and not text.startswith("//")]
+    text = lines[data[line]]
+    lines[data[line]] = text[:digit] + format(int(text[digit], 16) ^ mask, "x") + text[digit + 1:]
+    open(target, "w").write("\n".join(lines))
+flip("tests/cases/lengths/expect.hex", sys.argv[1] + "/result/lengths/expect.hex", 4, 32, 1)
+for frame in range(64):
+    try:
+        flip("tests/cases/lengths/mem.hex" if frame == 0 else sys.argv[1] + "/data/lengths/mem.hex",
+             sys.argv[1] + "/data/lengths/mem.hex", 64 * frame + 16, 95, 1)
+    except IndexError:
+        break
+EOF
+  status=0
+  log="$out/logs/selftest_good.log"
+  timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start +period_ns=0.851 > "$log" 2>&1
+  if judge "$log" $?; then
+    echo "self-test: the good case passes"
+  else
+    echo "self-test: the good case fails, so the bad ones show nothing: $(grep -m 1 'BENCH FAIL' "$log")"
+    status=1
+  fi
+  for root in result data missing; do
+    log="$out/logs/selftest_$root.log"
+    timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start "+cases=$bad/$root" +period_ns=0.851 > "$log" 2>&1
+    if judge "$log" $?; then
+      echo "self-test: the run on a bad $root case passed, so the bench misses it"
+      status=1
+    else
+      echo "self-test: the bad $root case fails as it must: $(grep -m 1 -e 'BENCH FAIL' -e '%Warning.*readmem' "$log")"
+    fi
+  done
+  exit $status
+fi
+
 failed=0
 total_ms=0
 for entry in "${entries[@]}"; do
@@ -64,8 +117,7 @@ for entry in "${entries[@]}"; do
   code=$?
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   total_ms=$(( total_ms + ms ))
-  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' "$log" | tail -n 1)
-  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+  if judge "$log" $code; then
     verdict=PASS
   else
     verdict=FAIL
