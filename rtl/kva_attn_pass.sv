@@ -26,7 +26,7 @@ module kva_attn_pass #(
   output logic [TOKENS*32-1:0]   score
 );
 
-  localparam int LAT_PHASE = 2;
+  localparam int LAT_PHASE = 3;
   localparam int UNITS = (TOKENS + 1) / 2;
   localparam int ROTATE_EVEN = LAT_PHASE + kva_pkg::LAT_SINCOS;
   localparam int KEY_DELAY = ROTATE_EVEN - kva_pkg::LAT_DOT;
@@ -133,10 +133,18 @@ module kva_attn_pass #(
       assign position_odd = 32'd0;
     end
 
+    logic [31:0] phase_position;
+    logic [31:0] phase_frequency;
+
+    always_ff @(posedge clk) begin
+      phase_position <= take_even ? position_even : position_odd;
+      phase_frequency <= take_even ? input_frequency : operand_frequency;
+    end
+
     kva_attn_phase u_phase (
       .clk(clk),
-      .position(take_even ? position_even : position_odd),
-      .frequency(take_even ? input_frequency : operand_frequency),
+      .position(phase_position),
+      .frequency(phase_frequency),
       .phase(phase)
     );
 
