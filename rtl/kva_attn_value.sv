@@ -251,7 +251,6 @@ module kva_attn_value #(
 
   // word pipeline control
   typedef struct packed {
-    logic                  valid;
     logic                  entry;
     logic [TOKEN_BITS-1:0] token;
     logic [4:0]            word;
@@ -259,42 +258,36 @@ module kva_attn_value #(
     logic [7:0]            code_address;
   } word_control_t;
 
+  logic          plan_valid;
   word_control_t plan;
+  logic          stage_valid [1:WRITE];
   word_control_t stage [1:WRITE];
 
-  assign plan.valid = busy && (token_mode != MODE_SKIP);
+  assign plan_valid = busy && (token_mode != MODE_SKIP);
   assign plan.entry = entry;
   assign plan.token = token;
   assign plan.word = word;
   assign plan.mode = token_mode;
   assign plan.code_address = {current_token, word[4:3]};
-  assign read_plan = plan.valid && (word[2:0] == 3'd0);
+  assign read_plan = plan_valid && (word[2:0] == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int d = 1; d <= WRITE; d++) begin
-        stage[d].valid <= 1'b0;
+        stage_valid[d] <= 1'b0;
       end
     end else begin
-      stage[1].valid <= plan.valid;
+      stage_valid[1] <= plan_valid;
       for (int d = 2; d <= WRITE; d++) begin
-        stage[d].valid <= stage[d-1].valid;
+        stage_valid[d] <= stage_valid[d-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage[1].entry <= plan.entry;
-    stage[1].token <= plan.token;
-    stage[1].word <= plan.word;
-    stage[1].mode <= plan.mode;
-    stage[1].code_address <= plan.code_address;
+    stage[1] <= plan;
     for (int d = 2; d <= WRITE; d++) begin
-      stage[d].entry <= stage[d-1].entry;
-      stage[d].token <= stage[d-1].token;
-      stage[d].word <= stage[d-1].word;
-      stage[d].mode <= stage[d-1].mode;
-      stage[d].code_address <= stage[d-1].code_address;
+      stage[d] <= stage[d-1];
     end
   end
 
@@ -306,7 +299,7 @@ module kva_attn_value #(
   logic [135:0] code_write_data;
   logic [135:0] code_read_data;
 
-  assign code_read = stage[CODE_PIN].valid && (stage[CODE_PIN].word[2:0] == 3'd0);
+  assign code_read = stage_valid[CODE_PIN] && (stage[CODE_PIN].word[2:0] == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +372,7 @@ module kva_attn_value #(
   logic [127:0] acc_write_data;
   logic         value_read;
 
-  assign value_read = stage[ACC_PIN].valid && (stage[ACC_PIN].mode != MODE_INIT);
+  assign value_read = stage_valid[ACC_PIN] && (stage[ACC_PIN].mode != MODE_INIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -387,7 +380,7 @@ module kva_attn_value #(
       acc_write <= 1'b0;
     end else begin
       acc_read <= value_read | readout_request;
-      acc_write <= stage[WRITE].valid;
+      acc_write <= stage_valid[WRITE];
     end
   end
 
