@@ -1,9 +1,8 @@
-// Online softmax of one pass. A job starts once the B scores are in: a running maximum over
-// the valid tokens, one subtraction a cycle into the shared exponential unit (alpha first,
-// then the weights p in slot order), the weight sum in slot order, and l' = alpha l + sum.
-// The finished batch (weights, alpha, per-token mode and code rows, step flags) goes to the
-// value side's buffers, and m, l and the empty flag update. A pass without valid tokens
-// changes no state but still sends its batch, so the value side sees every pass in order.
+// Online softmax of one pass. Once the B scores are in, a job takes the running maximum over
+// the valid tokens, feeds the differences into the shared exponential unit one a cycle (alpha
+// first, then the weights p in slot order), sums the weights in slot order and forms
+// l' = alpha l + sum. The batch then goes to the value side and m, l and the empty flag
+// update; a pass without valid tokens changes no state but still sends its batch.
 module kva_attn_softmax #(
   parameter int TOKENS = kva_pkg::PASS_TOKENS
 ) (

@@ -1,10 +1,8 @@
-// Value pass, code and accumulator memories, batch buffers and readout.
-// Batches from the softmax wait in two clock-gated buffers. A batch's value pass starts when
-// the code rows of its valid tokens are written and, for a step's first batch, the previous
-// step has been read out; from then on it never stalls. Each valid token takes 32 cycles, one
-// accumulator word of 4 lanes a cycle, and one code row read serves 8 words. A word is read,
-// scaled by alpha (1.0 for a token after the pass's first), added to p v and written back 12
-// cycles later; a step's first valid token adds p v to -0.0 and so ignores the old word.
+// Value pass, code and accumulator memories, batch buffers and readout. A batch waits in one
+// of two clock-gated buffers until the code rows of its valid tokens are written and, for a
+// step's first batch, the previous step has been read out, so a started value pass never
+// stalls. Each valid token then takes 32 cycles, one accumulator word of 4 lanes a cycle,
+// which is read, scaled by alpha, added to p v and written back 8 cycles after its read.
 module kva_attn_value #(
   parameter int TOKENS = kva_pkg::PASS_TOKENS
 ) (
@@ -391,6 +389,8 @@ module kva_attn_value #(
   assert property (@(posedge clk) disable iff (rst) !(value_read && readout_request));
 
   // lane arithmetic
+  // Later tokens of a pass scale by 1.0, and a step's first token adds p v to -0.0 without a
+  // read. Both leave the other operand exact, so one datapath serves all three updates.
   logic [127:0] term;
   logic [127:0] scaled;
   logic [127:0] sum;
