@@ -151,7 +151,7 @@ module kva_attn (
     operand_frequency <= bcast_freq_in;
   end
 
-  assert property (@(posedge clk) disable iff (rst) bcast_valid_in |=> (operand_valid && operand_basis == $past(bcast_basis_in) && operand_query == $past(bcast_query_in) && operand_first == $past(bcast_first_in) && operand_odd == $past(bcast_odd_in)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) bcast_valid_in |=> (operand_valid && operand_basis == $past(bcast_basis_in) && operand_query == $past(bcast_query_in) && operand_first == $past(bcast_first_in) && operand_odd == $past(bcast_odd_in)));
 
   // A beat transfers in a cycle where fill_valid and fill_ready are both high at the ports.
   logic fill_taken;

@@ -226,7 +226,7 @@ module kva_attn_stationary #(
     memory_write_data <= row_data;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(read_stage[2] && row_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_stage[2] && row_valid));
 
   kva_sram_coef u_memory (
     .clk(clk),

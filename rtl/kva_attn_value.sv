@@ -96,7 +96,7 @@ module kva_attn_value #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(batch_push && buffer_count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(batch_push && buffer_count == 2'd2));
 
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     logic              buffer_clock;
@@ -314,7 +314,7 @@ module kva_attn_value #(
     code_write_data <= row_data;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(code_read && row_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(code_read && row_valid));
 
   for (genvar m = 0; m < 4; m++) begin : g_code
     kva_sram_code u_memory (
@@ -386,7 +386,7 @@ module kva_attn_value #(
     acc_read_address <= value_read ? stage[ACC_PIN].word : readout_address;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(value_read && readout_request));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(value_read && readout_request));
 
   // lane arithmetic
   // Later tokens of a pass scale by 1.0, and a step's first token adds p v to -0.0 without a
