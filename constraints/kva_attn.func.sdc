@@ -1,7 +1,5 @@
 # kva_attn, functional mode
 set period 851
-# Scan ports carry no data here and take the boundary's share.
-set scan_share 0.35
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

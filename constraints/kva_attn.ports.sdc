@@ -18,25 +18,25 @@ if {![info exists ::kva_abstract] || !$::kva_abstract} {
 }
 set_load 5 [all_outputs]
 
-# Every port is registered on both sides of the boundary. The top's launch register gives about
-# 50 ps of clock to output at SS and 60 um of wire with one repeater about 70 ps; with 5% derate
-# and 25 ps of uncertainty that is about 150 ps, and the 35% share (298 ps at 851 ps) leaves
-# 150 ps for skew between the two clock trees and for detours along the spine.
-set boundary_share 0.35
-
 # ports against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set test_ports [get_ports {scan_* test_mode}]
 set data_inputs [delete_from_list [all_inputs] [concat [get_ports clk] $test_ports]]
 set data_outputs [delete_from_list [all_outputs] $test_ports]
-set_input_delay {*}$outside -max [expr {$boundary_share * $period}] $data_inputs
+
+# partition boundary
+# Every port is registered on both sides of the boundary. The top's launch register gives about
+# 50 ps of clock to output at SS and 60 um of wire with one repeater about 70 ps; with 5% derate
+# and 25 ps of uncertainty that is about 150 ps, and the 35% share (298 ps at 851 ps) leaves
+# 150 ps for skew between the two clock trees and for detours along the spine.
+set_input_delay {*}$outside -max [expr {0.35 * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max [expr {$boundary_share * $period}] $data_outputs
+set_output_delay {*}$outside -max [expr {0.35 * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# scan and test, with the share that the mode gives them
-set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]
+# scan, 40% outside as at the top
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

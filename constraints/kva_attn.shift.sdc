@@ -1,7 +1,5 @@
 # kva_attn, scan shift
 set period 10000
-# The tester's share of the shift period is 40%, as at the top.
-set scan_share 0.40
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

@@ -2,8 +2,6 @@
 set main_period 851
 set ring_period 4000
 set crossing_bound 851
-# The scan ports carry no data here and are timed against the whole period.
-set scan_share 0
 
 # clk
 create_clock -name clk -period $main_period [get_ports clk]

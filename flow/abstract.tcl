@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 set corner $::env(CORNERS)
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $build/abstract/$::env(DESIGN_NAME).$corner.lib
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $build/views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build/abstract/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $build/views/$::env(DESIGN_NAME).lef
 }

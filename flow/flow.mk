@@ -63,12 +63,12 @@ ABSTRACT_SOURCE ?= place
 export ABSTRACT_SOURCE
 .PHONY: abstract
 abstract: $(ABSTRACT_SOURCE)
-	mkdir -p $(RESULTS_DIR)/abstract
+	mkdir -p $(RESULTS_DIR)/views
 	for corner in ss ff tt; do \
-	    CORNERS=$$corner $(STAGE) --stage $(LEVEL).abstract.$$corner --stamp $(RESULTS_DIR)/abstract/$$corner.stamp \
+	    CORNERS=$$corner $(STAGE) --stage $(LEVEL).abstract.$$corner --stamp $(RESULTS_DIR)/views/$$corner.stamp \
 	        --log $(LOG_DIR)/abstract.$$corner.log --variables CORNERS $(PLACE_VARIABLES) \
 	        --inputs $(CONSTRAINTS) $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/libraries.tcl \
-	        --outputs $(RESULTS_DIR)/abstract/$(DESIGN_NAME).$$corner.lib \
+	        --outputs $(RESULTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib \
 	        -- $(PNR) flow/abstract.tcl || exit 1; \
 	done
 

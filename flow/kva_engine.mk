@@ -3,9 +3,9 @@
 export DESIGN_NAME = kva_engine
 export MACROS = fakeram_256x128 fakeram7_256x32
 export BLOCKS = kva_attn
-export BLOCK_LEFS = build/kva_attn/abstract/kva_attn.lef
-export BLOCK_LIBS = ss build/kva_attn/abstract/kva_attn.ss.lib ff build/kva_attn/abstract/kva_attn.ff.lib \
-    tt build/kva_attn/abstract/kva_attn.tt.lib
+export BLOCK_LEFS = build/kva_attn/views/kva_attn.lef
+export BLOCK_LIBS = ss build/kva_attn/views/kva_attn_ss.lib ff build/kva_attn/views/kva_attn_ff.lib \
+    tt build/kva_attn/views/kva_attn_tt.lib
 
 # synthesis
 export SYNTH_USE_VT = LVT RVT
