@@ -1,5 +1,8 @@
 # kva_attn, functional mode
 set period 851
+# The scan ports carry no data in functional use. They are timed with no outside share, which
+# holds the chain ends that cross the die to the period without asking for the tester's 40%.
+set scan_share 0
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

@@ -35,8 +35,8 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max [expr {0.35 * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# scan, 40% outside as at the top
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in*]
+# scan, with the share of the mode
+set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,5 +1,6 @@
 # kva_attn, scan shift
 set period 10000
+set scan_share 0.40
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

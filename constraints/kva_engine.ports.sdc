@@ -46,18 +46,18 @@ set_input_delay {*}$ring_outside -min 0 [inputs_of ring_in_*]
 set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [outputs_of {ring_out_* bist_*}]
 set_output_delay {*}$ring_outside -min 0 [outputs_of {ring_out_* bist_*}]
 
-# scan, to the test controller
+# scan, to the test controller, with the share of the mode
 # Chain 71 holds the ring domain's flops and shifts on ring_clk; the others shift on clk.
 set ring_chain {scan_in[71] scan_out[71]}
 set main_scan_in [delete_from_list [inputs_of scan_in*] [get_ports $ring_chain]]
 set main_scan_out [delete_from_list [outputs_of scan_out*] [get_ports $ring_chain]]
-set_input_delay {*}$main_outside -max [expr {0.40 * $main_period}] $main_scan_in
+set_input_delay {*}$main_outside -max [expr {$scan_share * $main_period}] $main_scan_in
 set_input_delay {*}$main_outside -min 0 $main_scan_in
-set_output_delay {*}$main_outside -max [expr {0.40 * $main_period}] $main_scan_out
+set_output_delay {*}$main_outside -max [expr {$scan_share * $main_period}] $main_scan_out
 set_output_delay {*}$main_outside -min 0 $main_scan_out
-set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {scan_in[71]}]
+set_input_delay {*}$ring_outside -max [expr {$scan_share * $ring_period}] [get_ports {scan_in[71]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {scan_out[71]}]
+set_output_delay {*}$ring_outside -max [expr {$scan_share * $ring_period}] [get_ports {scan_out[71]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[71]}]
 
 # asynchronous resets

@@ -2,6 +2,7 @@
 set main_period 10000
 set ring_period 10000
 set crossing_bound 851
+set scan_share 0.40
 
 # clk
 create_clock -name clk -period $main_period [get_ports clk]
