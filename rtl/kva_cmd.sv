@@ -100,7 +100,6 @@ module kva_cmd
       buffer_count <= 2'd0;
       buffer_write_pointer <= 1'b0;
       buffer_read_pointer <= 1'b0;
-      cmd_tready <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
       if (buffer_push) begin
@@ -109,7 +108,6 @@ module kva_cmd
       if (buffer_pop) begin
         buffer_read_pointer <= !buffer_read_pointer;
       end
-      cmd_tready <= (buffer_count_next != 2'd2) && !bist_busy;
     end
   end
 
@@ -175,12 +173,14 @@ module kva_cmd
   logic header_unknown;
   logic pages_bad;
   logic run_bad;
+  logic header_bad;
 
   assign run_pages = {field_length[14:5]} + {9'd0, field_length[4:0] != 5'd0};
   assign range_end = is_run ? {2'b0, field_first} + {1'b0, run_pages} : {2'b0, field_first} + {1'b0, field_count};
   assign header_unknown = !(is_basis || is_query || is_freq || is_pages || is_run) || ((is_query || is_run) && field_query_slot == 2'd3);
   assign pages_bad = (field_count == 10'd0) || (field_count > 10'd512) || (range_end > 11'd512);
   assign run_bad = (field_length == 15'd0) || (field_length > 15'd16384) || (field_base[11:0] != 12'd0) || !basis_loaded[field_basis_slot] || !query_loaded[field_query_slot] || !freq_loaded || (range_end > 11'd512);
+  assign header_bad = header_unknown || (is_pages && pages_bad) || (is_run && run_bad) || (is_run != header_last);
 
   // slot in use by a live step
   logic basis_in_use;
@@ -278,7 +278,7 @@ module kva_cmd
         end
 
         S_DECODE: begin
-          if (header_unknown || (is_pages && pages_bad) || (is_run && run_bad) || (is_run != header_last)) begin
+          if (header_bad) begin
             illegal_event <= 1'b1;
             state <= header_last ? S_HEADER : S_DISCARD;
           end else if (is_run) begin
@@ -470,6 +470,43 @@ module kva_cmd
       step_tokens[write_pointer] <= {tokens_pages, 5'd0} + (partition0_tail > 15'd32 ? 13'd32 : partition0_tail[12:0]);
       step_position[write_pointer] <= field_position;
       step_frame[write_pointer] <= field_base[39:12];
+    end
+  end
+
+  // command port
+  //
+  // A RUN on the port must not be taken while it would be a third step, and cmd_tready is a
+  // register, so we count the steps live and the RUNs taken but not yet decoded as claims.
+  // Below two claims any header is taken as it comes. At two, a header is taken only after it
+  // has been offered for a cycle and seen not to be a RUN. After a header with tlast we skip
+  // one cycle, so that a RUN just taken is counted before the next header.
+  logic       port_header;
+  logic       port_take;
+  logic       port_header_next;
+  logic       port_held;
+  logic       port_run;
+  logic       run_done;
+  logic [1:0] runs_pending;
+  logic [2:0] claims;
+  logic       header_ok;
+
+  assign port_take = cmd_tvalid && cmd_tready;
+  assign port_header_next = port_take ? cmd_tlast : port_header;
+  assign port_held = cmd_tvalid && !cmd_tready;
+  assign port_run = cmd_tdata[7:0] == OP_RUN;
+  assign run_done = accept || (state == S_DECODE && is_run && header_bad) || (state == S_SCAN && group_bad);
+  assign claims = {1'b0, live_count} + {1'b0, runs_pending};
+  assign header_ok = !(port_take && port_header) && ((claims < 3'd2) || (port_held && !port_run));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_header <= 1'b1;
+      runs_pending <= 2'd0;
+      cmd_tready <= 1'b0;
+    end else begin
+      port_header <= port_header_next;
+      runs_pending <= runs_pending + 2'(port_take && port_header && port_run) - 2'(run_done);
+      cmd_tready <= !bist_busy && (buffer_count_next != 2'd2) && (!port_header_next || header_ok);
     end
   end
 
