@@ -479,7 +479,9 @@ module kva_cmd
   // register, so we count the steps live and the RUNs taken but not yet decoded as claims.
   // Below two claims any header is taken as it comes. At two, a header is taken only after it
   // has been offered for a cycle and seen not to be a RUN. After a header with tlast we skip
-  // one cycle, so that a RUN just taken is counted before the next header.
+  // one cycle, so that a RUN just taken is counted before the next header. Payload beats wait
+  // until the decoder has seen their header and found that the load need not wait, so no beat
+  // of a load into a slot in use is taken before that step ends.
   logic       port_header;
   logic       port_take;
   logic       port_header_next;
@@ -489,6 +491,7 @@ module kva_cmd
   logic [1:0] runs_pending;
   logic [2:0] claims;
   logic       header_ok;
+  logic       payload_open;
 
   assign port_take = cmd_tvalid && cmd_tready;
   assign port_header_next = port_take ? cmd_tlast : port_header;
@@ -506,7 +509,20 @@ module kva_cmd
     end else begin
       port_header <= port_header_next;
       runs_pending <= runs_pending + 2'(port_take && port_header && port_run) - 2'(run_done);
-      cmd_tready <= !bist_busy && (buffer_count_next != 2'd2) && (!port_header_next || header_ok);
+      cmd_tready <= !bist_busy && (buffer_count_next != 2'd2) && (port_header_next ? header_ok : payload_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_open <= 1'b0;
+    end else begin
+      if ((state == S_WAIT && !load_waits) || (state == S_DECODE && header_bad && !header_last)) begin
+        payload_open <= 1'b1;
+      end
+      if (port_take && cmd_tlast) begin
+        payload_open <= 1'b0;
+      end
     end
   end
 
