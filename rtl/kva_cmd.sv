@@ -402,11 +402,12 @@ module kva_cmd
       freq_loaded <= 1'b0;
       entry_valid <= '0;
     end else begin
-      if (state == S_WAIT && !load_waits) begin
+      // A load clears its mark at the header, even one that is then dropped for its framing.
+      if (state == S_DECODE) begin
         if (is_basis) begin
           basis_loaded[field_basis_slot] <= 1'b0;
         end
-        if (is_query) begin
+        if (is_query && field_query_slot != 2'd3) begin
           query_loaded[field_query_slot] <= 1'b0;
         end
         if (is_freq) begin
