@@ -37,7 +37,7 @@ check-floorplan-cases:
 	    grep -q "^FAIL $$check:" build/tests/floorplan_bad.txt || { echo "floorplan check passed $$check on a bad input"; exit 1; }; \
 	done
 	! python3 scripts/check_floorplan.py --set BLOCK_LEFS=tests/cases/floorplan/kva_attn_outline.lef \
-	    --set "PLANNED_ORIENTATIONS=g_attn[0].u_attn=R0 g_attn[1].u_attn=MX g_attn[2].u_attn=MY g_attn[3].u_attn=R180" \
+	    --set "PLANNED_ORIENTATIONS=u_attn0=R0 u_attn1=MX u_attn2=MY u_attn3=R180" \
 	    flow/kva_engine.mk tests/cases/floorplan/kva_engine_bad.def > build/tests/floorplan_bad_top.txt
 	for check in outline channels orientations layers; do \
 	    grep -q "^FAIL $$check:" build/tests/floorplan_bad_top.txt || { echo "floorplan check passed $$check on a bad top"; exit 1; }; \

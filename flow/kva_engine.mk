@@ -29,7 +29,7 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export IO_MOUTH_SPAN = 30
 export PIN_SIDES = clk=S rst_n=S axi_*=S cmd_*=S res_*=E ring_*=W bist_*=W scan_*=W test_mode=W
-export PLANNED_ORIENTATIONS = g_attn[0].u_attn=R0 g_attn[1].u_attn=MX g_attn[2].u_attn=MY g_attn[3].u_attn=R180 \
+export PLANNED_ORIENTATIONS = u_attn0=R0 u_attn1=MX u_attn2=MY u_attn3=R180 \
     fakeram_256x128=MY,R0 fakeram7_256x32=MY,R0,R0
 
 # power grid

@@ -6,10 +6,10 @@ DESIGN kva_engine ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 699000 233000 ) ;
 COMPONENTS 4 ;
-    - g_attn[0].u_attn kva_attn + FIXED ( 4500 125000 ) N ;
-    - g_attn[1].u_attn kva_attn + FIXED ( 4500 5000 ) FS ;
-    - g_attn[2].u_attn kva_attn + FIXED ( 500000 125000 ) N ;
-    - g_attn[3].u_attn kva_attn + FIXED ( 500000 5000 ) S ;
+    - u_attn0 kva_attn + FIXED ( 4500 125000 ) N ;
+    - u_attn1 kva_attn + FIXED ( 4500 5000 ) FS ;
+    - u_attn2 kva_attn + FIXED ( 500000 125000 ) N ;
+    - u_attn3 kva_attn + FIXED ( 500000 5000 ) S ;
 END COMPONENTS
 PINS 1 ;
     - res_tvalid + NET res_tvalid + DIRECTION OUTPUT + USE SIGNAL
