@@ -229,12 +229,14 @@ module kva_cmd
   logic        word_write;
   logic        word_done;
   logic        beat_words_done;
+  logic        words_final;
 
   assign word_query = {beat_data[128 + 16 * word_index +: 16], beat_data[16 * word_index +: 16]};
   assign word_plain = beat_data[32 * word_index +: 32];
   assign word_write = (state == S_WORDS) && (is_pages ? page_write_ready : load_grant);
   assign beat_words_done = (word_index == 3'd7) || (is_pages && entries_left == 10'd1);
   assign word_done = word_write && beat_words_done;
+  assign words_final = beat_index == beat_total + 7'd1;
 
   // beat framing
   assign beat_final = beat_index == beat_total;
@@ -258,6 +260,7 @@ module kva_cmd
     case (state)
       S_HEADER: buffer_pop = head_valid && !bist_busy;
       S_PAYLOAD: buffer_pop = head_valid && (!is_basis || load_grant);
+      S_WORDS: buffer_pop = head_valid && word_done && !words_final;
       S_DISCARD: buffer_pop = head_valid;
       default: buffer_pop = 1'b0;
     endcase
@@ -313,9 +316,16 @@ module kva_cmd
           end
         end
 
+        // The next beat is taken with the last word of this one, so a beat of eight words
+        // takes eight cycles.
         S_WORDS: begin
-          if (word_done) begin
-            state <= (beat_index == beat_total + 7'd1) ? S_HEADER : S_PAYLOAD;
+          if (buffer_pop) begin
+            if (beat_error) begin
+              illegal_event <= 1'b1;
+              state <= head_last ? S_HEADER : S_DISCARD;
+            end
+          end else if (word_done) begin
+            state <= words_final ? S_HEADER : S_PAYLOAD;
           end
         end
 
@@ -377,16 +387,16 @@ module kva_cmd
         beat_total <= 7'd7;
       end
     end else begin
-      if (buffer_pop && state == S_PAYLOAD) begin
-        beat_index <= beat_index + 7'd1;
-        beat_data <= head_data;
-        last_beat_framed <= !beat_error;
-        word_index <= 3'd0;
-      end
       if (word_write) begin
         word_index <= word_index + 3'd1;
         entry_index <= entry_index + 9'd1;
         entries_left <= entries_left - 10'd1;
+      end
+      if (buffer_pop && (state == S_PAYLOAD || state == S_WORDS)) begin
+        beat_index <= beat_index + 7'd1;
+        beat_data <= head_data;
+        last_beat_framed <= !beat_error;
+        word_index <= 3'd0;
       end
       if (state == S_SCAN) begin
         scan_group <= scan_group + 5'd1;
