@@ -8,5 +8,13 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# bump sources of the top
+if {[info exists ::env(BUMP_PITCH)]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    file mkdir $::env(REPORTS_DIR)
+    source [file join [file dirname [info script]] bumps.tcl]
+}
+
 write_db $build/pdn.odb
 write_def $build/pdn.def
