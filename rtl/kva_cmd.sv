@@ -1,10 +1,11 @@
 // Command decoder, loaded marks and step queue
 //
-// We take command beats through a two-entry buffer behind a registered cmd_tready, decode one
-// command at a time in order, check it against the loaded marks and the live steps, and write
-// load payloads into the stores. A legal RUN enters a two-entry step queue that the walker,
-// the broadcast sequencer and the merge read by sequence number; the merge retires a step when
-// its last result beat has been sent.
+// We take command beats through a two-entry buffer behind a registered cmd_tready, which holds
+// back a third RUN and the payload of a load that must wait. One command at a time is decoded
+// in order, checked against the loaded marks and the live steps, and its payload written into
+// the stores. A legal RUN enters a two-entry step queue that the walker, the broadcast
+// sequencer and the merge read by sequence number, and the merge retires a step when its last
+// result beat has been sent.
 module kva_cmd
   import kva_pkg::*;
 (
@@ -484,21 +485,17 @@ module kva_cmd
     end
   end
 
-  // command port
-  //
-  // A RUN on the port must not be taken while it would be a third step, and cmd_tready is a
-  // register, so we count the steps live and the RUNs taken but not yet decoded as claims.
-  // Below two claims any header is taken as it comes. At two, a header is taken only after it
-  // has been offered for a cycle and seen not to be a RUN. After a header with tlast we skip
-  // one cycle, so that a RUN just taken is counted before the next header. Payload beats wait
-  // until the decoder has seen their header and found that the load need not wait, so no beat
-  // of a load into a slot in use is taken before that step ends.
+  // cmd_tready is a register, so a third RUN must be refused before we see it. We count live
+  // steps and undecoded RUNs as claims. At two claims a header is taken only once it has waited
+  // a cycle on the port and is not a RUN, and after a one-beat command we skip a cycle so that a
+  // RUN just taken is counted. A decoded RUN leaves the count a cycle late, off the decode path.
   logic       port_header;
   logic       port_take;
   logic       port_header_next;
   logic       port_held;
   logic       port_run;
   logic       run_done;
+  logic       run_retired;
   logic [1:0] runs_pending;
   logic [2:0] claims;
   logic       header_ok;
@@ -515,15 +512,19 @@ module kva_cmd
   always_ff @(posedge clk) begin
     if (rst) begin
       port_header <= 1'b1;
+      run_retired <= 1'b0;
       runs_pending <= 2'd0;
       cmd_tready <= 1'b0;
     end else begin
       port_header <= port_header_next;
-      runs_pending <= runs_pending + 2'(port_take && port_header && port_run) - 2'(run_done);
+      run_retired <= run_done;
+      runs_pending <= runs_pending + 2'(port_take && port_header && port_run) - 2'(run_retired);
       cmd_tready <= !bist_busy && (buffer_count_next != 2'd2) && (port_header_next ? header_ok : payload_open);
     end
   end
 
+  // Payload beats wait until the decoder has checked their header, so no beat of a load into a
+  // slot in use is taken before that step ends.
   always_ff @(posedge clk) begin
     if (rst) begin
       payload_open <= 1'b0;
