@@ -81,7 +81,7 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_attn2.u_code_ram1",
+      "+test=bist_fault +sram_fault=u_attn2.u_value.g_code[1] +fault_index=18",
       "+test=nan_start +sram_init_nan"
     ]
   },

@@ -106,6 +106,7 @@
     ]
   },
   "macros": [
+    "kva_attn",
     "fakeram7_64x256",
     "fakeram7_256x34",
     "fakeregfile_32x46",
