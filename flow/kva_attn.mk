@@ -15,11 +15,12 @@ export SYNTH_EFFORT = high
 
 # floorplan
 # The outline is sized for CORE_UTILIZATION percent of cells, taps and macros over the core after
-# placement; PLACE_GROWTH is the cell area that placement added in the last run. Aspect is
-# height over width, set so that the top's outline comes out at 2:1.
+# placement; PLACE_GROWTH is the cell area that placement added in the last run. The aspect,
+# height over width, also sets the top's spine, since the die is 2:1 around two rows of
+# partitions: 0.62 gives a spine of about 123 um, which the top's global routes need.
 export CORE_UTILIZATION = 66
 export PLACE_GROWTH = 1.02
-export CORE_ASPECT_RATIO = 0.548
+export CORE_ASPECT_RATIO = 0.62
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
 export MACRO_KEEPOUT = 1.0

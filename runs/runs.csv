@@ -5,3 +5,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 004-engine-first-place,2026-12-21,590e6c2,kva_engine,place,-26.5,-511.8,-1.6,0.0999,-,9146.2,93.49
 005-attn-all-ports,2026-12-21,3681a42,kva_attn,place,21.2,0.0,5.2,0.0996,-,12330.1,66.01
 005-engine-all-ports,2026-12-21,3681a42,kva_engine,place,-48.4,-2646.7,5.3,0.0987,-,9311.0,93.74
+006-attn-aspect,2026-12-21,e278502,kva_attn,place,18.9,0.0,3.7,0.0994,-,12309.7,65.91
+006-engine-wide-spine,2026-12-21,e278502,kva_engine,place,31.6,0.0,14.2,0.0988,-,8990.6,83.19
