@@ -1,6 +1,6 @@
 run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct
-001-attn-first-place,2026-12-21,3a08f49,kva_attn,place,-42.9,-28366.2,-3.0,-,-,19161.0,67.34
-002-attn-slvt,2026-12-21,a72681a,kva_attn,place,19.6,0.0,5.3,-,-,19006.4,63.11
+001-attn-first-place,2026-12-21,3a08f49,kva_attn,place,-42.9,-28366.2,-3.0,0.0985,-,19161.0,67.34
+002-attn-slvt,2026-12-21,a72681a,kva_attn,place,19.6,0.0,5.3,0.0999,-,19006.4,63.11
 003-attn-b2,2026-12-21,a72681a,kva_attn,place,37.7,0.0,5.2,0.0996,-,12318.6,66.04
 004-engine-first-place,2026-12-21,590e6c2,kva_engine,place,-26.5,-511.8,-1.6,0.0999,-,9146.2,93.49
 005-attn-all-ports,2026-12-21,3681a42,kva_attn,place,21.2,0.0,5.2,0.0996,-,12330.1,66.01
