@@ -2,3 +2,9 @@
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -threads $(NUM_CORES) -no_splash -exit
+
+# every outside tool that the flow and the checks call; a missing one stops the run
+TOOLS_USED = gatesyn laypnr poppy eqcheck openroad signoff verilator python3
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_USED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
