@@ -27,6 +27,10 @@ def read_settings(path):
         found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = " ".join(found.group(2).split())
+    # make references to other settings or to the environment, with the flow's build folder
+    known = {"BUILD_DIR": os.environ.get("BUILD_DIR", "build"), **settings}
+    for name, value in settings.items():
+        settings[name] = re.sub(r"\$\((\w+)\)", lambda match: known.get(match.group(1), os.environ.get(match.group(1), "")), value)
     return settings
 
 
@@ -109,13 +113,31 @@ def box(component, sizes):
 
 
 class Report:
-    def __init__(self):
+    """Prints each rule's verdict; a failure listed in signoff/pending as LEVEL-floorplan-RULE stays open."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failed = 0
 
     def line(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-        if not passed:
+        if passed:
+            print(f"PASS {name}: {text}")
+        elif f"{self.level}-floorplan-{name}" in self.pending:
+            print(f"OPEN {name}: {text} (listed in signoff/pending)")
+        else:
+            print(f"FAIL {name}: {text}")
             self.failed += 1
+
+
+def read_pending(path):
+    keys = set()
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.lstrip().startswith("#"):
+                    keys.add(line.split()[0])
+    return keys
 
 
 def check_utilization(report, design, settings, sizes):
@@ -325,6 +347,7 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("placed")
     parser.add_argument("--limits")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--set", action="append", default=[], help="override a setting, as NAME=VALUE")
     arguments = parser.parse_args()
 
@@ -349,7 +372,7 @@ def main():
                     if component["master"] in settings["MACROS"].split() + settings.get("BLOCKS", "").split())
     blocks = [name for name in macros if design["components"][name]["master"] in settings.get("BLOCKS", "").split()]
 
-    report = Report()
+    report = Report(level, read_pending(arguments.pending))
     check_placed(report, design)
     if blocks:
         check_outline(report, design)

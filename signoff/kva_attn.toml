@@ -30,6 +30,19 @@ input_pct = [0, 35]
 output_pct = [0, 35]
 
 [[timing.port]]
+name = ["fill_*", "bcast_*", "step_*", "acc_*", "bist_*", "rst"]
+modes = ["shift"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+# Scan ports carry no data in functional use and BIST, and the tester's 40% in shift.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_pct = [0, 0]
+output_pct = [0, 0]
+
+[[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_pct = [0, 40]
@@ -51,6 +64,15 @@ model = ["models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# The top's memories, for the bench, which runs the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
 
 # Scan chains are stitched after placement; the RTL ties scan_out low.
 [[inserted]]

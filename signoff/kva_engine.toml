@@ -20,6 +20,32 @@ sdc = ["constraints/kva_engine.bist.sdc"]
 name = "shift"
 sdc = ["constraints/kva_engine.shift.sdc"]
 
+# Port budgets beyond the specification's locked ones: the scan ports carry no data in functional
+# use and BIST, and the functional ports keep their shares in shift.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_pct = [0, 0]
+output_pct = [0, 0]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
 [[macro]]
 name = "kva_attn"
 lef = "build/kva_attn/views/kva_attn.lef"

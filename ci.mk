@@ -1,0 +1,45 @@
+# The project's tests and the checks of continuous integration
+SIGNOFF_JOBS ?= 8
+CI_OUT = build/ci
+
+.PHONY: ci test units bench function early check-slack check-slack-cases
+
+# the README's test command
+test: ci
+
+ci: tools-present units function kva_engine-place check-slack check-slack-cases \
+    check-floorplan check-floorplan-cases early
+	@echo "ci: every check passed or is listed in signoff/pending"
+
+# unit benches of the arithmetic, the infrastructure and the partition
+units:
+	python3 tests/unit/run_units.py
+	sh tests/unit/infra/run.sh
+	sh tests/unit/attn/run.sh
+
+# the top-level bench alone, outside the sign-off
+bench:
+	bash tests/run_bench.sh
+
+# lock, design description, bench and mutants at both levels
+function:
+	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/kva_attn-function
+	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/kva_engine-function
+
+# constraints and taps of each placed level
+early:
+	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
+	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
+
+# placed slack against signoff/pending
+check-slack:
+	python3 scripts/check_slack.py kva_attn place build/kva_attn/reports/place.figures
+	python3 scripts/check_slack.py kva_engine place build/kva_engine/reports/place.figures
+
+# The slack check must fail on a negative slack and on a missing figure.
+check-slack-cases:
+	mkdir -p build/tests
+	! python3 scripts/check_slack.py kva_attn place tests/cases/flow/negative.figures > build/tests/slack_bad.txt
+	grep -q "^FAIL kva_attn-place-setup:" build/tests/slack_bad.txt
+	grep -q "^FAIL kva_attn-place-hold: no figure" build/tests/slack_bad.txt
+	@echo "slack check: failed on its bad input"
