@@ -329,17 +329,15 @@ module kva_engine
   logic [1:0]  burst_partition;
   logic        burst_kind;
   logic        burst_slot;
-  logic [5:0]  burst_tokens;
-  logic [31:0] burst_position;
+  logic        burst_step;
+  logic [6:0]  burst_page;
 
   kva_walker u_walker (
     .clk(clk),
     .rst(rst),
     .write_count(write_count),
     .step_first(step_first),
-    .step_length(step_length),
     .step_pages(step_pages),
-    .step_position(step_position),
     .step_frame(step_frame),
     .coef_free(step_coef_free),
     .value_free(step_value_free),
@@ -357,8 +355,8 @@ module kva_engine
     .burst_partition(burst_partition),
     .burst_kind(burst_kind),
     .burst_slot(burst_slot),
-    .burst_tokens(burst_tokens),
-    .burst_position(burst_position)
+    .burst_step(burst_step),
+    .burst_page(burst_page)
   );
 
   assign axi_arsize = 3'd6;
@@ -379,8 +377,10 @@ module kva_engine
     .burst_partition(burst_partition),
     .burst_kind(burst_kind),
     .burst_slot(burst_slot),
-    .burst_tokens(burst_tokens),
-    .burst_position(burst_position),
+    .burst_step(burst_step),
+    .burst_page(burst_page),
+    .step_length(step_length),
+    .step_position(step_position),
     .axi_rvalid(axi_rvalid),
     .axi_rready(rready),
     .axi_rdata(axi_rdata),

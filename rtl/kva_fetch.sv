@@ -4,8 +4,10 @@
 // that partition's fill port as four 128-bit beats, low quarter first. Ahead of each burst we
 // send a header beat built from the burst's descriptor, which the walker queued per partition
 // in issue order; reads of one ID return in order, so the oldest descriptor always belongs to
-// the next data of that ID, and RLAST ends its burst. RREADY is a register that is high only
-// while all four holding registers are free, so it never waits on RID.
+// the next data of that ID, and RLAST ends its burst. A descriptor keeps only the step and the
+// page, and the header's first position and token count are formed from the step queue as the
+// header leaves. RREADY is a register that is high only while all four holding registers are
+// free, so it never waits on RID.
 module kva_fetch
   import kva_pkg::*;
 (
@@ -17,8 +19,12 @@ module kva_fetch
   input  logic [1:0]              burst_partition,
   input  logic                    burst_kind,
   input  logic                    burst_slot,
-  input  logic [5:0]              burst_tokens,
-  input  logic [31:0]             burst_position,
+  input  logic                    burst_step,
+  input  logic [6:0]              burst_page,
+
+  // step queue
+  input  logic [1:0][14:0]        step_length,
+  input  logic [1:0][31:0]        step_position,
 
   // read data channel
   input  logic                    axi_rvalid,
@@ -55,19 +61,31 @@ module kva_fetch
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     // descriptor queue
-    logic [DESCRIPTORS-1:0][39:0] descriptor;
+    logic [DESCRIPTORS-1:0][9:0] descriptor;
     logic [1:0] write_pointer;
     logic [1:0] read_pointer;
     logic       descriptor_full;
-    logic [39:0] head;
+    logic [9:0] head;
 
     assign head = descriptor[read_pointer];
 
     always_ff @(posedge clk) begin
       if (burst_push && burst_partition == 2'(p)) begin
-        descriptor[write_pointer] <= {burst_position, burst_tokens, burst_slot, burst_kind};
+        descriptor[write_pointer] <= {burst_step, burst_page, burst_slot, burst_kind};
       end
     end
+
+    // A burst's step stays in the queue until its last result beat, which comes after all of
+    // its fills, so the step's fields are still there when the header leaves.
+    logic [8:0]  head_page;
+    logic [14:0] head_left;
+    logic [5:0]  head_tokens;
+    logic [31:0] head_position;
+
+    assign head_page = {head[8:2], 2'(p)};
+    assign head_left = step_length[head[9]] - {1'b0, head_page, 5'd0};
+    assign head_tokens = head_left > 15'd32 ? 6'd32 : head_left[5:0];
+    assign head_position = step_position[head[9]] + {18'd0, head_page, 5'd0};
 
     // holding register
     logic         arriving;
@@ -147,7 +165,7 @@ module kva_fetch
     always_ff @(posedge clk) begin
       if (send_header) begin
         fill_header[p] <= 1'b1;
-        fill_data[p] <= {64'd0, head[39:8], 18'd0, head[7:2], 6'd0, head[1], head[0]};
+        fill_data[p] <= {64'd0, head_position, 18'd0, head_tokens, 6'd0, head[1], head[0]};
       end else if (send_quarter) begin
         fill_header[p] <= 1'b0;
         fill_data[p] <= hold_data[128 * quarter +: 128];

@@ -15,9 +15,7 @@ module kva_walker
   // step queue
   input  logic [1:0]             write_count,
   input  logic [1:0][8:0]        step_first,
-  input  logic [1:0][14:0]       step_length,
   input  logic [1:0][9:0]        step_pages,
-  input  logic [1:0][31:0]       step_position,
   input  logic [1:0][27:0]       step_frame,
 
   // freed page slots, from the top-side input registers
@@ -43,8 +41,8 @@ module kva_walker
   output logic [1:0]             burst_partition,
   output logic                   burst_kind,
   output logic                   burst_slot,
-  output logic [5:0]             burst_tokens,
-  output logic [31:0]            burst_position
+  output logic                   burst_step,
+  output logic [6:0]             burst_page
 );
 
   typedef enum logic [1:0] {
@@ -95,11 +93,9 @@ module kva_walker
     end
   end
 
-  // page header fields
-  logic [14:0] tokens_left;
+  // frame address
   logic [27:0] frame;
 
-  assign tokens_left = step_length[step_index] - {1'b0, page, 5'd0};
   assign frame = step_frame[step_index] + table_data;
 
   // walker sequence
@@ -164,8 +160,8 @@ module kva_walker
       burst_partition <= page[1:0];
       burst_kind <= kind;
       burst_slot <= kind ? value_slot[page[1:0]] : coef_slot[page[1:0]];
-      burst_tokens <= tokens_left > 15'd32 ? 6'd32 : tokens_left[5:0];
-      burst_position <= step_position[step_index] + {18'd0, page, 5'd0};
+      burst_step <= step_index;
+      burst_page <= page[8:2];
     end
   end
 
