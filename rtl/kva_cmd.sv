@@ -148,14 +148,12 @@ module kva_cmd
   logic [6:0]   beat_index;
   logic [6:0]   beat_total;
   logic [2:0]   word_index;
-  logic [255:0] beat_data;
   logic         beat_final;
   logic         beat_error;
   logic [8:0]   entry_index;
   logic [9:0]   entries_left;
   logic [4:0]   scan_group;
   logic [4:0]   scan_last_group;
-  logic         last_beat_framed;
 
   // commands by kind
   logic is_basis;
@@ -224,32 +222,33 @@ module kva_cmd
     end
   end
 
-  // payload words
+  // beat framing
+  assign beat_final = beat_index == beat_total;
+  assign beat_error = head_last != beat_final;
+
+  // Payload words are written straight from the buffer's head beat, which leaves the buffer
+  // with its last word. A beat with bad framing is dropped before any of its words is written.
   logic [31:0] word_query;
   logic [31:0] word_plain;
   logic        word_write;
   logic        word_done;
   logic        beat_words_done;
-  logic        words_final;
+  logic        words_framing_bad;
 
-  assign word_query = {beat_data[128 + 16 * word_index +: 16], beat_data[16 * word_index +: 16]};
-  assign word_plain = beat_data[32 * word_index +: 32];
-  assign word_write = (state == S_WORDS) && (is_pages ? page_write_ready : load_grant);
+  assign word_query = {head_data[128 + 16 * word_index +: 16], head_data[16 * word_index +: 16]};
+  assign word_plain = head_data[32 * word_index +: 32];
+  assign words_framing_bad = (state == S_WORDS) && head_valid && beat_error;
+  assign word_write = (state == S_WORDS) && head_valid && !beat_error && (is_pages ? page_write_ready : load_grant);
   assign beat_words_done = (word_index == 3'd7) || (is_pages && entries_left == 10'd1);
   assign word_done = word_write && beat_words_done;
-  assign words_final = beat_index == beat_total + 7'd1;
-
-  // beat framing
-  assign beat_final = beat_index == beat_total;
-  assign beat_error = head_last != beat_final;
 
   // memory writes
-  assign load_request = (state == S_GAP) || (state == S_PAYLOAD && !is_pages) || (state == S_WORDS && !is_pages);
-  assign basis_write = (state == S_PAYLOAD) && is_basis && head_valid && load_grant && !beat_error;
+  assign load_request = (state == S_GAP) || (state == S_PAYLOAD) || (state == S_WORDS && !is_pages);
+  assign basis_write = (state == S_PAYLOAD) && head_valid && load_grant && !beat_error;
   assign basis_write_address = {field_basis_slot, beat_index};
   assign basis_write_data = head_data;
   assign query_write = word_write && !is_pages;
-  assign query_write_address = is_query ? {field_query_slot, beat_index[2:0] - 3'd1, word_index} : {2'b11, beat_index[2:0] - 3'd1, word_index};
+  assign query_write_address = is_query ? {field_query_slot, beat_index[2:0], word_index} : {2'b11, beat_index[2:0], word_index};
   assign query_write_data = is_query ? word_query : word_plain;
   assign page_write = word_write && is_pages;
   assign page_write_entry = entry_index;
@@ -260,8 +259,8 @@ module kva_cmd
     buffer_pop = 1'b0;
     case (state)
       S_HEADER: buffer_pop = head_valid && !bist_busy;
-      S_PAYLOAD: buffer_pop = head_valid && (!is_basis || load_grant);
-      S_WORDS: buffer_pop = head_valid && word_done && !words_final;
+      S_PAYLOAD: buffer_pop = head_valid && load_grant;
+      S_WORDS: buffer_pop = words_framing_bad || word_done;
       S_DISCARD: buffer_pop = head_valid;
       default: buffer_pop = 1'b0;
     endcase
@@ -294,39 +293,36 @@ module kva_cmd
 
         S_WAIT: begin
           if (!load_waits) begin
-            state <= is_pages ? S_PAYLOAD : S_GAP;
+            state <= is_pages ? S_WORDS : S_GAP;
           end
         end
 
         S_GAP: begin
           if (load_grant) begin
-            state <= S_PAYLOAD;
+            state <= is_basis ? S_PAYLOAD : S_WORDS;
           end
         end
 
+        // basis columns, one beat a cycle
         S_PAYLOAD: begin
           if (buffer_pop) begin
             if (beat_error) begin
               illegal_event <= 1'b1;
               state <= head_last ? S_HEADER : S_DISCARD;
-            end else if (is_basis) begin
-              state <= beat_final ? S_HEADER : S_PAYLOAD;
             end else begin
-              state <= S_WORDS;
+              state <= beat_final ? S_HEADER : S_PAYLOAD;
             end
           end
         end
 
-        // The next beat is taken with the last word of this one, so a beat of eight words
-        // takes eight cycles.
+        // The next beat is already in the buffer when this one leaves, so a beat of eight
+        // words takes eight cycles.
         S_WORDS: begin
-          if (buffer_pop) begin
-            if (beat_error) begin
-              illegal_event <= 1'b1;
-              state <= head_last ? S_HEADER : S_DISCARD;
-            end
-          end else if (word_done) begin
-            state <= words_final ? S_HEADER : S_PAYLOAD;
+          if (words_framing_bad) begin
+            illegal_event <= 1'b1;
+            state <= head_last ? S_HEADER : S_DISCARD;
+          end else if (word_done && beat_final) begin
+            state <= S_HEADER;
           end
         end
 
@@ -395,8 +391,6 @@ module kva_cmd
       end
       if (buffer_pop && (state == S_PAYLOAD || state == S_WORDS)) begin
         beat_index <= beat_index + 7'd1;
-        beat_data <= head_data;
-        last_beat_framed <= !beat_error;
         word_index <= 3'd0;
       end
       if (state == S_SCAN) begin
@@ -428,7 +422,7 @@ module kva_cmd
       if (basis_write && beat_final) begin
         basis_loaded[field_basis_slot] <= 1'b1;
       end
-      if (word_done && !is_pages && beat_index == beat_total + 7'd1 && last_beat_framed) begin
+      if (word_done && !is_pages && beat_final) begin
         if (is_query) begin
           query_loaded[field_query_slot] <= 1'b1;
         end
