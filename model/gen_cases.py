@@ -389,6 +389,138 @@ def case_bist():
     return case
 
 
+E2M1_MAGNITUDES = np.array([0.5, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0])
+
+
+def set_page_values(frame, codes, scales):
+    """Writes codes (32 tokens x 128 elements, E2M1) and scales (32 tokens x 4 rows) into a frame."""
+    codes = np.asarray(codes, dtype=np.uint8).reshape(32, 4, 16, 2)
+    groups = frame[km.VALUE_OFFSET:km.VALUE_OFFSET + 8 * km.GROUP_BYTES].reshape(8, km.GROUP_BYTES)
+    groups[:, :16] = np.asarray(scales, dtype=np.uint8).reshape(8, 16)
+    groups[:, 16:] = (codes[..., 0] | (codes[..., 1] << 4)).reshape(8, 256)
+    frame[km.VALUE_OFFSET:km.VALUE_OFFSET + 8 * km.GROUP_BYTES] = groups.ravel()
+
+
+def signed_code(value):
+    """E2M1 code of a signed magnitude from E2M1_MAGNITUDES."""
+    return int(np.flatnonzero(E2M1_MAGNITUDES == abs(value))[0] + 1) | (8 if value < 0 else 0)
+
+
+def token_weights(basis, query, freq, frames, length, pos0):
+    """The weight w_p p_t of every token at the merge, read from the model with one-hot values.
+
+    Token t gets 1.0 in element t alone, so partition p's accumulator word t holds the weight of
+    token t after every alpha of the step, with the hardware's roundings.
+    """
+    probes = []
+    for k, frame in enumerate(frames):
+        probe = frame.copy()
+        codes = np.zeros((32, 128), dtype=np.uint8)
+        for t in range(32):
+            codes[t, 32 * k + t] = signed_code(1.0)
+        set_page_values(probe, codes, np.full((32, 4), 127))
+        probes.append(probe)
+    _, state = km.step(basis, query, freq, probes, length, pos0, PASS_TOKENS)
+    present = [p for p in range(km.PARTS) if not state["empty"][p]]
+    top = max(state["m"][p] for p in present)
+    weights = np.zeros(length)
+    for t in range(length):
+        p = (t // 32) % km.PARTS
+        w = km.exp(km.sub(state["m"][p], top))
+        weights[t] = float(w) * float(state["acc"][p][t])
+    return weights
+
+
+def cancelling_codes(rng, weights):
+    """Codes that make every output a small difference of three large products.
+
+    Element e sums token e and two others, with codes chosen so that the sum is between 2^-21
+    and 2^-16 of its largest product and no product is below a sixteenth of it. One unit in the
+    last place of any of these weights then moves the output by about its BF16 rounding or more.
+    """
+    tokens = len(weights)
+    signed = np.concatenate([E2M1_MAGNITUDES, -E2M1_MAGNITUDES])
+    ordered = np.sort(signed)
+    codes = np.zeros((tokens, 128), dtype=np.uint8)
+    used = np.zeros(tokens)
+    depths = np.zeros(128)
+    second = weights[:, None] * signed[None, :]
+    for e in range(128):
+        a = e % tokens
+        best = None
+        for lead_code in E2M1_MAGNITUDES:
+            lead = weights[a] * lead_code
+            partial = lead + second
+            ideal = -partial[:, :, None] / weights[None, None, :]
+            upper = np.clip(np.searchsorted(ordered, ideal), 1, len(ordered) - 1)
+            nearest = np.where(ideal - ordered[upper - 1] < ordered[upper] - ideal, ordered[upper - 1], ordered[upper])
+            third = weights[None, None, :] * nearest
+            total = partial[:, :, None] + third
+            largest = np.maximum(np.maximum(lead, np.abs(second))[:, :, None], np.abs(third))
+            smallest = np.minimum(np.minimum(lead, np.abs(second))[:, :, None], np.abs(third))
+            depth = np.abs(total) / largest
+            good = (depth > 2.0 ** -21) & (depth < 2.0 ** -16) & (smallest > largest / 16)
+            good[a] = False
+            good[:, :, a] = False
+            good[np.arange(tokens), :, np.arange(tokens)] = False
+            found = np.argwhere(good)
+            if len(found) == 0:
+                continue
+            # spread the tokens over the elements, and take the deepest cancellation among equals
+            cost = used[found[:, 0]] + used[found[:, 2]] + depth[good] * 2.0 ** 16
+            k = cost.argmin()
+            if best is None or cost[k] < best[0]:
+                b, bc, c = found[k]
+                best = (cost[k], lead_code, b, signed[bc], c, nearest[b, bc, c], depth[b, bc, c])
+        if best is None:
+            raise ValueError(f"no cancelling codes for element {e}")
+        _, lead_code, b, b_code, c, c_code, depths[e] = best
+        codes[a, e] = signed_code(lead_code)
+        codes[b, e] = signed_code(b_code)
+        codes[c, e] = signed_code(c_code)
+        used[[a, b, c]] += 1
+    return codes, depths
+
+
+def case_numerics():
+    case = Case("numerics", 20)
+    basis, query = load_all(case)
+
+    # outputs that cancel: four full pages, one a partition, with only three tokens per element
+    length = 128
+    pos0 = 77777
+    numbers = frames_for(case, 4)
+    frames = [case.frames[n] for n in numbers]
+    weights = token_weights(basis, query, case.freq, frames, length, pos0)
+    codes, depths = cancelling_codes(case.rng, weights)
+    for k, frame in enumerate(frames):
+        set_page_values(frame, codes[32 * k:32 * k + 32], np.full((32, 4), 127))
+    case.load_pages(0, numbers)
+    case.run(0, 0, 0, length, pos0, 0x7_0000_0000)
+    case.notes.append(f"step 0: every output is three products that cancel to 2^{np.log2(depths).max():.1f} "
+                      f"of the largest or less (median 2^{np.log2(np.median(depths)):.1f})")
+
+    # the ends of the scale range: products and sums that saturate or flush
+    ends = frames_for(case, 3)
+    extreme = np.array([254, 253, 252, 1, 2, 3])
+    for number in ends[1:]:
+        row_scales = case.rng.choice(extreme, (32, 4))
+        # no zero codes, so every element takes part
+        row_codes = case.rng.integers(1, 16, (32, 128)).astype(np.uint8)
+        row_codes[row_codes == 8] = 9
+        set_page_values(case.frames[number], row_codes, row_scales)
+    single = case.frames[ends[0]]
+    set_page_values(single, np.tile(np.array([7, 6, 5, 3, 15, 12, 9, 2], dtype=np.uint8), (32, 16)),
+                    np.tile(np.array([254, 253, 1, 2]), (32, 1)))
+    case.load_pages(8, [ends[0]])
+    case.load_pages(9, ends[1:])
+    case.run(0, 0, 8, 1, 5, 0x7_0010_0000)
+    case.run(0, 0, 9, 40, 123, 0x7_0020_0000)
+    case.notes.append("step 1: one token whose values saturate to FLT_MAX and reach 2^-126")
+    case.notes.append("step 2: 40 tokens with scales 252 to 254 and 1 to 3, whose sums saturate and flush")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "lengths": case_lengths,
@@ -399,6 +531,7 @@ CASES = {
     "reset_a": lambda: case_reset("reset_a", 17, 1),
     "reset_b": lambda: case_reset("reset_b", 18, 2),
     "bist": case_bist,
+    "numerics": case_numerics,
 }
 
 
