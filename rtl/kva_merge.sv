@@ -3,10 +3,12 @@
 // Once all four partitions have reported step_done we take the largest m of the non-empty
 // partitions, weigh each partition by w = exp(m - M), form Lsum = sum w l through the same
 // multiply and add chain that later forms each output, and start the reciprocal of Lsum. We
-// then read accumulator words 0 to 31 from the partitions in lockstep, one word every four
-// cycles, feed one lane a cycle through four multipliers and a chain of three adders, scale by
-// 1/Lsum and round to BF16. Requests wait for room in the result buffer, so back-pressure on
-// the result stream never drops data in flight.
+// then read accumulator words 0 to 31 from the partitions in lockstep, one word every eight
+// cycles, and feed each element to two multipliers over two cycles, partitions 0 and 1 first
+// and 2 and 3 second. One adder forms the first sum and a second adder takes the other two in
+// alternate cycles, so the order of the additions is the specification's. The outputs are
+// scaled by 1/Lsum, rounded to BF16 and packed into a two-beat result buffer. Requests wait for
+// room in that buffer, so back-pressure on the result stream never drops data in flight.
 module kva_merge
   import kva_pkg::*;
 (
@@ -32,11 +34,14 @@ module kva_merge
   output logic                   step_retire
 );
 
-  localparam int PRODUCT_AT = LAT_MUL;
-  localparam int NUM_AT = LAT_MUL + 3 * LAT_ADD;
+  // chain timing, in cycles from the feed of an element's first half
+  localparam int FIRST_AT = 1 + LAT_MUL;
+  localparam int SECOND_AT = FIRST_AT + LAT_ADD;
+  localparam int THIRD_AT = SECOND_AT + LAT_ADD;
+  localparam int NUM_AT = THIRD_AT + LAT_ADD;
   localparam int OUT_AT = NUM_AT + LAT_MUL;
   localparam int WEIGHT_AT = LAT_ADD + LAT_EXP;
-  localparam int BUFFER_BEATS = 4;
+  localparam int BUFFER_BEATS = 2;
   localparam int CREDIT_WORDS = 2 * (BUFFER_BEATS + 1);
 
   typedef enum logic [2:0] {
@@ -54,65 +59,103 @@ module kva_merge
   logic [PARTS-1:0] done_seen;
   logic [31:0]  maximum;
   logic         maximum_found;
-  logic [PARTS-1:0][31:0] weight;
-  logic [31:0]  reciprocal;
 
   // ordering key of an FP32 value, so that a plain unsigned compare orders the values
   function automatic logic [31:0] order_key(input logic [31:0] value);
     return value[31] ? ~value : {1'b1, value[30:0]};
   endfunction
 
-  // lane feed
-  logic       feed_valid;
+  // element feed: each word takes eight cycles, lane by lane, first and second half
   logic       feed_sum;
-  logic [1:0] lane;
-  logic       lane_active;
-  logic [1:0] lane_select;
-  logic [PARTS-1:0][31:0] multiplier_a;
-  logic [PARTS-1:0][31:0] multiplier_b;
-  logic [PARTS-1:0][31:0] product;
+  logic       feed_word;
+  logic       feed_active;
+  logic [2:0] feed_count;
+  logic [2:0] feed_position;
+  logic       feed_half;
+  logic [1:0] feed_lane;
+  logic       feed_valid;
+  logic       feed_start;
 
-  // Lane 0 is fed in the cycle the answer arrives, from the input register.
-  assign lane_select = acc_valid ? 2'd0 : lane;
+  assign feed_sum = (state == M_SUM) && (timer < 6'd2);
+  assign feed_word = acc_valid || feed_active;
+  assign feed_position = acc_valid ? 3'd0 : feed_count;
+  assign feed_half = feed_sum ? timer[0] : feed_position[0];
+  assign feed_lane = feed_position[2:1];
+  assign feed_valid = feed_sum || feed_word;
+  assign feed_start = feed_valid && !feed_half;
 
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      multiplier_a[p] = weight[p];
-      if (acc_empty[p]) begin
-        multiplier_b[p] = 32'd0;
-      end else if (feed_sum) begin
-        multiplier_b[p] = acc_l[p];
-      end else begin
-        multiplier_b[p] = acc_data[p][32 * lane_select +: 32];
+  // Answers come every eight cycles at the earliest, so the feed drains each word before the
+  // next one overwrites the input register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_count <= 3'd0;
+      feed_active <= 1'b0;
+    end else begin
+      if (acc_valid) begin
+        feed_count <= 3'd1;
+        feed_active <= 1'b1;
+      end else if (feed_active) begin
+        feed_count <= feed_count + 3'd1;
+        feed_active <= feed_count != 3'd7;
       end
     end
   end
 
-  for (genvar p = 0; p < PARTS; p++) begin : g_weigh
+  // operand registers in front of the multipliers
+  logic [1:0][31:0] operand;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (acc_empty[2 * feed_half + m]) begin
+        operand[m] <= 32'd0;
+      end else if (feed_sum) begin
+        operand[m] <= acc_l[2 * feed_half + m];
+      end else begin
+        operand[m] <= acc_data[2 * feed_half + m][32 * feed_lane +: 32];
+      end
+    end
+  end
+
+  // The weights rotate with every feed cycle, so each multiplier takes its weight straight from
+  // a register: slot 0 holds the weight of the half in the operand register. At rest slot 0
+  // holds the second half's weight, and a whole word or sum feed rotates an even number of times.
+  logic [1:0][1:0][31:0] weight;
+  logic [1:0][31:0]      product;
+
+  for (genvar m = 0; m < 2; m++) begin : g_weigh
     kva_fp32_mul #(.B_BITS(24)) u_weigh (
       .clk(clk),
-      .a(multiplier_a[p]),
-      .b(multiplier_b[p]),
-      .product(product[p])
+      .a(weight[m][0]),
+      .b(operand[m]),
+      .product(product[m])
     );
   end
 
-  // The third and fourth products wait for the chain of adds ahead of them.
-  logic [LAT_ADD-1:0][31:0]   product2_delay;
-  logic [2*LAT_ADD-1:0][31:0] product3_delay;
+  // The second half's products wait for the sums ahead of them.
+  logic [LAT_ADD-2:0][31:0]   product2_delay;
+  logic [2*LAT_ADD-2:0][31:0] product3_delay;
 
   always_ff @(posedge clk) begin
-    product2_delay <= {product2_delay[LAT_ADD-2:0], product[2]};
-    product3_delay <= {product3_delay[2*LAT_ADD-2:0], product[3]};
+    product2_delay <= {product2_delay[LAT_ADD-3:0], product[0]};
+    product3_delay <= {product3_delay[2*LAT_ADD-3:0], product[1]};
   end
 
-  // add chain, whose first adder also forms m - M
+  // chain valid pipe, set for the first half of each sum and element
+  logic [NUM_AT:1] chain_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_pipe <= '0;
+    end else begin
+      chain_pipe <= {chain_pipe[NUM_AT-1:1], feed_start};
+    end
+  end
+
+  // first adder, which also forms m - M for the weights
+  logic [1:0]  weight_index;
   logic [31:0] first_a;
   logic [31:0] first_b;
   logic [31:0] first_sum;
-  logic [31:0] second_sum;
-  logic [31:0] numerator;
-  logic [1:0]  weight_index;
 
   assign first_a = (state == M_WEIGHT) ? acc_m[weight_index] : product[0];
   assign first_b = (state == M_WEIGHT) ? {!maximum[31], maximum[30:0]} : product[1];
@@ -124,17 +167,22 @@ module kva_merge
     .sum(first_sum)
   );
 
+  // The second adder adds the third product to the first sum and, three cycles later, the
+  // fourth product to that. Words start every eight cycles, so the two uses fall in cycles of
+  // opposite parity and never meet.
+  logic        second_turn;
+  logic [31:0] second_a;
+  logic [31:0] second_b;
+  logic [31:0] numerator;
+
+  assign second_turn = chain_pipe[SECOND_AT];
+  assign second_a = second_turn ? first_sum : numerator;
+  assign second_b = second_turn ? product2_delay[LAT_ADD-2] : product3_delay[2*LAT_ADD-2];
+
   kva_fp32_add u_second (
     .clk(clk),
-    .a(first_sum),
-    .b(product2_delay[LAT_ADD-1]),
-    .sum(second_sum)
-  );
-
-  kva_fp32_add u_third (
-    .clk(clk),
-    .a(second_sum),
-    .b(product3_delay[2*LAT_ADD-1]),
+    .a(second_a),
+    .b(second_b),
     .sum(numerator)
   );
 
@@ -147,10 +195,10 @@ module kva_merge
     .result(exponential)
   );
 
-  // reciprocal of Lsum
+  // reciprocal of Lsum, which holds until the next step's start
   logic        recip_start;
   logic        recip_done;
-  logic [31:0] recip_result;
+  logic [31:0] reciprocal;
 
   assign recip_start = (state == M_SUM) && (timer == 6'(NUM_AT));
 
@@ -160,7 +208,7 @@ module kva_merge
     .start(recip_start),
     .x(numerator),
     .done(recip_done),
-    .result(recip_result)
+    .result(reciprocal)
   );
 
   // scaling and rounding
@@ -179,67 +227,44 @@ module kva_merge
     .rounded(rounded)
   );
 
-  // valid pipe of the readout lanes
+  // element valid pipe from the feed to the rounded output
   logic [OUT_AT:1] lane_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_pipe <= '0;
     end else begin
-      lane_pipe <= {lane_pipe[OUT_AT-1:1], feed_valid && !feed_sum};
+      lane_pipe <= {lane_pipe[OUT_AT-1:1], feed_word && !feed_half};
     end
   end
 
-  // readout requests
+  // Requests leave only when the read timer is 0, every eight cycles, so answers and the
+  // second adder's turns keep one parity. Each word holds a credit until its beat has left.
+  logic [2:0] read_timer;
   logic [4:0] word_count;
-  logic [1:0] request_gap;
   logic [3:0] words_outstanding;
   logic       request;
   logic       beat_leaves;
+  logic       beat_push;
+  logic [3:0] beat_count;
 
   assign beat_leaves = res_tvalid && res_tready;
-  assign request = (state == M_READ) && (request_gap == 2'd0) && (words_outstanding < 4'(CREDIT_WORDS));
+  assign request = (state == M_READ) && (read_timer == 3'd0) && (words_outstanding < 4'(CREDIT_WORDS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_req <= 1'b0;
       acc_addr <= 5'd0;
       words_outstanding <= 4'd0;
-      request_gap <= 2'd0;
+      read_timer <= 3'd0;
     end else begin
       acc_req <= request;
       if (request) begin
         acc_addr <= word_count;
       end
       words_outstanding <= words_outstanding + 4'(request) - (beat_leaves ? 4'd2 : 4'd0);
-      if (request) begin
-        request_gap <= 2'd3;
-      end else if (request_gap != 2'd0) begin
-        request_gap <= request_gap - 2'd1;
-      end
+      read_timer <= (state == M_READ) ? read_timer + 3'd1 : 3'd0;
     end
-  end
-
-  // Answers come every four cycles at the earliest, so one lane a cycle drains each word
-  // before the next overwrites the input register.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane <= 2'd0;
-      lane_active <= 1'b0;
-    end else begin
-      if (acc_valid) begin
-        lane <= 2'd1;
-        lane_active <= 1'b1;
-      end else if (lane_active) begin
-        lane <= lane + 2'd1;
-        lane_active <= lane != 2'd3;
-      end
-    end
-  end
-
-  always_comb begin
-    feed_sum = (state == M_SUM) && (timer == 6'd0);
-    feed_valid = feed_sum || acc_valid || lane_active;
   end
 
   // merge sequence
@@ -278,11 +303,6 @@ module kva_merge
 
         M_WEIGHT: begin
           weight_index <= weight_index + 2'd1;
-          for (int p = 0; p < PARTS; p++) begin
-            if (timer == 6'(WEIGHT_AT + p)) begin
-              weight[p] <= acc_empty[p] ? 32'd0 : exponential;
-            end
-          end
           if (timer == 6'(WEIGHT_AT + PARTS - 1)) begin
             state <= M_SUM;
             timer <= 6'd0;
@@ -297,7 +317,6 @@ module kva_merge
 
         M_RECIP: begin
           if (recip_done) begin
-            reciprocal <= recip_result;
             state <= M_READ;
             word_count <= 5'd0;
           end
@@ -313,7 +332,7 @@ module kva_merge
         end
 
         M_DRAIN: begin
-          if (!lane_active && !acc_valid && lane_pipe == '0 && !acc_req) begin
+          if (beat_push && beat_count == 4'd15) begin
             state <= M_WAIT;
           end
         end
@@ -323,19 +342,39 @@ module kva_merge
     end
   end
 
-  // beat packing
-  logic [6:0][15:0] pack;
-  logic [2:0]       pack_count;
-  logic [3:0]       beat_count;
-  logic             beat_push;
-  logic [128:0]     beat_word;
+  // weight slots: w0 and w1 rest in slot 1, w2 and w3 in slot 0
+  always_ff @(posedge clk) begin
+    if (state == M_WEIGHT) begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (timer == 6'(WEIGHT_AT + p)) begin
+          weight[p % 2][1 - p / 2] <= acc_empty[p] ? 32'd0 : exponential;
+        end
+      end
+    end else if (feed_valid) begin
+      for (int m = 0; m < 2; m++) begin
+        weight[m] <= {weight[m][0], weight[m][1]};
+      end
+    end
+  end
+
+  // result buffer, filled one output at a time
+  logic [BUFFER_BEATS-1:0][127:0] buffer;
+  logic [BUFFER_BEATS-1:0]        buffer_last;
+  logic       buffer_write_pointer;
+  logic       buffer_read_pointer;
+  logic [1:0] buffer_count;
+  logic [2:0] pack_count;
+  logic       buffer_pop;
 
   assign beat_push = lane_pipe[OUT_AT] && (pack_count == 3'd7);
-  assign beat_word = {beat_count == 4'd15, rounded, pack[6], pack[5], pack[4], pack[3], pack[2], pack[1], pack[0]};
+  assign buffer_pop = (buffer_count != 2'd0) && (!res_tvalid || res_tready);
 
   always_ff @(posedge clk) begin
     if (lane_pipe[OUT_AT]) begin
-      pack[pack_count] <= rounded;
+      buffer[buffer_write_pointer][16 * pack_count +: 16] <= rounded;
+    end
+    if (beat_push) begin
+      buffer_last[buffer_write_pointer] <= beat_count == 4'd15;
     end
   end
 
@@ -343,44 +382,23 @@ module kva_merge
     if (rst) begin
       pack_count <= 3'd0;
       beat_count <= 4'd0;
-    end else if (lane_pipe[OUT_AT]) begin
-      pack_count <= pack_count + 3'd1;
-      if (pack_count == 3'd7) begin
-        beat_count <= beat_count + 4'd1;
-      end
-    end
-  end
-
-  // result buffer
-  logic [BUFFER_BEATS-1:0][128:0] buffer;
-  logic [1:0] buffer_write_pointer;
-  logic [1:0] buffer_read_pointer;
-  logic [2:0] buffer_count;
-  logic       buffer_pop;
-
-  assign buffer_pop = (buffer_count != 3'd0) && (!res_tvalid || res_tready);
-
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      buffer[buffer_write_pointer] <= beat_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_write_pointer <= 2'd0;
-      buffer_read_pointer <= 2'd0;
-      buffer_count <= 3'd0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+      buffer_count <= 2'd0;
       res_tvalid <= 1'b0;
       step_retire <= 1'b0;
     end else begin
+      if (lane_pipe[OUT_AT]) begin
+        pack_count <= pack_count + 3'd1;
+      end
       if (beat_push) begin
-        buffer_write_pointer <= buffer_write_pointer + 2'd1;
+        beat_count <= beat_count + 4'd1;
+        buffer_write_pointer <= !buffer_write_pointer;
       end
       if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer + 2'd1;
+        buffer_read_pointer <= !buffer_read_pointer;
       end
-      buffer_count <= buffer_count + 3'(beat_push) - 3'(buffer_pop);
+      buffer_count <= buffer_count + 2'(beat_push) - 2'(buffer_pop);
       if (buffer_pop) begin
         res_tvalid <= 1'b1;
       end else if (res_tready) begin
@@ -392,7 +410,8 @@ module kva_merge
 
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
-      {res_tlast, res_tdata} <= buffer[buffer_read_pointer];
+      res_tdata <= buffer[buffer_read_pointer];
+      res_tlast <= buffer_last[buffer_read_pointer];
     end
   end
 
