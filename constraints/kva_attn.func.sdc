@@ -1,8 +1,9 @@
 # kva_attn, functional mode
 set period 851
-# The scan ports carry no data in functional use. They are timed with no outside share, which
-# holds the chain ends that cross the die to the period without asking for the tester's 40%.
-set scan_share 0
+# The scan ports carry no data in functional use, since the test controller holds them while
+# scan_en is low. A nominal 5% share keeps them timed without asking the chain ends that cross
+# the die for the tester's 40%.
+set scan_share 0.05
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

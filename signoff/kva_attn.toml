@@ -35,12 +35,12 @@ modes = ["shift"]
 input_pct = [0, 35]
 output_pct = [0, 35]
 
-# Scan ports carry no data in functional use and BIST, and the tester's 40% in shift.
+# Scan ports carry no data in functional use and BIST (a nominal 5%), and the tester's 40% in shift.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "bist"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

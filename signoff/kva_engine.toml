@@ -25,8 +25,8 @@ sdc = ["constraints/kva_engine.shift.sdc"]
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "bist"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 [[timing.port]]
 name = ["axi_*"]
