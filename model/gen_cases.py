@@ -436,7 +436,8 @@ def cancelling_codes(rng, weights):
 
     Element e sums token e and two others, with codes chosen so that the sum is between 2^-21
     and 2^-16 of its largest product and no product is below a sixteenth of it. One unit in the
-    last place of any of these weights then moves the output by about its BF16 rounding or more.
+    last place of a weight whose product is near the largest then moves the output by about its
+    BF16 rounding or more.
     """
     tokens = len(weights)
     signed = np.concatenate([E2M1_MAGNITUDES, -E2M1_MAGNITUDES])
