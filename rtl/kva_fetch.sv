@@ -1,13 +1,16 @@
 // Read data steering and fill distribution
 //
-// Each read beat is steered by RID into its partition's 512-bit holding register and sent on
-// that partition's fill port as four 128-bit beats, low quarter first. Ahead of each burst we
+// Each read beat is steered by RID into its partition's holding register and sent on that
+// partition's fill port as four 128-bit beats, low quarter first. Ahead of each burst we
 // send a header beat built from the burst's descriptor, which the walker queued per partition
 // in issue order; reads of one ID return in order, so the oldest descriptor always belongs to
 // the next data of that ID, and RLAST ends its burst. A descriptor keeps only the step and the
 // page, and the header's first position and token count are formed from the step queue as the
 // header leaves. RREADY is a register that is high only while all four holding registers are
-// free, so it never waits on RID.
+// free, so it never waits on RID, and so at most one beat waits in the unit at any time. A
+// holding register keeps quarters 1 to 3; the first quarter goes straight to the fill port
+// when the port is free, and otherwise waits in one first-quarter register that all four
+// partitions share.
 module kva_fetch
   import kva_pkg::*;
 (
@@ -58,6 +61,9 @@ module kva_fetch
   end
 
   logic [PARTS-1:0] free_next;
+  logic [PARTS-1:0] park;
+  logic [PARTS-1:0] first_waiting;
+  logic [127:0]     first_quarter;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     // descriptor queue
@@ -91,7 +97,8 @@ module kva_fetch
     logic         arriving;
     logic         hold_valid;
     logic         hold_last;
-    logic [511:0] hold_data;
+    logic [2:0][127:0] hold_data;
+    logic [127:0] quarter_data;
     logic [1:0]   quarter;
     logic         header_sent;
     logic         descriptor_ready;
@@ -107,14 +114,26 @@ module kva_fetch
     assign send_header = advance && !header_sent && descriptor_ready;
     assign send_quarter = advance && header_sent && hold_valid;
     assign send_direct = advance && header_sent && !hold_valid && arriving;
+    assign park[p] = arriving && !send_direct;
     assign burst_end = send_quarter && quarter == 2'd3 && hold_last;
     assign free_next[p] = !hold_valid || (send_quarter && quarter == 2'd3);
+    assign first_waiting[p] = hold_valid && quarter == 2'd0;
 
     always_ff @(posedge clk) begin
       if (arriving) begin
-        hold_data <= axi_rdata;
+        hold_data <= axi_rdata[511:128];
         hold_last <= axi_rlast;
       end
+    end
+
+    // quarter to send, the first one from the shared register
+    always_comb begin
+      case (quarter)
+        2'd1: quarter_data = hold_data[0];
+        2'd2: quarter_data = hold_data[1];
+        2'd3: quarter_data = hold_data[2];
+        default: quarter_data = first_quarter;
+      endcase
     end
 
     // The header goes out as soon as the previous burst of this partition is delivered, often
@@ -168,13 +187,23 @@ module kva_fetch
         fill_data[p] <= {64'd0, head_position, 18'd0, head_tokens, 6'd0, head[1], head[0]};
       end else if (send_quarter) begin
         fill_header[p] <= 1'b0;
-        fill_data[p] <= hold_data[128 * quarter +: 128];
+        fill_data[p] <= quarter_data;
       end else if (send_direct) begin
         fill_header[p] <= 1'b0;
         fill_data[p] <= axi_rdata[127:0];
       end
     end
   end
+
+  // shared first quarter; no beat arrives while one waits here, since its holding register is
+  // not free before quarter 3 leaves
+  always_ff @(posedge clk) begin
+    if (|park) begin
+      first_quarter <= axi_rdata[127:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) beat_taken |-> first_waiting == '0);
 
   // A beat arriving now fills a holding register, so RREADY drops for the next cycle.
   always_ff @(posedge clk) begin
