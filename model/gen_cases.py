@@ -498,27 +498,33 @@ def case_numerics():
         set_page_values(frame, codes[32 * k:32 * k + 32], np.full((32, 4), 127))
     case.load_pages(0, numbers)
     case.run(0, 0, 0, length, pos0, 0x7_0000_0000)
-    case.notes.append(f"step 0: every output is three products that cancel to 2^{np.log2(depths).max():.1f} "
+    case.notes.append(f"every output is three products that cancel to 2^{np.log2(depths).max():.1f} "
                       f"of the largest or less (median 2^{np.log2(np.median(depths)):.1f})")
+    return case
 
-    # the ends of the scale range: products and sums that saturate or flush
-    ends = frames_for(case, 3)
-    extreme = np.array([254, 253, 252, 1, 2, 3])
-    for number in ends[1:]:
-        row_scales = case.rng.choice(extreme, (32, 4))
+
+def case_ranges():
+    case = Case("ranges", 21)
+    load_all(case)
+    numbers = frames_for(case, 3)
+
+    # one token whose values saturate to FLT_MAX or sit at 2^-126
+    set_page_values(case.frames[numbers[0]], np.tile(np.array([7, 6, 5, 3, 15, 12, 9, 2], dtype=np.uint8), (32, 16)),
+                    np.tile(np.array([254, 253, 1, 2]), (32, 1)))
+
+    # scales at both ends of the range, so products and sums saturate and flush
+    for number in numbers[1:]:
+        row_scales = case.rng.choice(np.array([254, 253, 252, 1, 2, 3]), (32, 4))
         # no zero codes, so every element takes part
         row_codes = case.rng.integers(1, 16, (32, 128)).astype(np.uint8)
         row_codes[row_codes == 8] = 9
         set_page_values(case.frames[number], row_codes, row_scales)
-    single = case.frames[ends[0]]
-    set_page_values(single, np.tile(np.array([7, 6, 5, 3, 15, 12, 9, 2], dtype=np.uint8), (32, 16)),
-                    np.tile(np.array([254, 253, 1, 2]), (32, 1)))
-    case.load_pages(8, [ends[0]])
-    case.load_pages(9, ends[1:])
-    case.run(0, 0, 8, 1, 5, 0x7_0010_0000)
-    case.run(0, 0, 9, 40, 123, 0x7_0020_0000)
-    case.notes.append("step 1: one token whose values saturate to FLT_MAX and reach 2^-126")
-    case.notes.append("step 2: 40 tokens with scales 252 to 254 and 1 to 3, whose sums saturate and flush")
+
+    case.load_pages(0, numbers)
+    case.run(0, 0, 0, 1, 5, 0x7_0010_0000)
+    case.run(0, 0, 1, 40, 123, 0x7_0020_0000)
+    case.notes.append("step 0: one token whose values saturate to FLT_MAX and reach 2^-126")
+    case.notes.append("step 1: 40 tokens with scales 252 to 254 and 1 to 3, whose sums saturate and flush")
     return case
 
 
@@ -533,6 +539,7 @@ CASES = {
     "reset_b": lambda: case_reset("reset_b", 18, 2),
     "bist": case_bist,
     "numerics": case_numerics,
+    "ranges": case_ranges,
 }
 
 
