@@ -1,17 +1,26 @@
-# Abstract of the placed partition for the top: its LEF and the timing view of one corner
+# Abstract of the partition for the top: its LEF and the timing view of one corner
 # The view is written from constraints without the driving cell, which would otherwise count
 # into every arc, and in a session with this corner alone, so that no other corner's
 # clock-to-output leaks into it.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RESULTS_DIR)
+set corner $::env(CORNERS)
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 set ::kva_abstract 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-set corner $::env(CORNERS)
+# A routed source is timed on its propagated tree and extracted wires, a placed one on ideal
+# clocks and estimates.
+if {$::env(ABSTRACT_SOURCE) eq "final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_spef $build/final/$corner.spef
+} else {
+    read_sdc $::env(SDC_FILE)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $build/views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$::env(DESIGN_NAME).lef

@@ -1,8 +1,9 @@
 # Stages of one level, each redone only when the content of its inputs changes
+BUILD_DIR ?= build
 include tools/tools.mk
 include flow/$(LEVEL).mk
 
-export RESULTS_DIR ?= build/$(LEVEL)
+export RESULTS_DIR ?= $(BUILD_DIR)/$(LEVEL)
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export SDC_FILE = constraints/$(LEVEL).func.sdc
@@ -58,25 +59,121 @@ place: pdn
 	    --outputs $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/place.def \
 	    -- $(PNR) flow/place.tcl
 
-# Abstract views for the top, from the partition's placed database: one session a corner.
-ABSTRACT_SOURCE ?= place
+CTS_VARIABLES = $(PLACE_VARIABLES) CTS_TCL CTS_BUFFERS TREE_CLOCKS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW \
+    CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_TAP_GAP
+
+.PHONY: cts
+cts: place
+	$(STAGE) --stage $(LEVEL).cts --stamp $(RESULTS_DIR)/cts.stamp --log $(LOG_DIR)/cts.log \
+	    --variables $(CTS_VARIABLES) \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/place.odb flow/cts.tcl flow/$(CTS_TCL) flow/libraries.tcl flow/report.tcl \
+	    --outputs $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def \
+	    -- $(PNR) flow/cts.tcl
+
+GRT_VARIABLES = $(CTS_VARIABLES) ROUTING_ADJUSTMENTS GRT_ITERATIONS
+
+.PHONY: grt
+grt: cts
+	$(STAGE) --stage $(LEVEL).grt --stamp $(RESULTS_DIR)/grt.stamp --log $(LOG_DIR)/grt.log \
+	    --variables $(GRT_VARIABLES) \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/cts.odb flow/grt.tcl flow/libraries.tcl flow/report.tcl \
+	    --outputs $(RESULTS_DIR)/grt.odb $(RESULTS_DIR)/grt.def \
+	    -- $(PNR) flow/grt.tcl
+
+ROUTE_VARIABLES = $(GRT_VARIABLES) DETAILED_ROUTE_ITERATIONS
+
+.PHONY: route
+route: grt
+	$(STAGE) --stage $(LEVEL).route --stamp $(RESULTS_DIR)/route.stamp --log $(LOG_DIR)/route.log \
+	    --variables $(ROUTE_VARIABLES) \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/grt.odb flow/route.tcl flow/libraries.tcl flow/report.tcl \
+	    --outputs $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/route.def \
+	    -- $(PNR) flow/route.tcl
+
+FINAL_VARIABLES = $(ROUTE_VARIABLES) FILL_CELLS VIEW_CORNERS
+export VIEW_CORNERS = ss tt ff
+
+.PHONY: fill finish gds final
+fill: route
+	$(STAGE) --stage $(LEVEL).fill --stamp $(RESULTS_DIR)/fill.stamp --log $(LOG_DIR)/fill.log \
+	    --variables $(FINAL_VARIABLES) \
+	    --inputs $(RESULTS_DIR)/route.odb flow/fill.tcl flow/libraries.tcl \
+	    --outputs $(RESULTS_DIR)/fill.odb $(RESULTS_DIR)/fill.def \
+	    -- $(PNR) flow/fill.tcl
+
+finish: fill
+	$(STAGE) --stage $(LEVEL).finish --stamp $(RESULTS_DIR)/finish.stamp --log $(LOG_DIR)/finish.log \
+	    --variables $(FINAL_VARIABLES) \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/fill.odb flow/finish.tcl flow/libraries.tcl flow/report.tcl \
+	    --outputs $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final/final.v \
+	        $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef) \
+	    -- $(PNR) flow/finish.tcl
+
+# GDS of the level, merged by KLayout from the final DEF, the kit's cell layouts and each block's
+# own GDS. The memories have no layout and stay black boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
+GDS_CELLS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+gds: finish
+	$(STAGE) --stage $(LEVEL).gds --stamp $(RESULTS_DIR)/gds.stamp --log $(LOG_DIR)/gds.log \
+	    --variables GDS_ALLOW_EMPTY \
+	    --inputs $(RESULTS_DIR)/final.def flow/gds_merge.py $(GDS_LEFS) $(GDS_CELLS) $(BLOCK_GDS) \
+	    --outputs $(RESULTS_DIR)/final.gds \
+	    -- klayout -b -r flow/gds_merge.py -rd in_def=$(RESULTS_DIR)/final.def -rd top=$(DESIGN_NAME) \
+	        -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" -rd blocks="$(BLOCK_GDS)" \
+	        -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/final.gds
+
+# Hand-off views from the routed database: the LEF and one Liberty view a corner, each corner in
+# a session of its own. ABSTRACT_SOURCE = place gives early views from the placed database.
+ABSTRACT_SOURCE ?= final
 export ABSTRACT_SOURCE
+ABSTRACT_STAGE = $(if $(filter final,$(ABSTRACT_SOURCE)),finish,$(ABSTRACT_SOURCE))
+ABSTRACT_INPUTS = $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb \
+    $(if $(filter final,$(ABSTRACT_SOURCE)),$(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef))
 .PHONY: abstract
-abstract: $(ABSTRACT_SOURCE)
+abstract: $(ABSTRACT_STAGE)
 	mkdir -p $(RESULTS_DIR)/views
-	for corner in ss ff tt; do \
+	for corner in $(VIEW_CORNERS); do \
 	    CORNERS=$$corner $(STAGE) --stage $(LEVEL).abstract.$$corner --stamp $(RESULTS_DIR)/views/$$corner.stamp \
-	        --log $(LOG_DIR)/abstract.$$corner.log --variables CORNERS $(PLACE_VARIABLES) \
-	        --inputs $(CONSTRAINTS) $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/libraries.tcl \
+	        --log $(LOG_DIR)/abstract.$$corner.log --variables CORNERS ABSTRACT_SOURCE $(FINAL_VARIABLES) \
+	        --inputs $(CONSTRAINTS) $(ABSTRACT_INPUTS) flow/abstract.tcl flow/libraries.tcl \
 	        --outputs $(RESULTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib \
+	            $$([ $$corner = ss ] && echo $(RESULTS_DIR)/views/$(DESIGN_NAME).lef) \
 	        -- $(PNR) flow/abstract.tcl || exit 1; \
 	done
 
-# Picture of the placed level for the documents, drawn by OpenROAD from the DEF. Cells show only
-# at a few pixels a row, so the level is drawn at IMAGE_WIDTH and reduced to a small PNG.
+# routed level handed off: GDS and views
+final: gds abstract
+
+# Clock skew and insertion delay of the routed level, one session a corner; at a level with
+# blocks, also flat with the blocks' own routed netlists and parasitics.
+.PHONY: clock-report print-%
+clock-report: finish
+	for corner in $(VIEW_CORNERS); do \
+	    CORNERS=$$corner CLOCK_REPORT_SCOPE=level $(PNR) flow/clock_report.tcl \
+	        > $(LOG_DIR)/clock.level.$$corner.log 2>&1 || { tail $(LOG_DIR)/clock.level.$$corner.log; exit 1; }; \
+	    if [ -n "$(BLOCKS)" ]; then \
+	        CORNERS=$$corner CLOCK_REPORT_SCOPE=flat BLOCK_LIBS= BLOCK_DIR=$(BUILD_DIR)/$(BLOCKS) \
+	        MACROS="$(MACROS) $$($(MAKE) -s -f flow/flow.mk LEVEL=$(BLOCKS) print-MACROS)" \
+	        $(PNR) flow/clock_report.tcl > $(LOG_DIR)/clock.flat.$$corner.log 2>&1 \
+	        || { tail $(LOG_DIR)/clock.flat.$$corner.log; exit 1; }; \
+	    fi; \
+	done
+	cat $(REPORTS_DIR)/clock.*.txt
+
+print-%:
+	@echo $($*)
+
+# Picture of a placed or routed level for the documents, drawn by OpenROAD from the DEF of
+# IMAGE_STAGE (place or final). Cells show only at a few pixels a row, so the level is drawn at
+# IMAGE_WIDTH and reduced to a small PNG.
+IMAGE_STAGE ?= place
+IMAGE_SOURCE = $(if $(filter final,$(IMAGE_STAGE)),finish,$(IMAGE_STAGE))
 .PHONY: image
-image: place
+image: $(IMAGE_SOURCE)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/place.def IMAGE_PNG=$(RESULTS_DIR)/place.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(RESULTS_DIR)/$(IMAGE_STAGE).png \
 	    openroad -threads $(NUM_CORES) -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
-	magick $(RESULTS_DIR)/place.png -resize 800x -colors 16 doc/images/$(LEVEL)_place.png
+	magick $(RESULTS_DIR)/$(IMAGE_STAGE).png -resize 800x -colors 16 doc/images/$(LEVEL)_$(IMAGE_STAGE).png

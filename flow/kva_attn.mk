@@ -55,5 +55,34 @@ export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# clock tree
+# Clock wires are estimated as M5, where the tree's long wires route. Slew is held under the
+# sign-off's 60 ps at the typical corner with room for the routed wires. LVT buffers give the
+# tree about 260 ps of insertion at SS where the default RVT ones gave 370, which halved the
+# hold buffers, since the derates act on less uncommon clock path.
+export CTS_TCL = kva_attn.cts.tcl
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export TREE_CLOCKS = clk
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 45
+
+# global route
+# The stock share of 0.25 on every layer; M2 and M3 carry the cells' pin access.
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+export GRT_ITERATIONS = 60
+
+# detailed route
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# fill and GDS
+# Fillers come in each threshold flavour, since each keeps its neighbours' implant; the memories
+# ship no layout, so their cells stay empty in the GDS.
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT),FILLER_ASAP7_75t_$(vt:VT=) FILLERxp5_ASAP7_75t_$(vt:VT=))
+export GDS_ALLOW_EMPTY = fake.*
+export BLOCK_GDS = 
+
 # picture
 export IMAGE_WIDTH = 1000

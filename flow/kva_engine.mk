@@ -3,9 +3,9 @@
 export DESIGN_NAME = kva_engine
 export MACROS = fakeram_256x128 fakeram7_256x32
 export BLOCKS = kva_attn
-export BLOCK_LEFS = build/kva_attn/views/kva_attn.lef
-export BLOCK_LIBS = ss build/kva_attn/views/kva_attn_ss.lib ff build/kva_attn/views/kva_attn_ff.lib \
-    tt build/kva_attn/views/kva_attn_tt.lib
+export BLOCK_LEFS = $(BUILD_DIR)/kva_attn/views/kva_attn.lef
+export BLOCK_LIBS = ss $(BUILD_DIR)/kva_attn/views/kva_attn_ss.lib ff $(BUILD_DIR)/kva_attn/views/kva_attn_ff.lib \
+    tt $(BUILD_DIR)/kva_attn/views/kva_attn_tt.lib
 
 # synthesis
 export SYNTH_USE_VT = LVT RVT
@@ -48,6 +48,34 @@ export SCAN_PORT_OFFSET = 64
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+# The trunk's buffers stand 35 um apart, which keeps each stage's edge sharp on M5 and up.
+export CTS_TCL = kva_engine.cts.tcl
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export TREE_CLOCKS = clk ring_clk
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 45
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 35
+export CLOCK_TAP_GAP = 2.0
+
+# global route
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export GRT_ITERATIONS = 60
+
+# detailed route
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# fill and GDS
+# Fillers come in each threshold flavour, since each keeps its neighbours' implant; the memories
+# ship no layout, so their cells stay empty in the GDS.
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT),FILLER_ASAP7_75t_$(vt:VT=) FILLERxp5_ASAP7_75t_$(vt:VT=))
+export GDS_ALLOW_EMPTY = fake.*
+export BLOCK_GDS = $(BUILD_DIR)/kva_attn/final.gds
 
 # picture
 export IMAGE_WIDTH = 2400

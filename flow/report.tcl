@@ -1,7 +1,9 @@
 # Figures of a stage for the run table: slack at both corners, area, utilization, SLVT share
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-estimate_parasitics -placement
+# Placed stages estimate their wires here; later stages have set their own parasitics.
+if {![info exists parasitics]} { set parasitics placement }
+if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
 
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,6 +14,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     set filled [expr {$filled + $area}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
@@ -28,6 +31,7 @@ set figures [dict create stage $stage \
     cell_area_um2 [format %.1f $cell_area] \
     utilization_pct [format %.2f [expr {100.0 * $filled / $core_area}]] \
     slvt_pct [format %.2f [expr {100.0 * $slvt / max($cells, 1)}]]]
+if {[info exists extra_figures]} { set figures [dict merge $figures $extra_figures] }
 set channel [open $reports/$stage.figures w]
 dict for {name value} $figures { puts $channel "$name $value" }
 close $channel
