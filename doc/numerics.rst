@@ -46,7 +46,8 @@ Decoded values
 ~~~~~~~~~~~~~~
 
 An FP4 value v is the E2M1 magnitude times 2^(s - 127), as an FP32 number with the code's sign.
-It is exact, flushed to zero of that sign below 2^-126 and saturated to FLT_MAX above it. Code
+It is exact, flushed to zero of that sign below 2^-126, and a value beyond the FP32 range
+saturates to 1.5 x 2^127, the largest FP32 number with two significant bits. Code
 0 and code 8 give +0.0 and -0.0. Every decoded value has at most 2 significant bits.
 
 Step arithmetic

@@ -121,7 +121,8 @@ def fp4_decode(code, scale):
     mantissa = np.where(exponent_code == 0, 0, low << 22)
     u = (sign << 31) | (exponent << 23) | mantissa
     u = np.where(exponent <= 0, sign << 31, u)
-    u = np.where(exponent >= 255, (sign << 31) | 0x7F7FFFFF, u)
+    # the largest FP32 value with two significant bits, which the value multiplier takes whole
+    u = np.where(exponent >= 255, (sign << 31) | 0x7F400000, u)
     u = np.where(field == 0, sign << 31, u)
     u = np.where(scale == 255, 0, u)
     return from_bits32(u.astype(np.uint32))

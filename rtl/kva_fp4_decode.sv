@@ -1,4 +1,4 @@
-// E2M1 value with its E8M0 row scale as an FP32 word, flushed and saturated
+// E2M1 value with its E8M0 row scale as an FP32 word, flushed and saturated to 1.5 x 2^127
 module kva_fp4_decode (
   input  logic [3:0]  code,
   input  logic [7:0]  scale,
@@ -19,7 +19,7 @@ module kva_fp4_decode (
     end else if (code[2:0] == 3'd0 || exponent == 10'd0 || exponent[9]) begin
       value = {sign, 31'd0};
     end else if (exponent >= 10'd255) begin
-      value = {sign, 31'h7F7FFFFF};
+      value = {sign, 31'h7F400000};
     end else begin
       value = {sign, exponent[7:0], (exponent_code != 2'd0) & code[0], 22'd0};
     end
