@@ -90,9 +90,9 @@
       "+test=loads",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=ring +sram_fault=u_st +fault_index=0,8,16,24,32,33,34,35,36",
+      "+test=ring +sram_fault=u_st +fault_index=0,8,16,24,32-36",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_attn2.u_value.g_code[1] +fault_index=18",
+      "+test=bist_fault +sram_fault=u_value +fault_index=1-7,9-15,17-23,25-31",
       "+test=nan_start +sram_init_nan"
     ]
   },
