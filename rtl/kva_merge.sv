@@ -3,12 +3,12 @@
 // Once all four partitions have reported step_done we take the largest m of the non-empty
 // partitions, weigh each partition by w = exp(m - M), form Lsum = sum w l through the same
 // multiply and add chain that later forms each output, and start the reciprocal of Lsum. We
-// then read accumulator words 0 to 31 from the partitions in lockstep, one word every eight
-// cycles, and feed each element to two multipliers over two cycles, partitions 0 and 1 first
-// and 2 and 3 second. One adder forms the first sum and a second adder takes the other two in
-// alternate cycles, so the order of the additions is the specification's. The outputs are
-// scaled by 1/Lsum, rounded to BF16 and packed into a two-beat result buffer. Requests wait for
-// room in that buffer, so back-pressure on the result stream never drops data in flight.
+// then read accumulator words 0 to 31 in lockstep, one every eight cycles, and feed each element
+// over two cycles to two multipliers (partitions 0 and 1, then 2 and 3), one adder for the first
+// sum and a second adder that takes the other two in alternate cycles, which keeps the
+// specification's order of additions. The outputs are scaled by 1/Lsum, rounded to BF16 and
+// packed into a two-beat result buffer, and requests wait for room in it, so back-pressure on
+// the result stream never drops data in flight.
 module kva_merge
   import kva_pkg::*;
 (
