@@ -61,13 +61,21 @@ set_output_delay {*}$ring_outside -max [expr {$scan_share * $ring_period}] [get_
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[71]}]
 
 # asynchronous resets
-# Both resets assert without a clock, through the synchronizers' asynchronous clears. We time
-# those clear arcs so that the bound below also covers the valid and ready outputs, which the
-# asserted synchronizer forces low: every path from a reset pin must settle within one main
-# period, and none has a hold check, since the release is synchronous to each domain.
+# Both resets assert without a clock, through the synchronizers' asynchronous clears, and we time
+# those clear arcs. None has a hold check, since the release is synchronous to each domain.
 set sta_preset_clear_arcs_enabled 1
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The asserted main synchronizer forces the valid and ready outputs low, which must happen
+# within one main period so that no transfer completes on the next edge.
+set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {axi_arvalid axi_rready cmd_tready res_tvalid}]
+
+# Elsewhere an asserted reset only has to reach the synchronous resets of its registers while it
+# is still held. Both resets are held low for at least four cycles of their own clock, so four
+# main periods bound these paths.
+set reset_bound [expr {4 * $main_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # The ring node's outputs, which a reset forces low, are read by the test controller on ring_clk,
 # so that path is bounded by one ring period less the 40% outside, as the other ring outputs are.

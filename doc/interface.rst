@@ -126,7 +126,10 @@ Top-level ports
 Clocks and resets
 -----------------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. Every
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It must be
+held low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk``
+cycles, so that the asserted reset reaches every register's synchronous reset before it is
+released. Every
 valid and ready output (``axi_arvalid``, ``axi_rready``, ``cmd_tready``, ``res_tvalid``) is
 forced low from the asynchronously asserted synchronizer output, so no transfer completes on
 the edge where the reset arrives. These outputs stay low until the logic behind them is out
