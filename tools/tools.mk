@@ -2,6 +2,8 @@
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -threads $(NUM_CORES) -no_splash -exit
+export LAYOUT_HOOK = tools/hooks/layout.tcl
+export ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
 
 # every outside tool that the flow and the checks call; a missing one stops the run
 TOOLS_USED = gatesyn laypnr poppy eqcheck openroad signoff verilator python3
