@@ -81,6 +81,19 @@ if {[llength $::env(BLOCKS)]} {
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
+# track offsets
+# The kit puts M4 tracks 12 nm and M6 tracks 16 nm off the die's edge. A partition that is
+# mirrored about x at the top would then have either its M4 or its M6 pins between the top's
+# tracks, so every level moves the tracks of TRACK_OFFSETS, keeping their pitches.
+foreach {layer_name offset} $::env(TRACK_OFFSETS) {
+    set grid [$block findTrackGrid [[$db getTech] findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_pitch
+    lassign [$grid getGridPatternY 0] y_origin y_count y_pitch
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $layer_name -x_offset [expr {($x_origin % $x_pitch) / double($dbu)}] -x_pitch [expr {$x_pitch / double($dbu)}] \
+        -y_offset $offset -y_pitch [expr {$y_pitch / double($dbu)}]
+}
+
 # macros
 source [file join [file dirname [info script]] $::env(MACRO_PLACEMENT_TCL)]
 

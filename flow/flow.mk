@@ -12,14 +12,22 @@ export SCAN_PORT_OFFSET ?= 0
 NUM_CORES ?= 8
 export NUM_CORES
 
+# Both levels move the M6 tracks to 12 nm off the die's edge, as M4's are, so that the
+# partition's pins on both layers meet the top's tracks in every orientation.
+export TRACK_OFFSETS = M6 0.012
+
 STAGE = python3 flow/stage.py
 CONSTRAINTS = $(wildcard constraints/$(LEVEL).*.sdc)
+
+# Every layout stage reads the timing libraries, the blocks' views among them, and the tool's own
+# settings for layout.
+LIBRARIES = flow/libraries.tcl $(filter-out ss ff tt,$(BLOCK_LIBS)) $(LAYOUT_HOOK) $(ROUTED_REPAIR_HOOK)
 
 # Each stage is keyed on the settings that it reads, so a change to a later stage's settings
 # leaves the earlier stages as they are.
 SYNTH_VARIABLES = DESIGN_NAME MACROS BLOCKS SYNTH_USE_VT DONT_USE_CELLS SYNTH_EFFORT
-FLOORPLAN_VARIABLES = $(SYNTH_VARIABLES) ASAP7_USE_VT BLOCK_LEFS BLOCK_LIBS CORE_UTILIZATION PLACE_GROWTH CORE_ASPECT_RATIO CORE_MARGIN \
-    DIE_MARGIN_X DIE_MARGIN_Y CHANNEL_WIDTH MACRO_PLACEMENT_TCL MACRO_KEEPOUT MACRO_CHANNEL TAP_CELL_NAME TAP_DISTANCE \
+FLOORPLAN_VARIABLES = $(SYNTH_VARIABLES) TRACK_OFFSETS ASAP7_USE_VT BLOCK_LEFS BLOCK_LIBS CORE_UTILIZATION PLACE_GROWTH CORE_ASPECT_RATIO CORE_MARGIN \
+    DIE_MARGIN_X DIE_MARGIN_Y CHANNEL_WIDTH MACRO_PLACEMENT_TCL MACRO_KEEPOUT MACRO_CHANNEL BASIS_CORRIDOR TAP_CELL_NAME TAP_DISTANCE \
     IO_CONSTRAINTS IO_PLACER_H IO_PLACER_V IO_CLOCK_OFFSET IO_CORNER_BAND IO_FUNCTIONAL_SPAN IO_MOUTH_SPAN \
     PDN_STRAP_PITCH PDN_M6_OFFSET PDN_M6_WIDTH PDN_M6_SPACING
 PDN_VARIABLES = $(FLOORPLAN_VARIABLES) PDN_TCL BUMP_PITCH
@@ -40,22 +48,22 @@ synth:
 floorplan: synth
 	$(STAGE) --stage $(LEVEL).floorplan --stamp $(RESULTS_DIR)/floorplan.stamp --log $(LOG_DIR)/floorplan.log \
 	    --variables $(FLOORPLAN_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(NETLIST) $(BLOCK_LEFS) $(filter-out ss ff tt,$(BLOCK_LIBS)) \
-	        flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/$(MACRO_PLACEMENT_TCL) flow/$(IO_CONSTRAINTS) \
+	    --inputs $(CONSTRAINTS) $(NETLIST) $(BLOCK_LEFS) \
+	        flow/floorplan.tcl $(LIBRARIES) flow/scan_swap.tcl flow/$(MACRO_PLACEMENT_TCL) flow/$(IO_CONSTRAINTS) \
 	    --outputs $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def \
 	    -- $(PNR) flow/floorplan.tcl
 
 pdn: floorplan
 	$(STAGE) --stage $(LEVEL).pdn --stamp $(RESULTS_DIR)/pdn.stamp --log $(LOG_DIR)/pdn.log \
 	    --variables $(PDN_VARIABLES) \
-	    --inputs $(RESULTS_DIR)/floorplan.odb flow/pdn.tcl flow/libraries.tcl flow/$(PDN_TCL) \
+	    --inputs $(RESULTS_DIR)/floorplan.odb flow/pdn.tcl $(LIBRARIES) flow/$(PDN_TCL) \
 	    --outputs $(RESULTS_DIR)/pdn.odb $(RESULTS_DIR)/pdn.def \
 	    -- $(PNR) flow/pdn.tcl
 
 place: pdn
 	$(STAGE) --stage $(LEVEL).place --stamp $(RESULTS_DIR)/place.stamp --log $(LOG_DIR)/place.log \
 	    --variables $(PLACE_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/pdn.odb flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/report.tcl \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/pdn.odb flow/place.tcl $(LIBRARIES) flow/scan_stitch.tcl flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/place.def \
 	    -- $(PNR) flow/place.tcl
 
@@ -66,7 +74,7 @@ CTS_VARIABLES = $(PLACE_VARIABLES) CTS_TCL CTS_BUFFERS TREE_CLOCKS MIN_CLOCK_LAY
 cts: place
 	$(STAGE) --stage $(LEVEL).cts --stamp $(RESULTS_DIR)/cts.stamp --log $(LOG_DIR)/cts.log \
 	    --variables $(CTS_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/place.odb flow/cts.tcl flow/$(CTS_TCL) flow/libraries.tcl flow/report.tcl \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/place.odb flow/cts.tcl flow/$(CTS_TCL) $(LIBRARIES) flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def \
 	    -- $(PNR) flow/cts.tcl
 
@@ -76,7 +84,7 @@ GRT_VARIABLES = $(CTS_VARIABLES) ROUTING_ADJUSTMENTS GRT_ITERATIONS
 grt: cts
 	$(STAGE) --stage $(LEVEL).grt --stamp $(RESULTS_DIR)/grt.stamp --log $(LOG_DIR)/grt.log \
 	    --variables $(GRT_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/cts.odb flow/grt.tcl flow/libraries.tcl flow/report.tcl \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/cts.odb flow/grt.tcl $(LIBRARIES) flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/grt.odb $(RESULTS_DIR)/grt.def \
 	    -- $(PNR) flow/grt.tcl
 
@@ -86,7 +94,7 @@ ROUTE_VARIABLES = $(GRT_VARIABLES) DETAILED_ROUTE_ITERATIONS
 route: grt
 	$(STAGE) --stage $(LEVEL).route --stamp $(RESULTS_DIR)/route.stamp --log $(LOG_DIR)/route.log \
 	    --variables $(ROUTE_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/grt.odb flow/route.tcl flow/libraries.tcl flow/report.tcl \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/grt.odb flow/route.tcl $(LIBRARIES) flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/route.def \
 	    -- $(PNR) flow/route.tcl
 
@@ -97,14 +105,14 @@ export VIEW_CORNERS = ss tt ff
 fill: route
 	$(STAGE) --stage $(LEVEL).fill --stamp $(RESULTS_DIR)/fill.stamp --log $(LOG_DIR)/fill.log \
 	    --variables $(FINAL_VARIABLES) \
-	    --inputs $(RESULTS_DIR)/route.odb flow/fill.tcl flow/libraries.tcl \
+	    --inputs $(RESULTS_DIR)/route.odb flow/fill.tcl $(LIBRARIES) \
 	    --outputs $(RESULTS_DIR)/fill.odb $(RESULTS_DIR)/fill.def \
 	    -- $(PNR) flow/fill.tcl
 
 finish: fill
 	$(STAGE) --stage $(LEVEL).finish --stamp $(RESULTS_DIR)/finish.stamp --log $(LOG_DIR)/finish.log \
 	    --variables $(FINAL_VARIABLES) \
-	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/fill.odb flow/finish.tcl flow/libraries.tcl flow/report.tcl \
+	    --inputs $(CONSTRAINTS) $(RESULTS_DIR)/fill.odb flow/finish.tcl $(LIBRARIES) flow/report.tcl \
 	    --outputs $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final/final.v \
 	        $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef) \
 	    -- $(PNR) flow/finish.tcl
@@ -138,7 +146,7 @@ abstract: $(ABSTRACT_STAGE)
 	for corner in $(VIEW_CORNERS); do \
 	    CORNERS=$$corner $(STAGE) --stage $(LEVEL).abstract.$$corner --stamp $(RESULTS_DIR)/views/$$corner.stamp \
 	        --log $(LOG_DIR)/abstract.$$corner.log --variables CORNERS ABSTRACT_SOURCE $(FINAL_VARIABLES) \
-	        --inputs $(CONSTRAINTS) $(ABSTRACT_INPUTS) flow/abstract.tcl flow/libraries.tcl \
+	        --inputs $(CONSTRAINTS) $(ABSTRACT_INPUTS) flow/abstract.tcl $(LIBRARIES) \
 	        --outputs $(RESULTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib \
 	            $$([ $$corner = ss ] && echo $(RESULTS_DIR)/views/$(DESIGN_NAME).lef) \
 	        -- $(PNR) flow/abstract.tcl || exit 1; \

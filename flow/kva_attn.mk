@@ -29,7 +29,7 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_attn.pins.tcl
 export IO_PLACER_V = M5
-export IO_CLOCK_OFFSET = 2.0
+export IO_CLOCK_OFFSET = 8.0
 export IO_CORNER_BAND = 40
 export IO_FUNCTIONAL_SPAN = 40
 export PIN_SIDES = scan_*=S test_mode=S *=E

@@ -20,11 +20,14 @@ foreach bterm [$block getBTerms] {
 # clock and broadcast on M6 from the inner corner
 # The top's basis macros stand against the first IO_CORNER_BAND um of this edge and block M4
 # there, so the clock and the broadcast cross them on M6, the broadcast running on past the band.
-# Sites under the partition's own M6 straps are skipped, since the grid is built after the pins.
+# Sites under the partition's own M6 straps are skipped, since the grid is built after the pins,
+# and every site is on an M6 track, two tracks apart. The first stands IO_CLOCK_OFFSET um from the
+# corner, which leaves the channel's mouth to the wires that leave the channel.
 set pitch 0.128
 set strap_low [expr {$::env(CORE_MARGIN) + $::env(PDN_M6_OFFSET) - $pitch}]
 set strap_span [expr {2 * $::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING) + 2 * $pitch}]
-set y $::env(IO_CLOCK_OFFSET)
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]] getGridPatternY 0] track_origin track_count track_step
+set y [expr {($track_origin + ceil(($::env(IO_CLOCK_OFFSET) * $dbu - $track_origin) / double($track_step)) * $track_step) / $dbu}]
 foreach name [concat clk [lsort -dictionary $broadcast]] {
     while {fmod($y - $strap_low + 100 * $::env(PDN_STRAP_PITCH), $::env(PDN_STRAP_PITCH)) < $strap_span} {
         set y [expr {$y + $pitch}]

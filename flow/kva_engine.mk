@@ -22,6 +22,7 @@ export CHANNEL_WIDTH = 8.0
 export CHANNEL_LIMIT = 8.0
 export MACRO_PLACEMENT_TCL = kva_engine.macros.tcl
 export MACRO_KEEPOUT = 1.0
+export BASIS_CORRIDOR = 4.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_engine.pins.tcl

@@ -3,6 +3,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RESULTS_DIR)
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $build/pdn.odb
+
+# the tool's own settings for layout
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
 set block [ord::get_db_block]
 read_sdc $::env(SDC_FILE)
 

@@ -11,14 +11,31 @@ FIELDS = ["run", "date", "commit", "level", "stage", "setup_wns_ps", "setup_tns_
           "overflow", "drc", "cell_area_um2", "utilization_pct"]
 
 run, level, stage = sys.argv[1:4]
-figures = {}
-with open(f"build/{level}/reports/{stage}.figures") as handle:
-    for line in handle:
-        name, value = line.split(None, 1)
-        figures[name] = value.strip()
-# global placement's last density overflow, from the stage's log
-log = f"build/{level}/logs/{stage}.log"
-if os.path.isfile(log):
+build = os.environ.get("BUILD_DIR", "build")
+
+
+def read_figures(name):
+    found = {}
+    path = f"{build}/{level}/reports/{name}.figures"
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                key, value = line.split(None, 1)
+                found[key] = value.strip()
+    return found
+
+
+figures = read_figures(stage)
+if not figures:
+    sys.exit(f"no figures of {level} {stage} under {build}")
+# Routed stages carry the global route's overflow in tracks and the router's violations from
+# the stages that measured them; placed ones the global placement's last density overflow.
+for earlier in ("grt", "route"):
+    for key, value in read_figures(earlier).items():
+        if key in ("overflow", "drc") and stage in ("route", "final"):
+            figures.setdefault(key, value)
+log = f"{build}/{level}/logs/{stage}.log"
+if stage == "place" and os.path.isfile(log):
     with open(log) as handle:
         for line in handle:
             if "Final overflow:" in line:
