@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/kva_attn/synth/netlist.v"
-def = "build/kva_attn/place.def"
+def = "build/kva_attn/final.def"
 gds = "build/kva_attn/final.gds"
 
 [[mode]]

@@ -5,8 +5,128 @@ patience = 4
 
 [files]
 synth = "build/kva_engine/synth/netlist.v"
-def = "build/kva_engine/place.def"
+def = "build/kva_engine/final.def"
 gds = "build/kva_engine/final.gds"
+
+# Drop analysis sources: three points on the rail's M9 strap under each bump's 16 um pad, with each
+# rail's bumps 50 um apart along x and y and VSS half a pitch off VDD in y. The lists are written
+# by flow/bumps.tcl in the power grid stage (build/kva_engine/reports/bumps.toml) and copied here;
+# they change only with the die or the M9 straps.
+[power]
+sources.VDD = [
+    ["M9", 8.596, 19.000], ["M9", 8.596, 25.000], ["M9", 8.596, 31.000],
+    ["M9", 8.596, 69.000], ["M9", 8.596, 75.000], ["M9", 8.596, 81.000],
+    ["M9", 8.596, 119.000], ["M9", 8.596, 125.000], ["M9", 8.596, 131.000],
+    ["M9", 8.596, 169.000], ["M9", 8.596, 175.000], ["M9", 8.596, 181.000],
+    ["M9", 8.596, 219.000], ["M9", 8.596, 225.000], ["M9", 8.596, 231.000],
+    ["M9", 58.596, 19.000], ["M9", 58.596, 25.000], ["M9", 58.596, 31.000],
+    ["M9", 58.596, 69.000], ["M9", 58.596, 75.000], ["M9", 58.596, 81.000],
+    ["M9", 58.596, 119.000], ["M9", 58.596, 125.000], ["M9", 58.596, 131.000],
+    ["M9", 58.596, 169.000], ["M9", 58.596, 175.000], ["M9", 58.596, 181.000],
+    ["M9", 58.596, 219.000], ["M9", 58.596, 225.000], ["M9", 58.596, 231.000],
+    ["M9", 108.596, 19.000], ["M9", 108.596, 25.000], ["M9", 108.596, 31.000],
+    ["M9", 108.596, 69.000], ["M9", 108.596, 75.000], ["M9", 108.596, 81.000],
+    ["M9", 108.596, 119.000], ["M9", 108.596, 125.000], ["M9", 108.596, 131.000],
+    ["M9", 108.596, 169.000], ["M9", 108.596, 175.000], ["M9", 108.596, 181.000],
+    ["M9", 108.596, 219.000], ["M9", 108.596, 225.000], ["M9", 108.596, 231.000],
+    ["M9", 158.596, 19.000], ["M9", 158.596, 25.000], ["M9", 158.596, 31.000],
+    ["M9", 158.596, 69.000], ["M9", 158.596, 75.000], ["M9", 158.596, 81.000],
+    ["M9", 158.596, 119.000], ["M9", 158.596, 125.000], ["M9", 158.596, 131.000],
+    ["M9", 158.596, 169.000], ["M9", 158.596, 175.000], ["M9", 158.596, 181.000],
+    ["M9", 158.596, 219.000], ["M9", 158.596, 225.000], ["M9", 158.596, 231.000],
+    ["M9", 208.596, 19.000], ["M9", 208.596, 25.000], ["M9", 208.596, 31.000],
+    ["M9", 208.596, 69.000], ["M9", 208.596, 75.000], ["M9", 208.596, 81.000],
+    ["M9", 208.596, 119.000], ["M9", 208.596, 125.000], ["M9", 208.596, 131.000],
+    ["M9", 208.596, 169.000], ["M9", 208.596, 175.000], ["M9", 208.596, 181.000],
+    ["M9", 208.596, 219.000], ["M9", 208.596, 225.000], ["M9", 208.596, 231.000],
+    ["M9", 258.596, 19.000], ["M9", 258.596, 25.000], ["M9", 258.596, 31.000],
+    ["M9", 258.596, 69.000], ["M9", 258.596, 75.000], ["M9", 258.596, 81.000],
+    ["M9", 258.596, 119.000], ["M9", 258.596, 125.000], ["M9", 258.596, 131.000],
+    ["M9", 258.596, 169.000], ["M9", 258.596, 175.000], ["M9", 258.596, 181.000],
+    ["M9", 258.596, 219.000], ["M9", 258.596, 225.000], ["M9", 258.596, 231.000],
+    ["M9", 308.596, 19.000], ["M9", 308.596, 25.000], ["M9", 308.596, 31.000],
+    ["M9", 308.596, 69.000], ["M9", 308.596, 75.000], ["M9", 308.596, 81.000],
+    ["M9", 308.596, 119.000], ["M9", 308.596, 125.000], ["M9", 308.596, 131.000],
+    ["M9", 308.596, 169.000], ["M9", 308.596, 175.000], ["M9", 308.596, 181.000],
+    ["M9", 308.596, 219.000], ["M9", 308.596, 225.000], ["M9", 308.596, 231.000],
+    ["M9", 358.596, 19.000], ["M9", 358.596, 25.000], ["M9", 358.596, 31.000],
+    ["M9", 358.596, 69.000], ["M9", 358.596, 75.000], ["M9", 358.596, 81.000],
+    ["M9", 358.596, 119.000], ["M9", 358.596, 125.000], ["M9", 358.596, 131.000],
+    ["M9", 358.596, 169.000], ["M9", 358.596, 175.000], ["M9", 358.596, 181.000],
+    ["M9", 358.596, 219.000], ["M9", 358.596, 225.000], ["M9", 358.596, 231.000],
+    ["M9", 408.596, 19.000], ["M9", 408.596, 25.000], ["M9", 408.596, 31.000],
+    ["M9", 408.596, 69.000], ["M9", 408.596, 75.000], ["M9", 408.596, 81.000],
+    ["M9", 408.596, 119.000], ["M9", 408.596, 125.000], ["M9", 408.596, 131.000],
+    ["M9", 408.596, 169.000], ["M9", 408.596, 175.000], ["M9", 408.596, 181.000],
+    ["M9", 408.596, 219.000], ["M9", 408.596, 225.000], ["M9", 408.596, 231.000],
+    ["M9", 458.596, 19.000], ["M9", 458.596, 25.000], ["M9", 458.596, 31.000],
+    ["M9", 458.596, 69.000], ["M9", 458.596, 75.000], ["M9", 458.596, 81.000],
+    ["M9", 458.596, 119.000], ["M9", 458.596, 125.000], ["M9", 458.596, 131.000],
+    ["M9", 458.596, 169.000], ["M9", 458.596, 175.000], ["M9", 458.596, 181.000],
+    ["M9", 458.596, 219.000], ["M9", 458.596, 225.000], ["M9", 458.596, 231.000],
+    ["M9", 508.596, 19.000], ["M9", 508.596, 25.000], ["M9", 508.596, 31.000],
+    ["M9", 508.596, 69.000], ["M9", 508.596, 75.000], ["M9", 508.596, 81.000],
+    ["M9", 508.596, 119.000], ["M9", 508.596, 125.000], ["M9", 508.596, 131.000],
+    ["M9", 508.596, 169.000], ["M9", 508.596, 175.000], ["M9", 508.596, 181.000],
+    ["M9", 508.596, 219.000], ["M9", 508.596, 225.000], ["M9", 508.596, 231.000],
+]
+sources.VSS = [
+    ["M9", 5.996, 44.000], ["M9", 5.996, 50.000], ["M9", 5.996, 56.000],
+    ["M9", 5.996, 94.000], ["M9", 5.996, 100.000], ["M9", 5.996, 106.000],
+    ["M9", 5.996, 144.000], ["M9", 5.996, 150.000], ["M9", 5.996, 156.000],
+    ["M9", 5.996, 194.000], ["M9", 5.996, 200.000], ["M9", 5.996, 206.000],
+    ["M9", 5.996, 244.000], ["M9", 5.996, 250.000], ["M9", 5.996, 256.000],
+    ["M9", 55.996, 44.000], ["M9", 55.996, 50.000], ["M9", 55.996, 56.000],
+    ["M9", 55.996, 94.000], ["M9", 55.996, 100.000], ["M9", 55.996, 106.000],
+    ["M9", 55.996, 144.000], ["M9", 55.996, 150.000], ["M9", 55.996, 156.000],
+    ["M9", 55.996, 194.000], ["M9", 55.996, 200.000], ["M9", 55.996, 206.000],
+    ["M9", 55.996, 244.000], ["M9", 55.996, 250.000], ["M9", 55.996, 256.000],
+    ["M9", 105.996, 44.000], ["M9", 105.996, 50.000], ["M9", 105.996, 56.000],
+    ["M9", 105.996, 94.000], ["M9", 105.996, 100.000], ["M9", 105.996, 106.000],
+    ["M9", 105.996, 144.000], ["M9", 105.996, 150.000], ["M9", 105.996, 156.000],
+    ["M9", 105.996, 194.000], ["M9", 105.996, 200.000], ["M9", 105.996, 206.000],
+    ["M9", 105.996, 244.000], ["M9", 105.996, 250.000], ["M9", 105.996, 256.000],
+    ["M9", 155.996, 44.000], ["M9", 155.996, 50.000], ["M9", 155.996, 56.000],
+    ["M9", 155.996, 94.000], ["M9", 155.996, 100.000], ["M9", 155.996, 106.000],
+    ["M9", 155.996, 144.000], ["M9", 155.996, 150.000], ["M9", 155.996, 156.000],
+    ["M9", 155.996, 194.000], ["M9", 155.996, 200.000], ["M9", 155.996, 206.000],
+    ["M9", 155.996, 244.000], ["M9", 155.996, 250.000], ["M9", 155.996, 256.000],
+    ["M9", 205.996, 44.000], ["M9", 205.996, 50.000], ["M9", 205.996, 56.000],
+    ["M9", 205.996, 94.000], ["M9", 205.996, 100.000], ["M9", 205.996, 106.000],
+    ["M9", 205.996, 144.000], ["M9", 205.996, 150.000], ["M9", 205.996, 156.000],
+    ["M9", 205.996, 194.000], ["M9", 205.996, 200.000], ["M9", 205.996, 206.000],
+    ["M9", 205.996, 244.000], ["M9", 205.996, 250.000], ["M9", 205.996, 256.000],
+    ["M9", 255.996, 44.000], ["M9", 255.996, 50.000], ["M9", 255.996, 56.000],
+    ["M9", 255.996, 94.000], ["M9", 255.996, 100.000], ["M9", 255.996, 106.000],
+    ["M9", 255.996, 144.000], ["M9", 255.996, 150.000], ["M9", 255.996, 156.000],
+    ["M9", 255.996, 194.000], ["M9", 255.996, 200.000], ["M9", 255.996, 206.000],
+    ["M9", 255.996, 244.000], ["M9", 255.996, 250.000], ["M9", 255.996, 256.000],
+    ["M9", 305.996, 44.000], ["M9", 305.996, 50.000], ["M9", 305.996, 56.000],
+    ["M9", 305.996, 94.000], ["M9", 305.996, 100.000], ["M9", 305.996, 106.000],
+    ["M9", 305.996, 144.000], ["M9", 305.996, 150.000], ["M9", 305.996, 156.000],
+    ["M9", 305.996, 194.000], ["M9", 305.996, 200.000], ["M9", 305.996, 206.000],
+    ["M9", 305.996, 244.000], ["M9", 305.996, 250.000], ["M9", 305.996, 256.000],
+    ["M9", 355.996, 44.000], ["M9", 355.996, 50.000], ["M9", 355.996, 56.000],
+    ["M9", 355.996, 94.000], ["M9", 355.996, 100.000], ["M9", 355.996, 106.000],
+    ["M9", 355.996, 144.000], ["M9", 355.996, 150.000], ["M9", 355.996, 156.000],
+    ["M9", 355.996, 194.000], ["M9", 355.996, 200.000], ["M9", 355.996, 206.000],
+    ["M9", 355.996, 244.000], ["M9", 355.996, 250.000], ["M9", 355.996, 256.000],
+    ["M9", 405.996, 44.000], ["M9", 405.996, 50.000], ["M9", 405.996, 56.000],
+    ["M9", 405.996, 94.000], ["M9", 405.996, 100.000], ["M9", 405.996, 106.000],
+    ["M9", 405.996, 144.000], ["M9", 405.996, 150.000], ["M9", 405.996, 156.000],
+    ["M9", 405.996, 194.000], ["M9", 405.996, 200.000], ["M9", 405.996, 206.000],
+    ["M9", 405.996, 244.000], ["M9", 405.996, 250.000], ["M9", 405.996, 256.000],
+    ["M9", 455.996, 44.000], ["M9", 455.996, 50.000], ["M9", 455.996, 56.000],
+    ["M9", 455.996, 94.000], ["M9", 455.996, 100.000], ["M9", 455.996, 106.000],
+    ["M9", 455.996, 144.000], ["M9", 455.996, 150.000], ["M9", 455.996, 156.000],
+    ["M9", 455.996, 194.000], ["M9", 455.996, 200.000], ["M9", 455.996, 206.000],
+    ["M9", 455.996, 244.000], ["M9", 455.996, 250.000], ["M9", 455.996, 256.000],
+    ["M9", 505.996, 44.000], ["M9", 505.996, 50.000], ["M9", 505.996, 56.000],
+    ["M9", 505.996, 94.000], ["M9", 505.996, 100.000], ["M9", 505.996, 106.000],
+    ["M9", 505.996, 144.000], ["M9", 505.996, 150.000], ["M9", 505.996, 156.000],
+    ["M9", 505.996, 194.000], ["M9", 505.996, 200.000], ["M9", 505.996, 206.000],
+    ["M9", 505.996, 244.000], ["M9", 505.996, 250.000], ["M9", 505.996, 256.000],
+]
 
 [[mode]]
 name = "func"
