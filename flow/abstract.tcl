@@ -4,8 +4,8 @@
 # clock-to-output leaks into it.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RESULTS_DIR)
-set corner $::env(CORNERS)
 source [file join [file dirname [info script]] libraries.tcl]
+set corner $::env(CORNERS)
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 set ::kva_abstract 1
 

@@ -4,9 +4,9 @@
 # are taken midway between the early and the late derated arrival, as the sign-off takes them.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RESULTS_DIR)
-set corner $::env(CORNERS)
 set scope $::env(CLOCK_REPORT_SCOPE)
 source [file join [file dirname [info script]] libraries.tcl]
+set corner $::env(CORNERS)
 
 # design and parasitics
 set ::clock_tree_built 1
@@ -24,13 +24,16 @@ if {$scope eq "level"} {
     }
     read_verilog $build/final/final.v
     read_verilog $::env(BLOCK_DIR)/final/final.v
-    link_design $::env(DESIGN_NAME)
+    link_design -hier $::env(DESIGN_NAME)
     read_sdc $::env(SDC_FILE)
     read_spef $build/final/$corner.spef
-    foreach inst [get_cells -filter "ref_name == $::env(BLOCKS)"] {
-        read_spef -path [get_full_name $inst] $::env(BLOCK_DIR)/final/$corner.spef
+    foreach inst [get_cells *] {
+        if {[get_property $inst is_hierarchical]} {
+            read_spef -path [get_full_name $inst] $::env(BLOCK_DIR)/final/$corner.spef
+        }
     }
 }
+report_parasitic_annotation
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -65,20 +68,23 @@ say "# clock arrivals of $::env(DESIGN_NAME), $scope, corner $corner, in ps"
 say [format "%-32s %7s %8s %8s %8s %8s" group sinks least mean most spread]
 
 # registers and memories by clock and by owner
-# Clock gates are no registers here, and the memories' clock pins are listed apart.
+# Clock gates are no registers here, and the memories' clock pins are listed apart, as are the
+# blocks' clock pins at the level.
 set arrival {}
+set clock_of {}
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set groups {}
     foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $master]} continue
+        if {[string match ICG* $master] || $master in $::env(BLOCKS)} continue
         set time [latency $pin]
         if {$time eq ""} continue
         set group [owner [get_full_name $pin]]
         if {[string match fake* $master]} { set group "$group memories" }
         dict lappend groups $group $time
         dict set arrival [get_full_name [get_cells -of_objects $pin]] $time
+        dict set clock_of [get_full_name [get_cells -of_objects $pin]] $clock_name
     }
     foreach group [lsort [dict keys $groups]] {
         say_row "$clock_name $group" [spread [dict get $groups $group]]
@@ -96,21 +102,23 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[get_property $pin is_port]} continue
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
-set top_times [lmap {name time} $arrival { expr {[owner $name] eq $::env(DESIGN_NAME) ? $time : [continue]} }]
-if {[llength $top_times]} {
-    set mean [lindex [spread $top_times] 2]
-    set worst 0.0
-    set worst_name ""
-    foreach name [dict keys $port_registers] {
-        if {![dict exists $arrival $name] || [owner $name] ne $::env(DESIGN_NAME)} continue
-        set off [expr {abs([dict get $arrival $name] - $mean)}]
-        if {$off > $worst} {
-            set worst $off
-            set worst_name $name
-        }
-    }
-    say [format "port registers: %d, farthest %.1f ps from the mean (%s)" [dict size $port_registers] $worst $worst_name]
+set means {}
+dict for {name time} $arrival {
+    if {[owner $name] eq $::env(DESIGN_NAME)} { dict lappend means [dict get $clock_of $name] $time }
 }
+dict for {clock_name times} $means { dict set means $clock_name [lindex [spread $times] 2] }
+set worst 0.0
+set worst_name ""
+foreach name [dict keys $port_registers] {
+    if {![dict exists $arrival $name] || [owner $name] ne $::env(DESIGN_NAME)} continue
+    set off [expr {abs([dict get $arrival $name] - [dict get $means [dict get $clock_of $name]])}]
+    if {$off > $worst} {
+        set worst $off
+        set worst_name $name
+    }
+}
+say [format "port registers: %d, farthest %.1f ps from the mean of their clock (%s)" \
+    [dict size $port_registers] $worst $worst_name]
 
 # partitions' clock pins, at the level
 if {$scope eq "level"} {
