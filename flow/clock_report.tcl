@@ -72,9 +72,11 @@ say [format "%-32s %7s %8s %8s %8s %8s" group sinks least mean most spread]
 # blocks' clock pins at the level.
 set arrival {}
 set clock_of {}
+set slews {}
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set groups {}
+    set sharpest 0.0
     foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $master] || $master in $::env(BLOCKS)} continue
@@ -85,10 +87,16 @@ foreach clock [all_clocks] {
         dict lappend groups $group $time
         dict set arrival [get_full_name [get_cells -of_objects $pin]] $time
         dict set clock_of [get_full_name [get_cells -of_objects $pin]] $clock_name
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $sharpest} { set sharpest $slew }
     }
     foreach group [lsort [dict keys $groups]] {
         say_row "$clock_name $group" [spread [dict get $groups $group]]
     }
+    dict set slews $clock_name $sharpest
+}
+dict for {clock_name slew} $slews {
+    say [format "%s: slowest edge at a register clock pin %.1f ps" $clock_name $slew]
 }
 
 # registers at the ports, against the mean of their clock
