@@ -369,9 +369,15 @@ module kva_merge
   assign beat_push = lane_pipe[OUT_AT] && (pack_count == 3'd7);
   assign buffer_pop = (buffer_count != 2'd0) && (!res_tvalid || res_tready);
 
+  // Each output goes to its beat and element by a decoded enable with constant indices, since a
+  // part-select whose offset and word both vary is read differently by different tools.
   always_ff @(posedge clk) begin
-    if (lane_pipe[OUT_AT]) begin
-      buffer[buffer_write_pointer][16 * pack_count +: 16] <= rounded;
+    for (int beat = 0; beat < BUFFER_BEATS; beat++) begin
+      for (int element = 0; element < 8; element++) begin
+        if (lane_pipe[OUT_AT] && 32'(buffer_write_pointer) == beat && 32'(pack_count) == element) begin
+          buffer[beat][16 * element +: 16] <= rounded;
+        end
+      end
     end
     if (beat_push) begin
       buffer_last[buffer_write_pointer] <= beat_count == 4'd15;
