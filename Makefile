@@ -28,6 +28,7 @@ kva_engine-gds kva_engine-final: kva_engine-%: kva_attn-final kva_engine-synth
 # clock skew and insertion delay at each routed level and across both
 .PHONY: clock-report
 clock-report: kva_engine-finish
+	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
 # Sign-off: every level rebuilt from nothing to GDS and views, then the sign-off command on the
