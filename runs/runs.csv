@@ -7,3 +7,10 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 005-engine-all-ports,2026-12-21,3681a42,kva_engine,place,-48.4,-2646.7,5.3,0.0987,-,9311.0,93.74
 006-attn-aspect,2026-12-21,e278502,kva_attn,place,18.9,0.0,3.7,0.0994,-,12309.7,65.91
 006-engine-wide-spine,2026-12-21,e278502,kva_engine,place,31.6,0.0,14.2,0.0988,-,8990.6,83.19
+007-attn-rvt-tree,2026-12-21,f9ec024,kva_attn,final,5.1,0.0,4.7,2,0,12770.1,67.84
+007-attn-lvt-tree,2026-12-21,f9ec024,kva_attn,final,19.0,0.0,7.5,5,0,12528.9,66.83
+008-engine-first-route,2026-12-21,f9ec024,kva_engine,grt,-139.0,-20586.6,11.1,13072,-,8769.8,83.02
+009-engine-mouths,2026-12-21,b08c5d5,kva_engine,route,5.3,0.0,8.4,3482,1720,7623.4,82.15
+009-attn-tracks,2026-12-21,b08c5d5,kva_attn,route,21.2,0.0,-2.8,-,0,12721.3,67.64
+010-attn-handoff,2026-12-21,f95caf6,kva_attn,final,18.9,0.0,13.4,6,0,12716.9,67.62
+010-engine-handoff,2026-12-21,f95caf6,kva_engine,final,11.6,0.0,11.0,29,0,7704.2,82.24

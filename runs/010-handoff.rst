@@ -1,0 +1,120 @@
+010: both levels from a clean build to GDS and views
+====================================================
+
+``make kva_engine-final clock-report`` rebuilt both levels under ``build/`` from synthesis to
+GDS, views and the clock report, on 8 threads, with the top's RTL of commit 11f24be. The
+partition came out exactly as in run 009, since every stage is repeatable on the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kva_attn
+     - kva_engine
+   * - setup WNS at SS (ps)
+     - +18.9
+     - +11.6
+   * - setup TNS (ps)
+     - 0
+     - 0
+   * - hold WNS at FF (ps)
+     - +13.4
+     - +11.0
+   * - global route overflow (tracks)
+     - 6
+     - 29
+   * - router violations
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+   * - cells
+     - 90,336
+     - 53,500
+   * - cell area (um2)
+     - 12,717
+     - 7,704
+   * - SLVT share
+     - 12.9%
+     - 7.6%
+   * - utilization
+     - 67.62%
+     - 82.24% (partitions counted as macros)
+
+The figures are the flow's own: functional constraints with scan enable and test mode free, SS
+and FF loaded together, parasitics from the kit's one set of extraction rules, and the SRAMs'
+typical-only views under the 10% derate, so the memory paths are estimates. The sign-off
+command was not run on these layouts.
+
+Clock arrivals from the clock report, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean and spread
+     - u_attn0 registers flat, mean and spread
+     - Partition clock pins
+     - Boundary pairs, largest gap
+   * - SS
+     - 433.6, 14.8
+     - 427.4, 14.0
+     - 180.0 to 181.6
+     - 17.4
+   * - TT
+     - 329.3, 12.6
+     - 322.2, 12.5
+     - not listed
+     - 16.8
+   * - FF
+     - 269.9, 11.5
+     - 262.9, 12.9
+     - not listed
+     - 17.5
+
+Alone, the partition's registers arrive 248 to 262 ps after its clock pin at SS, and every
+port register of either level lies within 8 ps of its clock's mean. The slowest clock edge at
+a register is 30.5 ps at TT.
+
+Wall time of each stage in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - kva_attn (s)
+     - kva_engine (s)
+   * - synthesis
+     - 66
+     - 81
+   * - floorplan and power grid
+     - 5
+     - 7
+   * - placement
+     - 35
+     - 52
+   * - clock tree and repair
+     - 31
+     - 41
+   * - global route and repair
+     - 25
+     - 45
+   * - detailed route and repair
+     - 38
+     - 35
+   * - fill and final database
+     - 14
+     - 23
+   * - GDS
+     - 29
+     - 69
+   * - views, three corners
+     - 22
+     - 52
+   * - clock report, three corners
+     - 18
+     - 77
+
+The top's RTL changed while the run went on, so the top was built twice; without that, the
+whole run takes about 12 minutes, and ``make kva_engine-route`` about 8.
