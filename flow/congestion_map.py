@@ -51,7 +51,7 @@ for kind, over, left, bottom, right, top in pattern.findall(report):
 # die edge and block outlines in grey, from the sizes that the LEF files give
 for path in sys.argv[4:]:
     with open(path) as handle:
-        for name, size_x, size_y in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S):
+        for name, size_x, size_y in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
             lef_sizes[name] = (float(size_x), float(size_y))
 for master, left, bottom, orientation in macros:
     if master not in lef_sizes:

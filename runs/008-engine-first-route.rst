@@ -14,6 +14,12 @@ after the tree, the five SRAM clock pins. Global routing ended far from closing:
    [INFO RSZ-0032] Inserted 6388 hold buffers.
    Total          7252944       1044545           14.40%            15 / 18 / 5558
 
+The congestion map (red for gcell edges over capacity, grey for the partitions and memories)
+puts nearly all of it at the channel's two mouths, where the basis memories stand, and in the
+channel's east arm:
+
+.. image:: ../doc/images/kva_engine_congestion_008.png
+
 Three causes were found.
 
 * The repair on global routes buffered 7,238 nets into and over the partitions against
