@@ -45,5 +45,7 @@ puts "cts: clk trunk of $stages buffers over [format %.1f $length] um to the tap
     ([format %.2f [expr {$tap_x / double($dbu)}]], [format %.2f [expr {$tap_y / double($dbu)}]])"
 
 # trees
+# The tree builder counts each partition's clock pin with the insertion delay of the partition's
+# timing view, so the pins are reached early and the top's registers later by that delay.
 clock_tree_synthesis -clk_nets [list [$net getName] [[[$block findBTerm ring_clk] getNet] getName]] \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -buf_list $::env(CTS_BUFFERS)
