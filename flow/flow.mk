@@ -157,6 +157,7 @@ final: gds abstract
 
 # Clock skew and insertion delay of the routed level, one session a corner; at a level with
 # blocks, also flat with the blocks' own routed netlists and parasitics.
+BLOCK_MACROS = $(if $(BLOCKS),$(shell MAKEFLAGS= $(MAKE) -s -f flow/flow.mk LEVEL=$(BLOCKS) print-MACROS))
 .PHONY: clock-report print-%
 clock-report: finish
 	for corner in $(VIEW_CORNERS); do \
@@ -164,7 +165,7 @@ clock-report: finish
 	        > $(LOG_DIR)/clock.level.$$corner.log 2>&1 || { tail $(LOG_DIR)/clock.level.$$corner.log; exit 1; }; \
 	    if [ -n "$(BLOCKS)" ]; then \
 	        CORNERS=$$corner CLOCK_REPORT_SCOPE=flat BLOCK_LIBS= BLOCK_DIR=$(BUILD_DIR)/$(BLOCKS) \
-	        MACROS="$(MACROS) $$($(MAKE) -s -f flow/flow.mk LEVEL=$(BLOCKS) print-MACROS)" \
+	        MACROS="$(MACROS) $(BLOCK_MACROS)" \
 	        $(PNR) flow/clock_report.tcl > $(LOG_DIR)/clock.flat.$$corner.log 2>&1 \
 	        || { tail $(LOG_DIR)/clock.flat.$$corner.log; exit 1; }; \
 	    fi; \
