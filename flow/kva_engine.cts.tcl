@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 # trunk
 # Buffers stand evenly on the line from the pin to the tap, the last at the tap, each driving the
 # next on a wide, widely spaced wire. They are kept out of the tree builder's and the repairs'
-# reach, so that the tree starts at the tap.
+# reach, so that the tree starts at the tap. Each new buffer goes in right after the one before,
+# which keeps driving the tap's net.
 set clock_pin [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
@@ -33,12 +34,14 @@ set trunk {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {($pin_x + ($tap_x - $pin_x) * $stage / double($stages)) / $dbu}]
     set y [expr {($pin_y + ($tap_y - $pin_y) * $stage / double($stages)) / $dbu}]
-    assign_ndr -ndr clock_trunk -net [$net getName]
     set buffer [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [get_nets [$net getName]] \
-        -location [list $x $y] -buffer_name clock_trunk_$stage -net_name clock_trunk_net_$stage]
+        -location [list $x $y] -buffer_name clock_trunk -net_name clock_trunk_net]
     set inst [$block findInst [get_full_name $buffer]]
     lappend trunk [$inst getName]
     set net [[$inst findITerm Y] getNet]
+}
+foreach name $trunk {
+    assign_ndr -ndr clock_trunk -net [[[[$block findInst $name] findITerm A] getNet] getName]
 }
 set_dont_touch [get_cells $trunk]
 puts "cts: clk trunk of $stages buffers over [format %.1f $length] um to the tap at\
