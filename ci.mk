@@ -7,7 +7,7 @@ CI_OUT = build/ci
 # the README's test command
 test: ci
 
-ci: tools-present units function kva_engine-place check-slack check-slack-cases \
+ci: tools-present units function kva_engine-route check-slack check-slack-cases \
     check-floorplan check-floorplan-cases early
 	@echo "ci: every check passed or is listed in signoff/pending"
 
@@ -31,10 +31,12 @@ early:
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
 
-# placed slack against signoff/pending
+# placed and routed slack, and router violations, against signoff/pending
 check-slack:
 	python3 scripts/check_slack.py kva_attn place build/kva_attn/reports/place.figures
 	python3 scripts/check_slack.py kva_engine place build/kva_engine/reports/place.figures
+	python3 scripts/check_slack.py kva_attn route build/kva_attn/reports/route.figures
+	python3 scripts/check_slack.py kva_engine route build/kva_engine/reports/route.figures
 
 # The slack check must fail on a negative slack and on a missing figure.
 check-slack-cases:
@@ -42,4 +44,7 @@ check-slack-cases:
 	! python3 scripts/check_slack.py kva_attn place tests/cases/flow/negative.figures > build/tests/slack_bad.txt
 	grep -q "^FAIL kva_attn-place-setup:" build/tests/slack_bad.txt
 	grep -q "^FAIL kva_attn-place-hold: no figure" build/tests/slack_bad.txt
+	! python3 scripts/check_slack.py kva_attn route tests/cases/flow/routed_bad.figures > build/tests/slack_bad_route.txt
+	grep -q "^FAIL kva_attn-route-hold:" build/tests/slack_bad_route.txt
+	grep -q "^FAIL kva_attn-route-drc: 12" build/tests/slack_bad_route.txt
 	@echo "slack check: failed on its bad input"

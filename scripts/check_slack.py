@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative slack or a missing figure of a flow stage, unless signoff/pending lists it."""
+"""Fail on negative slack, router violations or a missing figure of a flow stage, unless signoff/pending lists it."""
 
 import argparse
 import re
@@ -50,6 +50,19 @@ def main():
             print(f"OPEN {key}: {slack} ps, listed in {arguments.pending}")
         else:
             print(f"FAIL {key}: {slack} ps, not listed in {arguments.pending}")
+            failed += 1
+    if arguments.stage == "route":
+        key = f"{arguments.level}-route-drc"
+        count = figures.get("drc")
+        if count is None or not count.isdigit():
+            print(f"FAIL {key}: no router violation count in {arguments.figures}")
+            failed += 1
+        elif int(count) == 0:
+            print(f"PASS {key}: no router violation")
+        elif key in listed:
+            print(f"OPEN {key}: {count} router violations, listed in {arguments.pending}")
+        else:
+            print(f"FAIL {key}: {count} router violations, not listed in {arguments.pending}")
             failed += 1
     sys.exit(1 if failed else 0)
 
