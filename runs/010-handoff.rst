@@ -5,6 +5,11 @@
 GDS, views and the clock report, on 8 threads, with the top's RTL of commit 11f24be. The
 partition came out exactly as in run 009, since every stage is repeatable on the same inputs.
 
+This build first gave the top +11.6 ps of setup and +11.0 ps of hold. Its clock trunk had its
+wide rule on the wrong nets, because each inserted buffer keeps driving the net of the loads,
+so the rule had gone to the tap's net and not to the nets between the buffers. With that mended
+the top was built again from its clock tree on, and the figures below are that build's.
+
 .. list-table::
    :header-rows: 1
 
@@ -13,16 +18,16 @@ partition came out exactly as in run 009, since every stage is repeatable on the
      - kva_engine
    * - setup WNS at SS (ps)
      - +18.9
-     - +11.6
+     - +7.3
    * - setup TNS (ps)
      - 0
      - 0
    * - hold WNS at FF (ps)
      - +13.4
-     - +11.0
+     - +11.1
    * - global route overflow (tracks)
      - 6
-     - 29
+     - 42
    * - router violations
      - 0
      - 0
@@ -31,16 +36,16 @@ partition came out exactly as in run 009, since every stage is repeatable on the
      - 0
    * - cells
      - 90,336
-     - 53,500
+     - 53,799
    * - cell area (um2)
      - 12,717
-     - 7,704
+     - 7,755
    * - SLVT share
      - 12.9%
-     - 7.6%
+     - 10.6%
    * - utilization
      - 67.62%
-     - 82.24% (partitions counted as macros)
+     - 82.28% (partitions counted as macros)
 
 The figures are the flow's own: functional constraints with scan enable and test mode free, SS
 and FF loaded together, parasitics from the kit's one set of extraction rules, and the SRAMs'
@@ -58,20 +63,20 @@ Clock arrivals from the clock report, in ps:
      - Partition clock pins
      - Boundary pairs, largest gap
    * - SS
-     - 433.6, 14.8
-     - 427.4, 14.0
-     - 180.0 to 181.6
-     - 17.4
+     - 435.7, 14.7
+     - 429.9, 14.0
+     - 182.4 to 183.9
+     - 17.7
    * - TT
-     - 329.3, 12.6
-     - 322.2, 12.5
-     - not listed
-     - 16.8
+     - 331.5, 12.3
+     - 324.6, 12.5
+     - 138.5 to 140.0
+     - 16.5
    * - FF
-     - 269.9, 11.5
-     - 262.9, 12.9
-     - not listed
-     - 17.5
+     - 272.2, 11.1
+     - 265.4, 12.9
+     - 113.9 to 115.4
+     - 17.2
 
 Alone, the partition's registers arrive 248 to 262 ps after its clock pin at SS, and every
 port register of either level lies within 8 ps of its clock's mean. The slowest clock edge at
@@ -116,5 +121,7 @@ Wall time of each stage in this run:
      - 18
      - 77
 
-The top's RTL changed while the run went on, so the top was built twice; without that, the
-whole run takes about 12 minutes, and ``make kva_engine-route`` about 8.
+The times are those of the first build. The top's RTL changed while it went on, so the top was
+built twice; without that the whole run takes about 12 minutes, and ``make kva_engine-route``
+about 8. The rebuild from the clock tree on ran beside other jobs, and its stages took up to
+twice as long (clock tree 64 s, global route 61 s, detailed route 65 s).
