@@ -7,8 +7,8 @@ CI_OUT = build/ci
 # the README's test command
 test: ci
 
-ci: tools-present units function kva_engine-route check-slack check-slack-cases \
-    check-floorplan check-floorplan-cases early
+ci: tools-present units check-four-state check-four-state-cases function kva_engine-route \
+    check-slack check-slack-cases check-floorplan check-floorplan-cases early
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # unit benches of the arithmetic, the infrastructure and the partition
@@ -16,6 +16,14 @@ units:
 	python3 tests/unit/run_units.py
 	sh tests/unit/infra/run.sh
 	sh tests/unit/attn/run.sh
+
+# no control output unknown after reset, in a four-state simulation, and the check seen to fail
+.PHONY: check-four-state check-four-state-cases
+check-four-state:
+	bash tools/four_state.sh
+
+check-four-state-cases:
+	bash tools/four_state.sh --self-test
 
 # the top-level bench alone, outside the sign-off
 bench:
