@@ -599,8 +599,8 @@ Partitions and spine
 The die outline is 2:1. The four partitions sit in a 2x2 array around a vertical central spine
 that holds the top's logic and macros, and every partition faces the spine. The channel
 between the north and south rows is 8 um wide and carries the results east and the ring, scan
-and BIST status west. The coordinates below come from the area estimate (see Sizes and
-margins) and move with the first synthesis.
+and BIST status west. The coordinates below are those of the placed top (run 006 and later,
+see Sizes and margins for the derivation).
 
 .. list-table::
    :header-rows: 1
@@ -612,34 +612,34 @@ margins) and move with the first synthesis.
    * - die
      -
      - 0, 0
-     - 448 x 224
+     - 527.4 x 263.7
    * - ``u_attn1`` (SW)
      - MX
-     - 4.5, 5
-     - 188 x 103
+     - 4.512, 5.046
+     - 197.478 x 122.85
    * - ``u_attn0`` (NW)
      - R0
-     - 4.5, 116
-     - 188 x 103
+     - 4.512, 135.744
+     - 197.478 x 122.85
    * - ``u_attn3`` (SE)
      - R180
-     - 255.5, 5
-     - 188 x 103
+     - 325.410, 5.046
+     - 197.478 x 122.85
    * - ``u_attn2`` (NE)
      - MY
-     - 255.5, 116
-     - 188 x 103
+     - 325.410, 135.744
+     - 197.478 x 122.85
    * - spine
      -
-     - 192.5, 0
-     - 63 x 224
+     - 201.99, 0
+     - 123.42 x 263.7
    * - channel, west and east arms
      -
-     - 4.5, 108 and 255.5, 108
-     - 188 x 8 each
+     - 4.512, 127.896 and 325.410, 127.896
+     - 197.478 x 7.848 each
 
-The margins to the die edge are 4.5 um on the west and east and 5 um on the south and north,
-within the 8 um allowed. Utilization is counted as the sign-off counts it (cells, taps and
+The margins to the die edge are 4.5 um on the west and east and 5.0 and 5.1 um on the south
+and north, within the 8 um allowed. Utilization is counted as the sign-off counts it (cells, taps and
 macros over the core).
 
 The basis memories stand at the spine's west and east edges around the die centre, in MY and
@@ -833,7 +833,7 @@ The sustained workload of three back-to-back steps of L = 2,048 scores 6,144 tok
 3 x 16,384 cycles of passes, and about 1,800 cycles come on top. A cold start takes about
 1,000 cycles at 300 cycles of latency, and the two loads between the steps hold the passes for
 136 cycles. At each of the two step boundaries the first value pass waits about 160 cycles for
-the previous readout, because the merge reads one accumulator word every four cycles, and the
+the previous readout, because the merge reads one accumulator word every eight cycles, and the
 last step's value pass and merge add about 350. We therefore expect about 120 tokens per 1,000
 cycles, 0.96 of B/32, against the goal of 0.95 (an estimate that the workload run measures).
 
@@ -909,13 +909,20 @@ The macro areas come from the LEFs of the kit.
      - 8.36 x 42
      - 351.1
 
-A partition holds 3,363 um2 of macros (one 64x256, four 256x34 and three 32x46). At 0.13 um2
-a cell, its 72,000 cells take 9,360 um2, so 12,723 um2 at 66% need a core of 19,280 um2. We
-give it 188 x 103 um, which is 65.7%, within 66% +/- 1. The top's 30,000 cells (3,900 um2)
-and 3,862 um2 of macros fill 55% of the 63 x 224 um spine. Two partitions, the spine and
-4.5 um margins make the die 448 um wide, and two partitions, the 8 um channel and 5 um margins
-make it 224 um tall, which is 2:1. The whole engine is then 318,000 cells (estimate) and 37
-macros on 0.100 mm2.
+A partition holds 3,363 um2 of macros (one 64x256, four 256x34 and three 32x46). The plan's
+estimate of 72,000 cells at 0.13 um2 a cell gave 9,360 um2 of cells and a core of 19,280 um2
+at 66%. The first synthesis replaced it: at B = 2 the partition has about 82,700 cells, and the
+floorplan sizes the core so that cells, taps and macros fill 66% of it after placement, with
+the cell growth of placement taken from the previous run. That gives 197.478 x 122.85 um at a
+height-to-width ratio of 0.62, and the placed partition sits at 66.0%.
+
+The die follows from the partitions. Its width is two partitions, the spine and two 4.5 um
+margins, and its height two partitions, the channel of just under 8 um and two 5 um margins.
+With the die at 2:1, the height fixes the width at 527.4 um, which leaves a spine of 123.42 um.
+The ratio of 0.62 is what makes that spine wide enough. At the first ratio of 0.548 the spine
+was 70 um, and a trial global route overflowed by 56,875 tracks around the spine's memories
+(run 006). The whole engine then holds about 375,000 cells at synthesis and 37 macros on
+0.139 mm2.
 
 Verification
 ============
