@@ -49,8 +49,10 @@ the top was built again from its clock tree on, and the figures below are that b
 
 The figures are the flow's own: functional constraints with scan enable and test mode free, SS
 and FF loaded together, parasitics from the kit's one set of extraction rules, and the SRAMs'
-typical-only views under the 10% derate, so the memory paths are estimates. The sign-off
-command was not run on these layouts.
+typical-only views under the 10% derate, so the memory paths are estimates. Of the sign-off
+command only the layout checks were run on these DEFs (``--only placement,macros,grid,routing``,
+and antenna at the partition), and every one passed at both levels, with no router marker, open
+or short. Timing, electrical, power, drop, DRC, LVS and the function checks were not run.
 
 Clock arrivals from the clock report, in ps:
 
