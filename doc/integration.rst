@@ -158,16 +158,16 @@ spent as 2.5% in the top's grid and 0.5% in each partition's, so the chip's own 
 deliver the supply at the bumps with no drop of its own charged to the block. Signals use M1
 to M7 inside the outline, and no chip-level wire may cross the block.
 
-The outline is 448 x 224 um (2:1) by the plan's estimate, with AXI, commands, ``clk`` and
+The outline is 527.4 x 263.7 um (2:1), with AXI, commands, ``clk`` and
 ``rst_n`` on the south edge, results on the east, and the ring, scan and BIST status on the
 west, facing the test controller.
 
 Not yet delivered
 -----------------
 
-At this revision the layout is not routed and is not signed off. The Makefile builds the
-hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) from the routed databases once
-routing exists, and the BIST map is generated from the placed layout. The outline, pin
-counts and power figures above come from the plan's estimates and will change with the first
-synthesis. The repository's README gives the measured results against the targets as they
-become available.
+Both levels are routed, with no router violation, and ``make kva_engine-final`` builds the top
+GDS with its four partition instances and the partition's LEF and Liberty views for each corner.
+The design is not signed off: the top has not been through the whole sign-off, and BIST and scan
+shift have not been run on the routed netlists. The BIST map from macro index to instance and
+location is not generated yet. Power figures above come from the plan's estimates. The
+repository's README gives the measured results against the targets.
