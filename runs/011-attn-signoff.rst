@@ -45,3 +45,8 @@ netlists' function.
 
 The rest of the run (clocks, sdc, constrained, exceptions, mutants, goals, faults, levels,
 record) had not ended when this record was written.
+
+The CI build of the same commit, from a clean checkout, placed and routed both levels with the
+same figures as run 010, and its floorplan check traced 16 partition chains of at most 746 flops
+and 8 top chains of at most 1,197 (limit 1,250), with 11,929 scan flops in the partition and
+8,583 at the top.
