@@ -528,6 +528,74 @@ def case_ranges():
     return case
 
 
+def e4m3_exact(value):
+    code = int(to_e4m3(value))
+    if float(E4M3_VALUES[code]) != value:
+        raise ValueError(f"{value} is not an E4M3 value")
+    return code
+
+
+def chosen_scores_frame(case, scores, scales):
+    """A frame whose token t scores exactly scores[t] against the jumps case's basis and query.
+
+    Coefficient 0 carries the score and the other coefficients meet zeros in basis column 0.
+    Token t's four value rows take scale scales[t], with codes that are never zero.
+    """
+    frame = random_frame(case.rng)
+    for t, score in enumerate(scores):
+        frame[32 * t] = e4m3_exact(score)
+    codes = case.rng.integers(1, 16, (32, 128)).astype(np.uint8)
+    codes[codes == 8] = 9
+    row_scales = np.full((32, 4), 127)
+    row_scales[:len(scales)] = np.asarray(scales)[:, None]
+    set_page_values(frame, codes, row_scales)
+    return frame
+
+
+def case_jumps():
+    case = Case("jumps", 22)
+
+    # With zero frequencies the rotation is exact, so a token's score is its coefficient 0.
+    basis = random_basis(case.rng)
+    basis[:, 0] = 0
+    basis[0, 0] = e4m3_exact(1.0)
+    query = np.zeros(128, dtype=np.uint16)
+    query[0] = to_bf16(np.float32(1.0))
+    case.load_basis(0, basis)
+    case.load_query(0, query)
+    case.load_freq(np.zeros(64, dtype=np.uint32))
+
+    # Two steps of two passes in partition 0. The first pass holds large values, and the second
+    # raises the maximum so far that alpha is near 2^-110 in the first step, where alpha x acc
+    # is still normal, and flushes to +0.0 in the second, where acc must not survive.
+    first_pass = [3.5, 1.0, 2.5, 3.0][:PASS_TOKENS]
+    small = [2.0] * (PASS_TOKENS - 1)
+    scales = [200] * PASS_TOKENS + [60] * PASS_TOKENS
+    near = chosen_scores_frame(case, first_pass + [80.0] + small, scales)
+    flushed = chosen_scores_frame(case, first_pass + [448.0] * PASS_TOKENS, scales)
+    for jump, zero in ((80.0, False), (448.0, True)):
+        alpha = km.exp(km.sub(np.float32(max(first_pass)), np.float32(jump)))
+        if (float(alpha) == 0.0) != zero or float(alpha) > 2.0 ** -100:
+            raise ValueError(f"a jump to {jump} gives alpha {float(alpha)}")
+
+    # One token right behind: its pass's other slots keep the tokens of 448 from the step
+    # before, and those must take no part in the maximum.
+    single = chosen_scores_frame(case, [2.0], [127])
+
+    numbers = frame_numbers(case.rng, 3)
+    for number, frame in zip(numbers, (near, flushed, single)):
+        case.add_frame(number, frame)
+    case.load_pages(0, numbers)
+    case.run(0, 0, 0, 2 * PASS_TOKENS, 900, 0x7_0030_0000)
+    case.run(0, 0, 1, 2 * PASS_TOKENS, 901, 0x7_0040_0000)
+    case.run(0, 0, 2, 1, 902, 0x7_0050_0000)
+    case.notes.append("zero frequencies and a one-hot query, so that every score is a chosen E4M3 value")
+    case.notes.append("step 0: the maximum rises from 3.5 to 80 in the second pass, alpha near 2^-110")
+    case.notes.append("step 1: the maximum rises to 448, alpha flushes to +0.0")
+    case.notes.append("step 2: L = 1, the other slots of its pass keep step 1's tokens of score 448")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "lengths": case_lengths,
@@ -540,6 +608,7 @@ CASES = {
     "bist": case_bist,
     "numerics": case_numerics,
     "ranges": case_ranges,
+    "jumps": case_jumps,
 }
 
 
