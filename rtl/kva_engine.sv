@@ -285,6 +285,7 @@ module kva_engine
   kva_store u_store (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .bist_en(bist_en),
     .bist_we(bist_we),
     .bist_re(bist_re),
@@ -373,6 +374,7 @@ module kva_engine
   kva_fetch u_fetch (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .burst_push(burst_push),
     .burst_partition(burst_partition),
     .burst_kind(burst_kind),
@@ -417,8 +419,9 @@ module kva_engine
     .step_retire(step_retire)
   );
 
-  // The partitions answer readout requests in lockstep.
-  assert property (@(posedge clk) disable iff (rst) acc_valid == '0 || acc_valid == '1);
+  // The partitions answer readout requests in lockstep. Assertions here are held off by rst_n
+  // as well, since the registered reset first acts on the second edge after rst_n falls.
+  assert property (@(posedge clk) disable iff (rst || !rst_n) acc_valid == '0 || acc_valid == '1);
 
   // Valid and ready outputs take one gate after their registers, so that no transfer completes
   // on the edge where the reset arrives.

@@ -16,6 +16,7 @@ module kva_fetch
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_n,
 
   // burst descriptors
   input  logic                    burst_push,
@@ -203,7 +204,7 @@ module kva_fetch
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) beat_taken |-> first_waiting == '0);
+  assert property (@(posedge clk) disable iff (rst || !rst_n) beat_taken |-> first_waiting == '0);
 
   // A beat arriving now fills a holding register, so RREADY drops for the next cycle.
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module kva_store
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   // memory BIST
   input  logic         bist_en,
@@ -129,7 +130,7 @@ module kva_store
 
   // The broadcast leaves two cycles after the basis address register, so the partitions'
   // operand registers load four cycles after it.
-  assert property (@(posedge clk) disable iff (rst) bcast_valid == $past(basis_enable && !basis_write_enable, 2));
+  assert property (@(posedge clk) disable iff (rst || !rst_n) bcast_valid == $past(basis_enable && !basis_write_enable, 2));
 
   // query input registers
   logic        query_enable;
