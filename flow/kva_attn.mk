@@ -38,7 +38,10 @@ export PLANNED_ORIENTATIONS = fakeram7_64x256=MY fakeregfile_32x46=MY fakeram7_2
 # power grid
 # The M6 straps are the block's supply pins; the floorplan keeps signal pins off them.
 export PDN_TCL = kva_attn.pdn.tcl
+# The M5 straps stand twice as dense as the M6 pins: at 5.4 um the rails' via stacks left the
+# memories' clock buffers 1% below the supply (run 012).
 export PDN_STRAP_PITCH = 5.4
+export PDN_M5_PITCH = 2.7
 export PDN_M6_OFFSET = 0.513
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096

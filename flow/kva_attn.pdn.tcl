@@ -8,15 +8,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
     -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros
-# Their supply pins are M4 bars across the whole macro; the M5 straps pass over and drop vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) \
+# memories
+# Their supply pins are M4 bars across the whole macro; the core's M5 straps pass over and drop vias.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x34} \
     -halo [lrepeat 4 $::env(MACRO_KEEPOUT)]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# accumulator register files
+# Each draws about 8 mW through a 6 um wide outline, which one or two core straps fed at over 2%
+# of drop. Straps of their own over two thirds of the outline took them to about 0.3% (run 012).
+define_pdn_grid -name registers -voltage_domains CORE -macro -cells {fakeregfile_32x46} \
+    -halo [lrepeat 4 $::env(MACRO_KEEPOUT)]
+add_pdn_stripe -grid registers -layer M5 -width 0.216 -spacing 0.108 -pitch 0.648 -offset 0.2
+add_pdn_connect -grid registers -layers {M4 M5}
+add_pdn_connect -grid registers -layers {M5 M6}
