@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+"""Hold the routed levels to the targets that the sign-off does not measure.
+
+Each check prints one line, and a miss fails unless signoff/pending lists its key
+(LEVEL-targets-CHECK, or targets-ir-RAIL for the two levels' drop together).
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import ORIENTATIONS, read_lef_sizes, read_pending, read_settings, unescape  # noqa: E402
+
+SLVT_LIMIT_PCT = 25.0
+UTILIZATION_PCT = 66.0
+UTILIZATION_TOLERANCE = 1.0
+CHANNEL_LIMIT_UM = 8.0
+# A gap wider than the channel limit must hold logic. We take a tenth of its area in cells as
+# logic, since the sparsest part of the top's spine holds 13%, while the channel arms hold 5%.
+LOGIC_FILL = 0.10
+IR_LIMIT_PCT = 3.0
+RAILS = ("VDD", "VSS")
+
+# Pin edges from the plan's port table and floorplan. A partition's functional pins face the
+# spine and its scan pins the channel, which is east and south in its own frame.
+PIN_SIDES = {
+    "kva_engine": [("clk", "S"), ("rst_n", "S"), ("axi_*", "S"), ("cmd_*", "S"), ("res_*", "E"),
+                   ("ring_*", "W"), ("bist_*", "W"), ("scan_*", "W"), ("test_mode", "W")],
+    "kva_attn": [("scan_*", "S"), ("test_mode", "S"), ("*", "E")],
+}
+PARTITION_ORIENTATIONS = {"u_attn0": "R0", "u_attn1": "MX", "u_attn2": "MY", "u_attn3": "R180"}
+
+# where an edge of the N view lands in each placed orientation
+MIRRORS = {
+    "N": {},
+    "S": {"W": "E", "E": "W", "S": "N", "N": "S"},
+    "FN": {"W": "E", "E": "W"},
+    "FS": {"S": "N", "N": "S"},
+}
+FILLERS = ("FILLER", "TAPCELL", "DECAP")
+
+
+def read_routed_def(path):
+    """Die, components and pins of a DEF; the wiring is skipped, since it is most of the file."""
+    design = {"components": {}, "pins": {}}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    design["dbu"] = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    design["die"] = tuple(value / design["dbu"] for value in numbers[:4])
+                elif line.startswith("COMPONENTS "):
+                    section = "components"
+                elif line.startswith("PINS "):
+                    section = "pins"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            statement.extend(line.split())
+            if not statement or statement[-1] != ";":
+                continue
+            words, statement = statement, []
+            if words[0] != "-":
+                continue
+            if section == "components":
+                design["components"][unescape(words[1])] = component_of(words, design["dbu"])
+            else:
+                design["pins"][unescape(words[1])] = pin_of(words, design["dbu"])
+    if "die" not in design or not design["components"]:
+        sys.exit(f"FAIL read: no die or no components in {path}")
+    return design
+
+
+def component_of(words, dbu):
+    component = {"master": words[2], "location": None, "orientation": None}
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED"):
+            component["location"] = (int(words[index + 2]) / dbu, int(words[index + 3]) / dbu)
+            component["orientation"] = words[index + 5]
+    return component
+
+
+def pin_of(words, dbu):
+    pin = {"location": None, "special": "SPECIAL" in words}
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED"):
+            pin["location"] = (int(words[index + 2]) / dbu, int(words[index + 3]) / dbu)
+    return pin
+
+
+def read_pin_edges(paths):
+    """The edge of each macro's N view that its signal pins touch, from its LEF."""
+    edges = {}
+    for path in paths:
+        name = size = pin = None
+        power = False
+        rects = []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name, size, rects = words[1], None, []
+                elif words[:1] == ["SIZE"]:
+                    size = (float(words[1]), float(words[3]))
+                elif words[:1] == ["PIN"]:
+                    pin, power = words[1], False
+                elif pin and words[:1] == ["USE"]:
+                    power = words[1] in ("POWER", "GROUND")
+                elif pin and words[:1] == ["RECT"] and not power:
+                    rects.append([float(value) for value in words[1:5]])
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif name and words[:2] == ["END", name] and size and rects:
+                    width, height = size
+                    touches = {
+                        "W": sum(rect[0] <= 0.05 for rect in rects),
+                        "E": sum(rect[2] >= width - 0.05 for rect in rects),
+                        "S": sum(rect[1] <= 0.05 for rect in rects),
+                        "N": sum(rect[3] >= height - 0.05 for rect in rects),
+                    }
+                    edges[name] = max(touches, key=touches.get)
+    return edges
+
+
+def box(component, sizes):
+    width, height = sizes[component["master"]]
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def side_of(location, die):
+    x, y = location
+    left, bottom, right, top = die
+    distances = {"W": x - left, "E": right - x, "S": y - bottom, "N": top - y}
+    return min(distances, key=distances.get)
+
+
+class Report:
+    def __init__(self, prefix, pending):
+        self.prefix = prefix
+        self.pending = pending
+        self.failed = 0
+
+    def line(self, name, passed, text):
+        key = f"{self.prefix}-{name}"
+        if passed:
+            print(f"PASS {key}: {text}")
+        elif key in self.pending:
+            print(f"OPEN {key}: {text} (listed in signoff/pending)")
+        else:
+            print(f"FAIL {key}: {text}")
+            self.failed += 1
+
+
+def check_slvt(report, design, hard):
+    cells = [component["master"] for component in design["components"].values()
+             if component["master"] not in hard and not component["master"].startswith(FILLERS)]
+    slvt = sum(master.endswith("_SL") for master in cells)
+    share = 100.0 * slvt / max(len(cells), 1)
+    report.line("slvt", bool(cells) and share <= SLVT_LIMIT_PCT,
+                f"{slvt} of {len(cells)} cells SLVT, {share:.2f}%, limit {SLVT_LIMIT_PCT:g}% (taps and fillers left out)")
+
+
+def check_utilization(report, design, settings, sizes, hard):
+    margin = float(settings["CORE_MARGIN"])
+    left, bottom, right, top = design["die"]
+    core = (right - left - 2 * margin) * (top - bottom - 2 * margin)
+    cells = taps = macros = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        width, height = sizes[master]
+        if master in hard:
+            macros += width * height
+        elif master.startswith("TAPCELL"):
+            taps += width * height
+        elif not master.startswith(FILLERS):
+            cells += width * height
+    value = 100.0 * (cells + taps + macros) / core
+    logic = 100.0 * cells / (core - macros)
+    report.line("utilization", value >= UTILIZATION_PCT - UTILIZATION_TOLERANCE,
+                f"{value:.2f}% of the core in cells, taps and macros (the plan's count), at least "
+                f"{UTILIZATION_PCT:g}% - {UTILIZATION_TOLERANCE:g}; cells alone fill {logic:.2f}% of the core outside the macros")
+
+
+def facing(first, second, direction):
+    """The gap from box first to box second in a direction, or None where they do not face."""
+    ax1, ay1, ax2, ay2 = first
+    bx1, by1, bx2, by2 = second
+    if direction in ("W", "E"):
+        if min(ay2, by2) - max(ay1, by1) <= 0:
+            return None
+        gap = bx1 - ax2 if direction == "E" else ax1 - bx2
+        span = (max(ay1, by1), min(ay2, by2))
+    else:
+        if min(ax2, bx2) - max(ax1, bx1) <= 0:
+            return None
+        gap = by1 - ay2 if direction == "N" else ay1 - by2
+        span = (max(ax1, bx1), min(ax2, bx2))
+    return (gap, span) if gap >= -1e-6 else None
+
+
+def gap_box(first, gap, span, direction):
+    ax1, ay1, ax2, ay2 = first
+    if direction == "E":
+        return (ax2, span[0], ax2 + gap, span[1])
+    if direction == "W":
+        return (ax1 - gap, span[0], ax1, span[1])
+    if direction == "N":
+        return (span[0], ay2, span[1], ay2 + gap)
+    return (span[0], ay1 - gap, span[1], ay1)
+
+
+def overlap_area(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def neighbours(name, boxes, die):
+    """The nearest box, or the die edge, on each side of a box, with the gap and their common span."""
+    left, bottom, right, top = die
+    x1, y1, x2, y2 = boxes[name]
+    found = {}
+    walls = {"W": (x1 - left, (y1, y2)), "E": (right - x2, (y1, y2)), "S": (y1 - bottom, (x1, x2)), "N": (top - y2, (x1, x2))}
+    for direction in ("W", "E", "S", "N"):
+        best = ("die edge",) + walls[direction]
+        for other, other_box in boxes.items():
+            if other == name:
+                continue
+            result = facing(boxes[name], other_box, direction)
+            if result and result[0] < best[1]:
+                best = (other,) + result
+        found[direction] = best
+    return found
+
+
+def check_channels(report, design, sizes, hard):
+    """Every gap between facing macros, partitions and the die edge is a channel within the limit or holds logic."""
+    boxes = {name: box(component, sizes) for name, component in design["components"].items() if component["master"] in hard}
+    cells = [box(component, sizes) for component in design["components"].values()
+             if component["master"] not in hard and not component["master"].startswith(FILLERS)]
+    channels = []
+    regions = []
+    for name in boxes:
+        for direction, (other, gap, span) in neighbours(name, boxes, design["die"]).items():
+            if gap <= 1e-6 or (other != "die edge" and other < name):
+                continue
+            if gap <= CHANNEL_LIMIT_UM + 1e-6:
+                channels.append((gap, f"{name} to {other}"))
+                continue
+            region = gap_box(boxes[name], gap, span, direction)
+            area = (region[2] - region[0]) * (region[3] - region[1])
+            filled = sum(overlap_area(region, cell) for cell in cells
+                         if cell[0] < region[2] and cell[2] > region[0] and cell[1] < region[3] and cell[3] > region[1])
+            regions.append((filled / area, gap, f"{name} to {other}"))
+    if not channels and not regions:
+        report.line("channels", False, f"no gap found among {len(boxes)} macros")
+        return
+    widest = max(channels, default=(0.0, "none"))
+    empty = sorted((item for item in regions if item[0] < LOGIC_FILL), key=lambda item: item[1])
+    sparsest = min(regions, default=(1.0, 0.0, "none"))
+    report.line("channels", not empty,
+                f"{len(channels)} channels, widest {widest[0]:.2f} um ({widest[1]}), limit {CHANNEL_LIMIT_UM:g} um; "
+                f"{len(regions)} wider gaps, sparsest {sparsest[0]:.0%} filled ({sparsest[1]:.2f} um, {sparsest[2]})"
+                + (f", {len(empty)} under {LOGIC_FILL:.0%} filled, such as {empty[0][2]}" if empty else ""))
+
+
+def check_pin_sides(report, design, level):
+    rules = PIN_SIDES[level]
+    wrong = []
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["location"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        base = name.split("[")[0]
+        wanted = next((side for pattern, side in rules if re.fullmatch(pattern.replace("*", ".*"), base)), None)
+        count += 1
+        actual = side_of(pin["location"], design["die"])
+        if wanted and actual != wanted:
+            wrong.append(f"{name} on {actual}, planned {wanted}")
+    report.line("pin_sides", count > 0 and not wrong,
+                f"{len(wrong)} of {count} pins off their planned edge" + (f", such as {wrong[0]}" if wrong else ""))
+
+
+def check_orientations(report, design, settings, sizes, hard, pin_edges):
+    """Each macro in its planned orientation, with its pins facing neither the die edge nor another block."""
+    planned = dict(PARTITION_ORIENTATIONS) if settings.get("BLOCKS") else {}
+    for rule in settings["PLANNED_ORIENTATIONS"].split():
+        pattern, choices = rule.split("=")
+        if pattern in PARTITION_ORIENTATIONS:
+            continue
+        chosen = sorted((name for name, component in design["components"].items() if component["master"] == pattern),
+                        key=lambda name: design["components"][name]["location"])
+        for index, name in enumerate(chosen):
+            planned[name] = choices.split(",")[index % len(choices.split(","))]
+    macros = sorted(name for name, component in design["components"].items() if component["master"] in hard)
+    boxes = {name: box(design["components"][name], sizes) for name in macros}
+    wrong = []
+    for name in macros:
+        component = design["components"][name]
+        actual = ORIENTATIONS.get(component["orientation"], component["orientation"])
+        if name not in planned:
+            wrong.append(f"{name} has no planned orientation")
+        elif actual != planned[name]:
+            wrong.append(f"{name} in {actual}, planned {planned[name]}")
+        if component["master"] not in pin_edges:
+            continue
+        if component["orientation"] not in MIRRORS:
+            wrong.append(f"{name} turned to {actual}")
+            continue
+        edge = MIRRORS[component["orientation"]].get(pin_edges[component["master"]], pin_edges[component["master"]])
+        other, gap, _ = neighbours(name, boxes, design["die"])[edge]
+        limit = CHANNEL_LIMIT_UM if other == "die edge" else float(settings["MACRO_KEEPOUT"])
+        if gap < limit:
+            wrong.append(f"{name} has its pins {gap:.2f} um from the {other}")
+    report.line("orientations", bool(macros) and not wrong,
+                f"{len(wrong)} faults in the orientation or pin access of {len(macros)} macros" + (f", such as {wrong[0]}" if wrong else ""))
+
+
+def read_drop(folder, rail):
+    path = os.path.join(folder, f"{rail}.log")
+    if not os.path.isfile(path):
+        return None, f"no report {path}"
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"Percentage drop\s*:\s*([0-9.eE+-]+)\s*%", text)
+    if not found:
+        return None, f"no percentage drop in {path}"
+    return float(found.group(1)), path
+
+
+def check_ir(arguments, pending):
+    report = Report("targets-ir", pending)
+    for rail in RAILS:
+        partition, partition_note = read_drop(arguments.partition, rail)
+        top, top_note = read_drop(arguments.top, rail)
+        if partition is None or top is None:
+            report.line(rail, False, "; ".join(note for value, note in ((partition, partition_note), (top, top_note)) if value is None))
+            continue
+        total = partition + top
+        report.line(rail, total <= IR_LIMIT_PCT,
+                    f"worst static drop {partition:.2f}% in the partition and {top:.2f}% at the top, {total:.2f}% together, limit {IR_LIMIT_PCT:g}%")
+    return report
+
+
+def check_level(arguments, pending):
+    level = arguments.level
+    settings = read_settings(arguments.settings or f"flow/{level}.mk")
+    for item in arguments.set:
+        name, value = item.split("=", 1)
+        settings[name] = value
+    if settings["DESIGN_NAME"] != level or level not in PIN_SIDES:
+        sys.exit(f"FAIL settings: {level} is not a level of the plan")
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt.replace('VT', '')}_1x_220121a.lef") for vt in settings["ASAP7_USE_VT"].split()]
+    macro_lefs = [os.path.join(platform, f"{macro}.lef") for macro in settings["MACROS"].split()]
+    sizes = read_lef_sizes(lefs + macro_lefs + settings.get("BLOCK_LEFS", "").split())
+    pin_edges = read_pin_edges(macro_lefs)
+    design = read_routed_def(arguments.def_file or f"build/{level}/final.def")
+    unknown = sorted({component["master"] for component in design["components"].values()} - set(sizes))
+    if unknown:
+        sys.exit(f"FAIL masters: no LEF size for {', '.join(unknown)}")
+    unplaced = [name for name, component in design["components"].items() if component["location"] is None]
+    if unplaced:
+        sys.exit(f"FAIL placed: {len(unplaced)} components unplaced, such as {unplaced[0]}")
+    hard = set(settings["MACROS"].split() + settings.get("BLOCKS", "").split())
+
+    report = Report(f"{level}-targets", pending)
+    check_slvt(report, design, hard)
+    if not settings.get("BLOCKS"):
+        check_utilization(report, design, settings, sizes, hard)
+    check_channels(report, design, sizes, hard)
+    check_pin_sides(report, design, level)
+    check_orientations(report, design, settings, sizes, hard, pin_edges)
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--pending", default="signoff/pending")
+    commands = parser.add_subparsers(dest="command", required=True)
+    level = commands.add_parser("level")
+    level.add_argument("level")
+    level.add_argument("--settings")
+    level.add_argument("--def", dest="def_file")
+    level.add_argument("--set", action="append", default=[], help="override a setting, as NAME=VALUE")
+    drop = commands.add_parser("ir")
+    drop.add_argument("--partition", default="build/signoff/kva_attn/ir")
+    drop.add_argument("--top", default="build/signoff/kva_engine/ir")
+    arguments = parser.parse_args()
+
+    pending = read_pending(arguments.pending)
+    report = check_level(arguments, pending) if arguments.command == "level" else check_ir(arguments, pending)
+    print(f"{report.prefix}: {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
