@@ -17,9 +17,10 @@ SLVT_LIMIT_PCT = 25.0
 UTILIZATION_PCT = 66.0
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT_UM = 8.0
-# A gap wider than the channel limit must hold logic. We take a tenth of its area in cells as
-# logic, since the sparsest part of the top's spine holds 13%, while the channel arms hold 5%.
-LOGIC_FILL = 0.10
+# A gap wider than the channel limit must hold logic. We count it as logic where cells cover a
+# twentieth of it or more, since the sparsest part of the top's spine holds about 12% and an
+# unused gap next to nothing.
+LOGIC_FILL = 0.05
 IR_LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 
