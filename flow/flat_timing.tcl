@@ -16,7 +16,7 @@ set start [clock seconds]
 set failures {}
 
 # inputs
-# A missing input ends the session at once, before the libraries take a minute to load.
+# A missing input ends the session before anything is read.
 foreach path [list $top_dir/final/final.v $block_dir/final/final.v $sdc $top_spef $block_spef] {
     if {![file readable $path]} {
         puts "FAIL $key: missing input $path"
