@@ -31,8 +31,8 @@ clock-report: kva_engine-finish
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
-# Sign-off: every level rebuilt from nothing to GDS and views, then the sign-off command on the
-# partition and on the top, and the project's clock report. It runs outside CI, one level at a
+# Sign-off: every level rebuilt from nothing to GDS and views, then the project's clock report and
+# flat timing, the sign-off command on the partition and on the top, and the target check. It runs outside CI, one level at a
 # time, since a sign-off of either level takes most of the machine's memory.
 SIGNOFF_FULL_JOBS ?= 4
 .PHONY: signoff
@@ -40,9 +40,80 @@ signoff:
 	rm -rf build/kva_attn build/kva_engine
 	$(MAKE) kva_engine-final clock-report
 	status=0; \
+	$(MAKE) flat-timing-run flat-timing-cases || status=1; \
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	$(MAKE) check-targets || status=1; \
 	exit $$status
+
+# setup and hold across both levels flat, each mode and corner in a session of its own
+FLAT_MODES = func bist shift
+FLAT_CORNERS = ss ff
+FLAT_TOP = build/kva_engine
+FLAT_BLOCK = build/kva_attn
+FLAT_ENV = NUM_CORES=4 TOP_DIR=$(FLAT_TOP) BLOCK_DIR=$(FLAT_BLOCK) \
+    MACROS="$(foreach level,kva_engine kva_attn,$(shell MAKEFLAGS= $(MAKE) -s -f flow/flow.mk LEVEL=$(level) print-MACROS))" \
+    ASAP7_USE_VT="$(shell MAKEFLAGS= $(MAKE) -s -f flow/flow.mk LEVEL=kva_engine print-ASAP7_USE_VT)"
+.PHONY: flat-timing flat-timing-run flat-timing-cases
+flat-timing: kva_engine-finish
+	$(MAKE) flat-timing-run
+
+flat-timing-run:
+	mkdir -p $(FLAT_TOP)/logs
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        FLAT_MODE=$$mode CORNERS=$$corner $(FLAT_ENV) $(FLAT_TIMING) > $(FLAT_TOP)/logs/flat.$$mode.$$corner.log 2>&1 || status=1; \
+	        grep -E "^(FAIL|OPEN|all) " $(FLAT_TOP)/logs/flat.$$mode.$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	    done; \
+	done; \
+	exit $$status
+
+# The flat timing must fail on a missing SPEF, on nets without parasitics and on negative slack.
+flat-timing-cases:
+	mkdir -p build/tests/flat
+	! FLAT_MODE=func CORNERS=ss $(FLAT_ENV) BLOCK_SPEF=tests/cases/flat/absent.spef FLAT_REPORTS=build/tests/flat/absent \
+	    $(FLAT_TIMING) > build/tests/flat/absent.log 2>&1
+	grep -q "^FAIL flat-func-ss: missing input tests/cases/flat/absent.spef" build/tests/flat/absent.log
+	! FLAT_MODE=func CORNERS=ss $(FLAT_ENV) BLOCK_SPEF=tests/cases/flat/kva_attn_clock_only.spef FLAT_REPORTS=build/tests/flat/clock_only \
+	    $(FLAT_TIMING) > build/tests/flat/clock_only.log 2>&1
+	grep -q "^FAIL flat-func-ss-annotation: [1-9]" build/tests/flat/clock_only.log
+	! FLAT_MODE=func CORNERS=ss $(FLAT_ENV) FLAT_SDC=tests/cases/flat/kva_engine.tight.sdc PENDING=/dev/null FLAT_REPORTS=build/tests/flat/tight \
+	    $(FLAT_TIMING) > build/tests/flat/tight.log 2>&1
+	grep -q "^FAIL flat-func-ss-setup: -" build/tests/flat/tight.log
+	@echo "flat timing: failed on each bad input"
+
+# targets that the sign-off does not measure, on the routed levels and the sign-off's drop reports
+TARGETS_STAGE = final
+SIGNOFF_OUT = build/signoff
+.PHONY: check-targets check-targets-cases check-targets-routed
+check-targets:
+	status=0; \
+	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/$(TARGETS_STAGE).def || status=1; \
+	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/$(TARGETS_STAGE).def || status=1; \
+	python3 scripts/check_targets.py ir --partition $(SIGNOFF_OUT)/kva_attn/ir --top $(SIGNOFF_OUT)/kva_engine/ir || status=1; \
+	exit $$status
+
+# routed levels of CI's flow against the same targets
+check-targets-routed:
+	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/route.def
+	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/route.def
+
+# The target check must fail every check on its bad inputs.
+check-targets-cases:
+	mkdir -p build/tests
+	! python3 scripts/check_targets.py --pending /dev/null level kva_attn --def tests/cases/targets/kva_attn_bad.def \
+	    > build/tests/targets_bad.txt
+	! python3 scripts/check_targets.py --pending /dev/null level kva_engine --def tests/cases/targets/kva_engine_bad.def \
+	    --set BLOCK_LEFS=tests/cases/targets/kva_attn_outline.lef >> build/tests/targets_bad.txt
+	! python3 scripts/check_targets.py --pending /dev/null ir --partition tests/cases/targets/ir_partition \
+	    --top tests/cases/targets/ir_top >> build/tests/targets_bad.txt
+	for check in kva_attn-targets-slvt kva_attn-targets-utilization kva_attn-targets-channels kva_attn-targets-pin_sides \
+	    kva_attn-targets-orientations kva_engine-targets-slvt kva_engine-targets-channels kva_engine-targets-pin_sides \
+	    kva_engine-targets-orientations targets-ir-VDD targets-ir-VSS; do \
+	    grep -q "^FAIL $$check:" build/tests/targets_bad.txt || { echo "target check passed $$check on a bad input"; exit 1; }; \
+	done
+	@echo "target check: every check failed on its bad input"
 
 # floorplan and scan targets on the placed levels
 .PHONY: check-floorplan check-floorplan-cases

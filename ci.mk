@@ -8,7 +8,7 @@ CI_OUT = build/ci
 test: ci
 
 ci: tools-present units check-four-state check-four-state-cases function kva_engine-route \
-    check-slack check-slack-cases check-floorplan check-floorplan-cases early
+    check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases early
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # unit benches of the arithmetic, the infrastructure and the partition
