@@ -1,0 +1,61 @@
+`timescale 1ns / 1ps
+
+// Scan shift through the 16 chains of one partition netlist
+module kva_attn_scan_tb;
+
+  logic        clk = 1'b0;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // 100 MHz shift clock
+  always #5 clk = ~clk;
+
+  kva_attn dut (
+    .clk             (clk),
+    .rst             (1'b0),
+    .fill_valid      (1'b0),
+    .fill_ready      (),
+    .fill_header     (1'b0),
+    .fill_data       (128'd0),
+    .bcast_valid     (1'b0),
+    .bcast_first     (1'b0),
+    .bcast_last_pass (1'b0),
+    .bcast_odd       (1'b0),
+    .bcast_basis     (256'd0),
+    .bcast_query     (16'd0),
+    .bcast_freq      (32'd0),
+    .step_start      (1'b0),
+    .step_pages      (8'd0),
+    .step_ready      (),
+    .step_coef_free  (),
+    .step_value_free (),
+    .step_done       (),
+    .acc_req         (1'b0),
+    .acc_addr        (5'd0),
+    .acc_valid       (),
+    .acc_data        (),
+    .acc_m           (),
+    .acc_l           (),
+    .acc_empty       (),
+    .bist_en         (1'b0),
+    .bist_we         (1'b0),
+    .bist_re         (1'b0),
+    .bist_addr       (8'd0),
+    .bist_data       (1'b0),
+    .bist_clear      (1'b0),
+    .bist_fail       (),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_en         (1'b1),
+    .test_mode       (1'b1)
+  );
+
+  kva_gate_scan_check #(
+    .CHAINS (16)
+  ) u_check (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+endmodule
