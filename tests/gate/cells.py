@@ -70,8 +70,11 @@ def main():
                 names.add(re.search(r"module\s+(\w+)", copy).group(1))
                 lines.append(copy)
 
-    with open(arguments.output, "w") as handle:
+    # Runs side by side may read the models while another run writes them.
+    partial = f"{arguments.output}.{os.getpid()}"
+    with open(partial, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    os.replace(partial, arguments.output)
     print(f"cells: {len(names)} cell models in {len(FLAVOURS)} flavours, {delayed} flops delayed, in {arguments.output}")
 
 
