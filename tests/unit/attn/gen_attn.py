@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Write one partition bench case from the reference model: fill beats, broadcast columns and
+"""Write the partition bench's cases from the reference model: fill beats, broadcast columns and
 the expected m, l, empty flag and accumulator words of each step.
 
-usage: gen_attn.py B PARTITION OUT_DIR L:POS0 [L:POS0 ...]
+usage: gen_attn.py [--tokens B] [--out DIR]
+
+B defaults to PASS_TOKENS in rtl/kva_pkg.sv and DIR to tests/cases/attn, one folder a case.
 """
 
+import argparse
 import os
+import re
 import sys
 
 import numpy as np
@@ -14,43 +18,68 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import kva_model as km  # noqa: E402
 
+FREQ = np.array([int(round(10000.0 ** (-i / 64.0) / (2 * np.pi) * 2 ** 32)) & 0xFFFFFFFF
+                 for i in range(64)], dtype=np.uint64)
+
+# Data of a step: E4M3 exponent fields of coefficients and basis (high end exclusive), the query
+# as a scaled normal draw or as BF16 exponent fields, and the row scales.
+PLAIN = {"coefficient": (4, 10), "basis": (3, 10), "query": ("normal", 0.02), "scale": (122, 132)}
+TINY = {"coefficient": (2, 6), "basis": (2, 6), "query": ("exponent", 1, 9), "scale": (122, 132)}
+SPREAD = {"coefficient": (1, 16), "basis": (5, 14), "query": ("normal", 0.002), "scale": (0, 256)}
+
+MIXED = [(97, 100), (33, 4294967290), (300, 12345), (40, 0)]
+
+# name: (partition, data, steps as (L, position of token 0))
+CASES = {
+    "p0": (0, PLAIN, MIXED),
+    "p1": (1, PLAIN, MIXED),
+    "p2": (2, PLAIN, MIXED),
+    "p3": (3, PLAIN, MIXED),
+    "long": (0, PLAIN, [(1024, 7), (1, 3)]),
+    "tiny": (0, TINY, [(2 + n % 4, 977 * n) for n in range(16)]),
+    "spread": (1, SPREAD, [(160, 4294967200), (70, 50), (129, 9000)]),
+}
+
 
 def e4m3(rng, shape, low, high):
-    """E4M3 bytes with exponents in [low, high), never the NaN code."""
+    """E4M3 bytes with exponent fields in [low, high); field 15 with mantissa 7 is the NaN code."""
     exponent = rng.integers(low, high, size=shape)
     mantissa = rng.integers(0, 8, size=shape)
     sign = rng.integers(0, 2, size=shape)
     return ((sign << 7) | (exponent << 3) | mantissa).astype(np.uint8)
 
 
-def random_frame(rng):
+def random_frame(rng, data):
     frame = np.zeros(km.PAGE_BYTES, dtype=np.uint8)
-    frame[:km.VALUE_OFFSET] = e4m3(rng, km.VALUE_OFFSET, 4, 10)
+    frame[:km.VALUE_OFFSET] = e4m3(rng, km.VALUE_OFFSET, *data["coefficient"])
     for group in range(8):
         base = km.VALUE_OFFSET + km.GROUP_BYTES * group
-        frame[base:base + 16] = rng.integers(122, 132, size=16)
+        frame[base:base + 16] = rng.integers(*data["scale"], size=16)
         frame[base + 16:base + km.GROUP_BYTES] = rng.integers(0, 256, size=256)
     return frame
 
 
-def main():
-    tokens = int(sys.argv[1])
-    partition = int(sys.argv[2])
-    out = sys.argv[3]
-    steps = [tuple(int(x) for x in arg.split(":")) for arg in sys.argv[4:]]
-    rng = np.random.default_rng(1000 * tokens + partition)
+def random_query(rng, data):
+    if data["query"][0] == "normal":
+        query32 = (rng.normal(size=128) / np.sqrt(128) * data["query"][1]).astype(np.float32)
+        return (query32.view(np.uint32) >> 16).astype(np.uint32)
+    exponent = rng.integers(data["query"][1], data["query"][2], size=128)
+    mantissa = rng.integers(0, 128, size=128)
+    sign = rng.integers(0, 2, size=128)
+    return ((sign << 15) | (exponent << 7) | mantissa).astype(np.uint32)
+
+
+def write_case(out, tokens, partition, data, steps, seed):
+    rng = np.random.default_rng(seed)
     os.makedirs(out, exist_ok=True)
     fill, columns, expect, config = [], [], [], []
 
     for length, pos0 in steps:
-        basis = e4m3(rng, (32, 128), 3, 10)
-        query32 = (rng.normal(size=128) / np.sqrt(128) * 0.02).astype(np.float32).view(np.uint32)
-        query = (query32 >> 16).astype(np.uint32)
-        freq = np.array([int(round(10000.0 ** (-i / 64.0) / (2 * np.pi) * 2 ** 32)) & 0xFFFFFFFF
-                         for i in range(64)], dtype=np.uint64)
+        basis = e4m3(rng, (32, 128), *data["basis"])
+        query = random_query(rng, data)
         pages = (length + 31) // 32
-        frames = [random_frame(rng) for _ in range(pages)]
-        _, state = km.step(basis, query, freq, frames, length, pos0, pass_tokens=tokens)
+        frames = [random_frame(rng, data) for _ in range(pages)]
+        _, state = km.step(basis, query, FREQ, frames, length, pos0, pass_tokens=tokens)
 
         # this partition's pages, each a coefficient burst and a value burst with headers
         own = list(range(partition, pages, km.PARTS))
@@ -70,7 +99,7 @@ def main():
             pair = c // 2
             column = pair + 64 * (c % 2)
             basis_word = int.from_bytes(bytes(basis[:, column]), "little")
-            frequency = int(freq[pair]) if c % 2 == 0 else 0
+            frequency = int(FREQ[pair]) if c % 2 == 0 else 0
             columns.append((basis_word << 48) | (int(query[column]) << 32) | frequency)
 
         acc = state["acc"][partition].astype(np.float32).view(np.uint32)
@@ -89,6 +118,19 @@ def main():
     write("bcast.hex", 76, columns)
     write("expect.hex", 32, expect)
     write("config.hex", 8, [len(steps)] + [(p << 16) | n for p, n in config])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tokens", type=int)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "attn"))
+    args = parser.parse_args()
+    tokens = args.tokens
+    if tokens is None:
+        package = open(os.path.join(ROOT, "rtl", "kva_pkg.sv")).read()
+        tokens = int(re.search(r"parameter int PASS_TOKENS = (\d+);", package).group(1))
+    for number, (name, (partition, data, steps)) in enumerate(CASES.items()):
+        write_case(os.path.join(args.out, name), tokens, partition, data, steps, 1000 * tokens + number)
 
 
 main()
