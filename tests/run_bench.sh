@@ -5,6 +5,7 @@
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
 #   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
+#   BENCH_OUT=DIR tests/run_bench.sh   build and log in DIR instead of build/bench
 #
 # Files and plusargs come from designs/kva_engine.json and the macro models from the sign-off
 # configuration, as the sign-off run takes them. Each run gets +period_ns=0.851 last, and passes
@@ -12,7 +13,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 read_json() {
@@ -61,43 +62,80 @@ judge() {
 if [ "${1:-}" = "--self-test" ]; then
   bad=$out/selftest
   rm -rf "$bad"
-  mkdir -p "$bad/result" "$bad/data" "$bad/missing"
-  cp -r tests/cases/lengths "$bad/result/"
-  cp -r tests/cases/lengths "$bad/data/"
-  # one bit of one result, and one bit of the first value code of every frame
-  python3 - "$bad" <<'EOF'
+  mkdir -p "$bad"
+
+  # Every root is a whole copy of tests/cases, so the nan_start run reads lengths, ranges and
+  # jumps from each and can only fail on the one fault planted there.
+  for root in copy result data missing; do
+    cp -r tests/cases "$bad/$root"
+  done
+  if ! diff -r -q tests/cases "$bad/copy" > /dev/null; then
+    echo "self-test: the copy of tests/cases differs from it"
+    exit 1
+  fi
+
+  # one bit of one result, one bit of the first value code of every frame, one file removed
+  if ! python3 - "$bad" <<'EOF'
 import sys
-def flip(source, target, line, digit, mask):
-    lines = open(source).read().split("\n")
+def flip(path, line, digit, mask):
+    lines = open(path).read().split("\n")
     data = [i for i, text in enumerate(lines) if text and not text.startswith("//")]
     text = lines[data[line]]
     lines[data[line]] = text[:digit] + format(int(text[digit], 16) ^ mask, "x") + text[digit + 1:]
-    open(target, "w").write("\n".join(lines))
-flip("tests/cases/lengths/expect.hex", sys.argv[1] + "/result/lengths/expect.hex", 4, 32, 1)
-for frame in range(64):
-    try:
-        flip("tests/cases/lengths/mem.hex" if frame == 0 else sys.argv[1] + "/data/lengths/mem.hex",
-             sys.argv[1] + "/data/lengths/mem.hex", 64 * frame + 16, 95, 1)
-    except IndexError:
-        break
+    open(path, "w").write("\n".join(lines))
+root = sys.argv[1]
+flip(root + "/result/lengths/expect.hex", 4, 32, 1)
+frames = [text for text in open(root + "/data/lengths/frames.hex") if text.strip() and not text.startswith("//")]
+for frame in range(len(frames)):
+    flip(root + "/data/lengths/mem.hex", 64 * frame + 16, 95, 1)
 EOF
-  status=0
-  log="$out/logs/selftest_good.log"
-  timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start +period_ns=0.851 > "$log" 2>&1
-  if judge "$log" $?; then
-    echo "self-test: the good case passes"
-  else
-    echo "self-test: the good case fails, so the bad ones show nothing: $(grep -m 1 'BENCH FAIL' "$log")"
-    status=1
+  then
+    echo "self-test: the faults could not be planted"
+    exit 1
   fi
+  rm "$bad/missing/jumps/mem.hex"
   for root in result data missing; do
+    if [ "$(diff -r -q tests/cases "$bad/$root" | wc -l)" -ne 1 ]; then
+      echo "self-test: the bad $root root does not differ from tests/cases in exactly one file"
+      exit 1
+    fi
+  done
+
+  # root, then the text of its first failure: the mismatch that the fault makes, or the file
+  # that is gone
+  checks=(
+    "copy|"
+    "result|BENCH FAIL result: step 0 beat 4:"
+    "data|BENCH FAIL result: step 0 beat 0:"
+    "missing|$bad/missing/jumps/mem.hex does not hold exactly"
+  )
+  status=0
+  for check in "${checks[@]}"; do
+    root=${check%%|*}
+    want=${check#*|}
     log="$out/logs/selftest_$root.log"
-    timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start "+cases=$bad/$root" +period_ns=0.851 > "$log" 2>&1
-    if judge "$log" $?; then
-      echo "self-test: the run on a bad $root case passed, so the bench misses it"
+    timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start +sram_init_nan "+cases=$bad/$root" +period_ns=0.851 \
+      > "$log" 2>&1
+    code=$?
+    first=$(grep -m 1 "BENCH FAIL" "$log")
+    if [ -z "$want" ]; then
+      if judge "$log" $code; then
+        echo "self-test: the unchanged copy passes"
+      else
+        echo "self-test: the unchanged copy fails, so the bad roots show nothing: ${first:-exit code $code}"
+        status=1
+      fi
+    elif judge "$log" $code; then
+      echo "self-test: the run on the bad $root root passed, so the bench misses its fault"
+      status=1
+    elif [[ "$first" != *"$want"* ]]; then
+      echo "self-test: the bad $root root fails, but first on something else: ${first:-exit code $code}"
+      status=1
+    elif [ "$root" != missing ] && grep -q -e "readmem file not found" -e "holds no" -e "does not hold exactly" "$log"; then
+      echo "self-test: the bad $root root fails on its fault, but also misses a case file"
       status=1
     else
-      echo "self-test: the bad $root case fails as it must: $(grep -m 1 -e 'BENCH FAIL' -e '%Warning.*readmem' "$log")"
+      echo "self-test: the bad $root root fails on its fault: $first"
     fi
   done
   exit $status
