@@ -8,7 +8,8 @@ CI_OUT = build/ci
 test: ci
 
 ci: tools-present units check-four-state check-four-state-cases function kva_engine-route \
-    check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases early
+    check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases \
+    check-equivalence check-equivalence-cases early
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # unit benches of the arithmetic, the infrastructure and the partition
@@ -56,3 +57,12 @@ check-slack-cases:
 	grep -q "^FAIL kva_attn-route-hold:" build/tests/slack_bad_route.txt
 	grep -q "^FAIL kva_attn-route-drc: 12" build/tests/slack_bad_route.txt
 	@echo "slack check: failed on its bad input"
+
+# the last netlist of each level proved equal to its RTL, and the proof seen to fail on a changed gate
+.PHONY: check-equivalence check-equivalence-cases
+check-equivalence: kva_engine-finish
+	bash tools/equivalence.sh kva_attn
+	bash tools/equivalence.sh kva_engine
+
+check-equivalence-cases: kva_attn-finish
+	bash tools/equivalence.sh --self-test kva_attn
