@@ -26,6 +26,7 @@ FREQ = np.array([int(round(10000.0 ** (-i / 64.0) / (2 * np.pi) * 2 ** 32)) & 0x
 PLAIN = {"coefficient": (4, 10), "basis": (3, 10), "query": ("normal", 0.02), "scale": (122, 132)}
 TINY = {"coefficient": (2, 6), "basis": (2, 6), "query": ("exponent", 1, 9), "scale": (122, 132)}
 SPREAD = {"coefficient": (1, 16), "basis": (5, 14), "query": ("normal", 0.002), "scale": (0, 256)}
+BOUNDARY = dict(PLAIN, boundary=True)
 
 MIXED = [(97, 100), (33, 4294967290), (300, 12345), (40, 0)]
 
@@ -38,6 +39,7 @@ CASES = {
     "long": (0, PLAIN, [(1024, 7), (1, 3)]),
     "tiny": (0, TINY, [(2 + n % 4, 977 * n) for n in range(16)]),
     "spread": (1, SPREAD, [(160, 4294967200), (70, 50), (129, 9000)]),
+    "flush": (0, BOUNDARY, [(2 + n % 4, 31 * n) for n in range(16)]),
 }
 
 
@@ -69,17 +71,42 @@ def random_query(rng, data):
     return ((sign << 15) | (exponent << 7) | mantissa).astype(np.uint32)
 
 
+def boundary_step(rng, data, pages, number):
+    """A step whose exact scores lie near 2^-126.
+
+    Only q[0] and q[2] are nonzero, both 2^-126, the frequencies are zero so no pair rotates,
+    and basis columns 0 and 2 hold 1.5 and -1.0 in row 0 alone. A token's score is then
+    2^-126 x (1.5 c - c) for its first coefficient c, so in even steps, where c is in [1, 2),
+    every score lies in [2^-127, 2^-126) and must flush to zero, and in odd steps, with c in
+    [0.5, 4), scores fall on both sides of 2^-126.
+    """
+    basis = e4m3(rng, (32, 128), *data["basis"])
+    basis[:, [0, 2]] = 0
+    basis[0, 0] = 0x3C
+    basis[0, 2] = 0xB8
+    query = np.zeros(128, dtype=np.uint32)
+    query[[0, 2]] = 0x0080
+    frames = [random_frame(rng, data) for _ in range(pages)]
+    for frame in frames:
+        frame[0:km.VALUE_OFFSET:32] = e4m3(rng, 32, 7, 8) if number % 2 == 0 else e4m3(rng, 32, 6, 9)
+    return basis, query, np.zeros(64, dtype=np.uint64), frames
+
+
 def write_case(out, tokens, partition, data, steps, seed):
     rng = np.random.default_rng(seed)
     os.makedirs(out, exist_ok=True)
     fill, columns, expect, config = [], [], [], []
 
-    for length, pos0 in steps:
-        basis = e4m3(rng, (32, 128), *data["basis"])
-        query = random_query(rng, data)
+    for number, (length, pos0) in enumerate(steps):
         pages = (length + 31) // 32
-        frames = [random_frame(rng, data) for _ in range(pages)]
-        _, state = km.step(basis, query, FREQ, frames, length, pos0, pass_tokens=tokens)
+        if data.get("boundary"):
+            basis, query, freq, frames = boundary_step(rng, data, pages, number)
+        else:
+            basis = e4m3(rng, (32, 128), *data["basis"])
+            query = random_query(rng, data)
+            freq = FREQ
+            frames = [random_frame(rng, data) for _ in range(pages)]
+        _, state = km.step(basis, query, freq, frames, length, pos0, pass_tokens=tokens)
 
         # this partition's pages, each a coefficient burst and a value burst with headers
         own = list(range(partition, pages, km.PARTS))
@@ -99,7 +126,7 @@ def write_case(out, tokens, partition, data, steps, seed):
             pair = c // 2
             column = pair + 64 * (c % 2)
             basis_word = int.from_bytes(bytes(basis[:, column]), "little")
-            frequency = int(FREQ[pair]) if c % 2 == 0 else 0
+            frequency = int(freq[pair]) if c % 2 == 0 else 0
             columns.append((basis_word << 48) | (int(query[column]) << 32) | frequency)
 
         acc = state["acc"][partition].astype(np.float32).view(np.uint32)

@@ -40,7 +40,7 @@ for tokens in 2 3 4; do
     > "$build/b$tokens/build.log" 2>&1 || { echo "MISS build B=$tokens (see $build/b$tokens/build.log)"; status=1; continue; }
   python3 "$here/gen_attn.py" --tokens $tokens --out "$build/cases/b$tokens" || { echo "MISS cases B=$tokens"; status=1; continue; }
 
-  for name in p0 p1 p2 p3 long tiny spread; do
+  for name in p0 p1 p2 p3 long tiny spread flush; do
     run $tokens pass +test=$name
   done
   run $tokens pass +test=p1 +stalls +readout_delay=300
