@@ -80,3 +80,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# The partition's own bench checks m, l, the empty flag and every accumulator word, which the
+# top's merge partly hides: a score's low bits, or a score that must flush to zero, change m
+# but no result.
+[[extra_bench]]
+top = "kva_attn_tb"
+files = ["tests/unit/attn/kva_attn_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=p0",
+  "+test=p1",
+  "+test=p2",
+  "+test=p3",
+  "+test=long",
+  "+test=tiny",
+  "+test=spread",
+  "+test=flush",
+  "+test=p1 +stalls +readout_delay=300",
+  "+test=p3 +stalls +seed=2",
+  "+test=spread +stalls +seed=3",
+  "+test=tiny +stalls +seed=4",
+]
