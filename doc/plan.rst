@@ -974,6 +974,17 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        a RUN right after BIST
    * - ``+test=nan_start``
      - a first step of L = 1 after reset, with the accumulators holding a NaN pattern
+   * - partition bench ``+test=p0`` to ``p3``
+     - one partition of each index over steps of L = 97, 33, 300 and 40, with single-token
+       pages, passes of invalid slots and steps without a page, checking m, l, the empty flag
+       in every cycle after ``step_done`` and all 32 accumulator words bit for bit
+   * - partition bench ``+test=long``, ``tiny``, ``flush``, ``spread``
+     - 128 passes in one step, scores near 2^-110 whose low bits only m shows, scores that must
+       flush to zero just below 2^-126, and coefficient exponents and row scales over their
+       whole ranges
+   * - partition bench with ``+stalls``
+     - gaps in fill beats and readout requests, late pass starts and a readout 300 cycles after
+       ``step_done``
 
 The throughput goal is ``throughput_ratio`` = tokens per 1,000 cycles x 32 / (1,000 x B), at
 least 0.95.
