@@ -9,7 +9,7 @@ test: ci
 
 ci: tools-present units check-four-state check-four-state-cases function kva_engine-route \
     check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases \
-    check-equivalence check-equivalence-cases early
+    check-equivalence check-equivalence-cases gate-scan gate-scan-cases gate-bist early
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # unit benches of the arithmetic, the infrastructure and the partition
@@ -30,10 +30,10 @@ check-four-state-cases:
 bench:
 	bash tests/run_bench.sh
 
-# lock, design description, bench and mutants at both levels
+# lock, design description, bench, mutants and coverage at both levels
 function:
-	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/kva_attn-function
-	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/kva_engine-function
+	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
+	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_engine-function
 
 # constraints and taps of each placed level
 early:
@@ -66,3 +66,17 @@ check-equivalence: kva_engine-finish
 
 check-equivalence-cases: kva_attn-finish
 	bash tools/equivalence.sh --self-test kva_attn
+
+# scan shift through every chain and memory BIST on the routed netlists, and their failing cases
+.PHONY: gate-scan gate-scan-cases gate-bist gate-bist-cases
+gate-scan: kva_engine-finish
+	bash tools/gate_sim.sh scan
+
+gate-scan-cases: kva_engine-finish
+	bash tools/gate_sim.sh scan-cases
+
+gate-bist: kva_engine-finish
+	bash tools/gate_sim.sh bist
+
+gate-bist-cases: kva_engine-finish
+	bash tools/gate_sim.sh bist-cases
