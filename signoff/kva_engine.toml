@@ -197,3 +197,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Every read is an INCR burst of full 64-byte beats, so ARSIZE and ARBURST are tied.
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "the read port issues only INCR bursts of 64-byte beats (ARSIZE 6, ARBURST 1), as the interface fixes them"
