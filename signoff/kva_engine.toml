@@ -203,3 +203,30 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["axi_arsize", "axi_arburst"]
 reason = "the read port issues only INCR bursts of 64-byte beats (ARSIZE 6, ARBURST 1), as the interface fixes them"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.bist_request", "u_ring_cdc.bist_acknowledge", "u_ring_cdc.u_config.request", "u_ring_cdc.u_config.acknowledge", "u_ring_cdc.u_report.request", "u_ring_cdc.u_report.acknowledge"]
+reason = "request and acknowledge levels of the three handshakes between the ring node and the main domain, each into a two-stage kva_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.u_config.held_data", "u_ring_cdc.u_report.held_data", "u_ring_cdc.bist_refused_held"]
+reason = "handshake data, held from before its request rises until its acknowledge returns, and taken only on the synchronised request or acknowledge"
+
+# Resets: asynchronous assertion, release through the two-stage chains of kva_reset_sync. The ring
+# end's chain also holds the main end's chain of the ring crossing, so that the main end leaves
+# reset after the ring end.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_ring_cdc.u_ring_end_reset.release_chain[1]"]
+to = ["u_reset_main.release_chain", "u_reset_ring.release_chain", "u_ring_cdc.u_main_end_reset.release_chain", "u_ring_cdc.u_ring_end_reset.release_chain", "u_ring_cdc.u_main_reset_ring.release_chain"]
+modes = ["func", "bist"]
+reason = "raw resets into the reset synchronizers' release chains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "the test-mode bypass of the reset synchronizers (the domain reset follows the raw reset while test_mode is 1): synthesis folds its multiplexer into complex gates with the registered reset, so the netlist keeps a structural path, but test_mode is held at 0 in func and bist, where the equivalence proof with test_mode at 0 shows that only the registered reset reaches these registers"
