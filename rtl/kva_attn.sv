@@ -151,7 +151,9 @@ module kva_attn (
     operand_frequency <= bcast_freq_in;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) bcast_valid_in |=> (operand_valid && operand_basis == $past(bcast_basis_in) && operand_query == $past(bcast_query_in) && operand_first == $past(bcast_first_in) && operand_odd == $past(bcast_odd_in)));
+  // Assertions wait for three cycles out of reset, since from a random start the top's reset
+  // reaches rst up to three edges after rst_n falls.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 1) && $past(!rst, 2) && $past(!rst, 3) && bcast_valid_in |=> (operand_valid && operand_basis == $past(bcast_basis_in) && operand_query == $past(bcast_query_in) && operand_first == $past(bcast_first_in) && operand_odd == $past(bcast_odd_in)));
 
   // A beat transfers in a cycle where fill_valid and fill_ready are both high at the ports.
   logic fill_taken;

@@ -226,7 +226,9 @@ module kva_attn_stationary #(
     memory_write_data <= row_data;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_stage[2] && row_valid));
+  // Assertions wait for three cycles out of reset, since from a random start the top's reset
+  // reaches rst up to three edges after rst_n falls.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 1) && $past(!rst, 2) && $past(!rst, 3) |-> !(read_stage[2] && row_valid));
 
   kva_sram_coef u_memory (
     .clk(clk),

@@ -96,7 +96,9 @@ module kva_attn_value #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(batch_push && buffer_count == 2'd2));
+  // Assertions wait for three cycles out of reset, since from a random start the top's reset
+  // reaches rst up to three edges after rst_n falls.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 1) && $past(!rst, 2) && $past(!rst, 3) |-> !(batch_push && buffer_count == 2'd2));
 
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     logic              buffer_clock;
@@ -314,7 +316,7 @@ module kva_attn_value #(
     code_write_data <= row_data;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(code_read && row_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 1) && $past(!rst, 2) && $past(!rst, 3) |-> !(code_read && row_valid));
 
   for (genvar m = 0; m < 4; m++) begin : g_code
     kva_sram_code u_memory (
@@ -386,7 +388,7 @@ module kva_attn_value #(
     acc_read_address <= value_read ? stage[ACC_PIN].word : readout_address;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(value_read && readout_request));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 1) && $past(!rst, 2) && $past(!rst, 3) |-> !(value_read && readout_request));
 
   // lane arithmetic
   // Later tokens of a pass scale by 1.0, and a step's first token adds p v to -0.0 without a
