@@ -15,3 +15,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 010-attn-handoff,2026-12-21,f95caf6,kva_attn,final,18.9,0.0,13.4,6,0,12716.9,67.62
 010-engine-handoff,2026-12-21,f95caf6,kva_engine,final,11.6,0.0,11.0,29,0,7704.2,82.24
 010-engine-handoff-trunk,2026-12-21,94f0e3e,kva_engine,final,7.3,0.0,11.1,42,0,7754.7,82.28
+012-attn-grid,2026-12-21,8c85af4,kva_attn,final,11.4,0.0,12.5,4,0,12704.4,67.56
+012-engine-grid,2026-12-21,8c85af4,kva_engine,final,9.1,0.0,13.3,45,0,7647.7,82.20
