@@ -116,6 +116,11 @@ check-targets-cases:
 	done
 	@echo "target check: every check failed on its bad input"
 
+# BIST map of the routed top: each macro's index, instance, cell and outline on the die
+.PHONY: bist-map
+bist-map: kva_engine-finish
+	python3 scripts/bist_map.py build/kva_engine/final.def build/kva_attn/final.def doc/bist_map.rst
+
 # floorplan and scan targets on the placed levels
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan:
