@@ -286,7 +286,7 @@ def next_link(net, chain, loads, drivers, design):
                     found.append((component, pin))
             elif pin == "SI":
                 found.append((component, pin))
-            elif pin == "A" and design["components"][component]["master"].startswith(("BUF", "HB", "INV")):
+            elif pin == "A" and design["components"][component]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                 waiting.append(drivers.get((component, "Y")))
     return found
 
