@@ -167,7 +167,10 @@ Not yet delivered
 
 Both levels are routed, with no router violation, and ``make kva_engine-final`` builds the top
 GDS with its four partition instances and the partition's LEF and Liberty views for each corner.
-The design is not signed off: the top has not been through the whole sign-off, and BIST and scan
-shift have not been run on the routed netlists. The BIST map from macro index to instance and
-location is not generated yet. Power figures above come from the plan's estimates. The
-repository's README gives the measured results against the targets.
+Both levels have been through the whole sign-off, and BIST and scan shift pass on the routed
+netlists; the BIST map is in ``doc/bist_map.rst``. The design is not signed off. The top's
+static drop is 11.27% against its 2.5% once the partitions draw their power, so the top's mesh
+on M8 and M9 has to be rebuilt before the supply figures above hold, and the partition's mutant
+score is one short of its bar. Power figures above come from the plan's estimates; the
+sign-off measured 96.3 mW for each partition and 434 mW for the engine in the bench's workload.
+The repository's README gives the measured results against the targets.
