@@ -66,8 +66,20 @@ kva_engine
            fail synth/test=workload: fails from seed2: %Error: kva_attn_value.sv:389: Assertion failed
    PASS  clocks       24 of 24 items passed, 5024 s
    PASS  sdc          30 of 30 items passed, 5027 s
+   PASS  mutants      2 of 2 items passed, 6737 s
+   FAIL  drc          3 of 4 items passed, 9283 s
+           fail rule/M4.W.3: 382 of 'M4 vertical width may not be an even integer multiple of its
+           minimum width' at (517.07, 76.10) in kva_engine, (516.86, 76.10) in kva_engine, ...
+           note: the deck ran on 287 of the die's 1431 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kva_attn: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kva_engine (not signed off): 23 passed; failed: gatesim, structure, crossings, ir,
+   drc, levels, record
 
-Three failures had plain causes, and each is mended:
+The throughput goal holds at 0.976 of B/32, and the worst setup and hold slacks are +11.0 ps
+and +13.1 ps. Three failures had plain causes, and each is mended:
 
 * ``structure``: ARSIZE and ARBURST are tied, since every read is an INCR burst of 64-byte
   beats. They are now listed under ``[[allow]]`` with that reason.
@@ -90,3 +102,15 @@ power, since the partition's own run, whose power a hardened block takes by defa
 ended when the top's power check ran: the top drew 49 mW, against about 96 mW for each
 partition alone. The figure of 2.58% on VSS is therefore low, and a rerun of ``--only
 power,ir`` after the partition's run gives the figure that counts (run 014).
+
+The DRC markers lie inside ``u_attn3`` at the partition's accumulator register files (517 um
+on the die is 5.8 um from the partition's west edge in its own frame, beside ``u_macro0``).
+There the grid of run 012 joins each register file's M4 supply bars to M5 with two-row V4
+arrays, whose M4 enclosure is 0.096 um tall, four times the layer's minimum width. The core's
+straps over the macros made the same shape in 32 places before. The partition's own DRC passed
+because its deck, like the top's, runs on a sample of windows. Single-row arrays (0.080 um of
+M4) would meet the rule; the change waits for the next layout of the partition, and the miss
+stands in ``signoff/pending``.
+
+``levels`` and ``record`` fail as expected: the partition has no passing whole run, and
+neither level has a row in ``runs/signoff.csv`` yet.
