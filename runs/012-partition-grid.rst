@@ -1,5 +1,5 @@
 012: the partition's grid over its register files, and the rebuilt levels
-========================================================================
+=========================================================================
 
 Run 011 left the partition with a static drop of 2.07% on VDD and 2.05% on VSS against its
 0.5% share, worst at the three accumulator register files in the outer corner:
