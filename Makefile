@@ -43,6 +43,7 @@ signoff:
 	$(MAKE) flat-timing-run flat-timing-cases || status=1; \
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	$(MAKE) handoff-run || status=1; \
 	$(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases || status=1; \
 	$(MAKE) check-targets || status=1; \
 	exit $$status
@@ -145,3 +146,6 @@ check-floorplan-cases:
 
 # tests and continuous integration
 include ci.mk
+
+# hand-off views for chip integration
+include handoff.mk

@@ -1,0 +1,69 @@
+/* Timing view of kva_engine at ff written with the slow corner loaded as well, and a wrong scan_in range */
+library (kva_engine_ff) {
+  delay_model : table_lookup;
+  capacitive_load_unit (1,fF);
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  lu_table_template(template_1) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("0,80");
+    index_2("1,46");
+  }
+  type ("scan_in") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 4;
+    bit_from : 3;
+    bit_to : 0;
+  }
+
+  cell ("kva_engine") {
+    area : 75155.572;
+    is_macro_cell : true;
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
+    }
+    pin("axi_arvalid") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+ values("650,690",\
+ "670,710");
+        }
+        cell_fall(template_1) {
+ values("650,685",\
+ "668,705");
+        }
+      }
+    }
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("res_tvalid") {
+      direction : output;
+    }
+    pin("rst_n") {
+      direction : input;
+    }
+    bus("scan_in") {
+      bus_type : scan_in;
+      direction : input;
+      pin("scan_in[1]") {
+        direction : input;
+      }
+      pin("scan_in[0]") {
+        direction : input;
+      }
+    }
+  }
+
+}
