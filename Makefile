@@ -115,6 +115,11 @@ check-targets-cases:
 	    kva_engine-targets-orientations targets-ir-VDD targets-ir-VSS; do \
 	    grep -q "^FAIL $$check:" build/tests/targets_bad.txt || { echo "target check passed $$check on a bad input"; exit 1; }; \
 	done
+	! python3 scripts/check_targets.py --pending /dev/null level kva_attn --def tests/cases/targets/kva_attn_test_mux.def \
+	    > build/tests/targets_test_mux.txt
+	grep -q "^FAIL kva_attn-targets-test_mux: 2 of 44 " build/tests/targets_test_mux.txt
+	grep -q "^  miss: u_code/ce_in 2 gates: enable_reg/QN" build/tests/targets_test_mux.txt
+	grep -q "^  miss: u_code/addr_in\[1\] from net floating with no driver" build/tests/targets_test_mux.txt
 	@echo "target check: every check failed on its bad input"
 
 # BIST map of the routed top: each macro's index, instance, cell and outline on the die

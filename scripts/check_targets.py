@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold the routed levels to the targets that the sign-off does not measure.
 
-Each check prints one line, and a miss fails unless signoff/pending lists its key
-(LEVEL-targets-CHECK, or targets-ir-RAIL for the two levels' drop together).
+Each check prints one line (the macro input check also one for each macro), and a miss fails
+unless signoff/pending lists its key (LEVEL-targets-CHECK, or targets-ir-RAIL for the two
+levels' drop together).
 """
 
 import argparse
@@ -42,12 +43,22 @@ MIRRORS = {
 }
 FILLERS = ("FILLER", "TAPCELL", "DECAP")
 
+# The collar mux is the one gate allowed between a functional register and a macro input.
+# Buffers, inverters and the hold-fix delay cells carry a signal unchanged, so they do not count.
+# The limit does not hold for the BIST side of the mux, whose registers and ports we know by the
+# bist in their names (the partition's bist_* ports, u_bist and the top's part_bist_* registers).
+TEST_MUX_GATES = 1
+PASS_THROUGH = ("BUF", "INV", "HB", "CKINVDC")
+CLOCK_PINS = ("clk", "rclk", "wclk")
+TEST_SOURCE = re.compile(r"bist", re.IGNORECASE)
+
 
 def read_routed_def(path):
-    """Die, components and pins of a DEF; the wiring is skipped, since it is most of the file."""
-    design = {"components": {}, "pins": {}}
+    """Die, components, pins and net connections of a DEF; the wiring is skipped, since it is most of the file."""
+    design = {"components": {}, "pins": {}, "nets": {}}
     section = None
     statement = []
+    net = None
     with open(path) as handle:
         for line in handle:
             if section is None:
@@ -60,9 +71,14 @@ def read_routed_def(path):
                     section = "components"
                 elif line.startswith("PINS "):
                     section = "pins"
+                elif line.startswith("NETS "):
+                    section = "nets"
                 continue
             if line.startswith("END "):
                 section = None
+                continue
+            if section == "nets":
+                net = read_net_line(line, net, design["nets"])
                 continue
             statement.extend(line.split())
             if not statement or statement[-1] != ";":
@@ -79,6 +95,23 @@ def read_routed_def(path):
     return design
 
 
+def read_net_line(line, net, nets):
+    """Add one line's connections to the current net; returns the net still collecting, or None."""
+    text = line.strip()
+    if text.startswith("- "):
+        words = text.split(maxsplit=2)
+        net = unescape(words[1])
+        nets[net] = []
+        text = words[2] if len(words) > 2 else ""
+    elif net is None or not text.startswith("("):
+        return None
+    ended = re.search(r"(^|\s)[+;]", text)
+    if ended:
+        text = text[:ended.start()]
+    nets[net].extend((unescape(instance), unescape(pin)) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
+    return None if ended else net
+
+
 def component_of(words, dbu):
     component = {"master": words[2], "location": None, "orientation": None}
     for index, word in enumerate(words):
@@ -89,10 +122,12 @@ def component_of(words, dbu):
 
 
 def pin_of(words, dbu):
-    pin = {"location": None, "special": "SPECIAL" in words}
+    pin = {"location": None, "special": "SPECIAL" in words, "direction": None}
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED"):
             pin["location"] = (int(words[index + 2]) / dbu, int(words[index + 3]) / dbu)
+        elif word == "DIRECTION":
+            pin["direction"] = words[index + 1]
     return pin
 
 
@@ -128,6 +163,31 @@ def read_pin_edges(paths):
                     }
                     edges[name] = max(touches, key=touches.get)
     return edges
+
+
+def read_pin_directions(paths):
+    """Signal pins of each cell with their direction, and the cells that have a clock pin."""
+    directions = {}
+    clocked = set()
+    for path in paths:
+        name = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                    directions[name] = {}
+                elif name and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif pin and words[:1] == ["DIRECTION"]:
+                    directions[name][pin] = words[1]
+                elif pin and words[:2] == ["USE", "CLOCK"]:
+                    clocked.add(name)
+                elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                    directions[name].pop(pin, None)
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+    return directions, clocked
 
 
 def box(component, sizes):
@@ -328,6 +388,115 @@ def check_orientations(report, design, settings, sizes, hard, pin_edges):
                 f"{len(wrong)} faults in the orientation or pin access of {len(macros)} macros" + (f", such as {wrong[0]}" if wrong else ""))
 
 
+class Cone:
+    """The fan-in of a net back to registers, ports, ties and hard blocks, counting the gates on the way."""
+
+    def __init__(self, design, directions, clocked, hard):
+        self.design = design
+        self.clocked = clocked
+        self.hard = hard
+        self.drivers = {}
+        self.inputs = {}
+        self.sinks = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    port = design["pins"].get(pin, {})
+                    if port.get("direction") == "INPUT":
+                        self.drivers[net] = ("PIN", pin)
+                    continue
+                master = design["components"][instance]["master"]
+                direction = directions.get(master, {}).get(pin)
+                if direction == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+                elif direction == "INPUT":
+                    self.inputs.setdefault(instance, []).append(net)
+                    self.sinks[(instance, pin)] = net
+        self.found = {}
+        self.open = set()
+
+    def source(self, name, text):
+        kind = "test" if TEST_SOURCE.search(name) else "function"
+        return {kind: (0, (text,))}
+
+    def worst(self, net):
+        """Most gates from each kind of source (function, test, constant, undriven) to a net, with the path."""
+        if net in self.found:
+            return self.found[net]
+        if net in self.open:
+            sys.exit(f"FAIL test_mux: combinational loop through net {net}")
+        self.open.add(net)
+        driver = self.drivers.get(net)
+        if driver is None:
+            result = {"undriven": (0, (f"net {net} with no driver",))}
+        elif driver[0] == "PIN":
+            result = self.source(driver[1], f"port {driver[1]}")
+        else:
+            instance, pin = driver
+            master = self.design["components"][instance]["master"]
+            inputs = self.inputs.get(instance, [])
+            label = f"{instance} ({master.split('_ASAP7')[0]})"
+            if master in self.clocked or master in self.hard:
+                result = self.source(instance, f"{instance}/{pin} ({master.split('_ASAP7')[0]})")
+            elif not inputs:
+                result = {"constant": (0, (label,))}
+            else:
+                gate = 0 if master.startswith(PASS_THROUGH) else 1
+                result = {}
+                for load in inputs:
+                    for kind, (gates, path) in self.worst(load).items():
+                        if kind not in result or gates + gate > result[kind][0]:
+                            result[kind] = (gates + gate, path + (label,) if gate else path)
+        self.open.discard(net)
+        self.found[net] = result
+        return result
+
+
+def gates_text(count):
+    return f"{count} gate" if count == 1 else f"{count} gates"
+
+
+def check_test_mux(report, design, directions, clocked, macros, hard):
+    """Gates between every macro input and the functional registers behind it, at most the collar mux."""
+    sys.setrecursionlimit(20000)
+    cone = Cone(design, directions, clocked, hard)
+    instances = sorted(name for name, component in design["components"].items() if component["master"] in macros)
+    faults = []
+    pins = 0
+    for instance in instances:
+        master = design["components"][instance]["master"]
+        worst = None
+        test_worst = 0
+        for pin, direction in sorted(directions.get(master, {}).items()):
+            if direction != "INPUT" or pin in CLOCK_PINS:
+                continue
+            pins += 1
+            net = cone.sinks.get((instance, pin))
+            if net is None:
+                faults.append(f"{instance}/{pin} unconnected")
+                continue
+            result = cone.worst(net)
+            if "undriven" in result:
+                faults.append(f"{instance}/{pin} from {result['undriven'][1][0]}")
+            gates, path = result.get("function", (-1, ()))
+            if gates > TEST_MUX_GATES:
+                faults.append(f"{instance}/{pin} {gates_text(gates)}: {' > '.join(path)}")
+            test_worst = max(test_worst, result.get("test", (0, ()))[0])
+            if worst is None or gates > worst[0]:
+                worst = (gates, pin, path)
+        if worst is None:
+            faults.append(f"{instance} has no input pins in its LEF")
+            continue
+        gates, pin, path = worst
+        source = f"{gates_text(gates)} from " + " > ".join(path) if gates >= 0 else "no functional register"
+        print(f"  {instance} ({master}): worst {pin}, {source}; up to {gates_text(test_worst)} from the BIST side")
+    for fault in faults[:20]:
+        print(f"  miss: {fault}")
+    report.line("test_mux", bool(instances) and not faults,
+                f"{len(faults)} of {pins} input pins of {len(instances)} macros have more than {gates_text(TEST_MUX_GATES)} "
+                f"after a functional register or no driver, limit {TEST_MUX_GATES}")
+
+
 def read_drop(folder, rail):
     path = os.path.join(folder, f"{rail}.log")
     if not os.path.isfile(path):
@@ -367,6 +536,7 @@ def check_level(arguments, pending):
     macro_lefs = [os.path.join(platform, f"{macro}.lef") for macro in settings["MACROS"].split()]
     sizes = read_lef_sizes(lefs + macro_lefs + settings.get("BLOCK_LEFS", "").split())
     pin_edges = read_pin_edges(macro_lefs)
+    directions, clocked = read_pin_directions(lefs + macro_lefs + settings.get("BLOCK_LEFS", "").split())
     design = read_routed_def(arguments.def_file or f"build/{level}/final.def")
     unknown = sorted({component["master"] for component in design["components"].values()} - set(sizes))
     if unknown:
@@ -383,6 +553,7 @@ def check_level(arguments, pending):
     check_channels(report, design, sizes, hard)
     check_pin_sides(report, design, level)
     check_orientations(report, design, settings, sizes, hard, pin_edges)
+    check_test_mux(report, design, directions, clocked, set(settings["MACROS"].split()), hard)
     return report
 
 
