@@ -142,23 +142,139 @@ foreach check {setup hold} {
     say [format "%-12s %-6s %10d %10s %10d %10s" all $check $paths [ps $worst] $negative [ps $tns]]
     lappend results $key-$check $worst
 }
+# Test controls are grouped with the ports, and a group whose pins case analysis holds in this
+# mode is reported as held, not timed.
+set groups {bcast {bcast_*} fill {fill_*} step {step_*} acc {acc_*} bist {bist_*}
+    scan {scan_in* scan_out*} test {scan_en test_mode} reset {rst}}
+
+proc held {pins} {
+    foreach pin $pins {
+        with_output_to_variable text { report_constant $pin }
+        set values [lmap line [split [string trim $text] \n] { lindex $line end }]
+        if {![llength $values] || [llength [lsearch -all -not -regexp $values {^[01]$}]]} { return 0 }
+    }
+    return 1
+}
+
+proc group_pins {partitions patterns {filter ""}} {
+    set names [concat {*}[lmap partition $partitions { lmap pattern $patterns { string cat $partition/$pattern } }]]
+    if {$filter eq ""} { return [get_pins -quiet $names] }
+    get_pins -quiet -filter $filter $names
+}
+
 set boundary {}
-foreach prefix {bcast fill acc step} {
-    set through [get_pins -quiet [lmap partition $partitions { string cat $partition/${prefix}_* }]]
-    dict set boundary $prefix $through
+set held_groups {}
+foreach {group patterns} $groups {
+    set through [group_pins $partitions $patterns]
+    if {![llength $through]} {
+        lappend failures "$key-$group: no partition pin named [join $patterns {, }]"
+        continue
+    }
+    if {[held $through]} {
+        lappend held_groups $group
+        continue
+    }
+    dict set boundary $group $through
     foreach check {setup hold} {
-        if {![llength $through]} {
-            lappend failures "$key-$prefix-$check: no partition pin named ${prefix}_*"
-            continue
-        }
         lassign [group_figures $through $check] paths worst negative
         if {!$paths} {
-            lappend failures "$key-$prefix-$check: no timed path through the ${prefix}_* pins"
+            lappend failures "$key-$group-$check: no timed path through the [join $patterns {, }] pins"
             continue
         }
-        say [format "%-12s %-6s %10d %10s %10d %10s" $prefix $check $paths [ps $worst] $negative -]
-        lappend results $key-$prefix-$check $worst
+        say [format "%-12s %-6s %10d %10s %10d %10s" $group $check $paths [ps $worst] $negative -]
+        lappend results $key-$group-$check $worst
     }
+}
+
+# port groups of each partition
+# The worst setup path of each group and direction is split at the boundary into the launching
+# side's time from its clock pin, the capturing side's logic, and the rest of the period. The net
+# that crosses the boundary counts to the top, since the top routes it.
+proc json_field {text key} {
+    regexp "\"$key\": \"?(\[^\",\n\]*)" $text -> value
+    return $value
+}
+
+# The path report's JSON is read with plain patterns, since the timer's Tcl has no JSON package.
+# Names hold brackets but never quotes or braces.
+proc split_path {partition through} {
+    with_output_to_variable text { report_checks -path_delay max -through $through -format json }
+    set clock_start [string first {"source_clock_path"} $text]
+    set path_start [string first {"source_path"} $text]
+    set path_end [string first {"target_clock"} $text]
+    if {$path_start < 0 || $path_end < $path_start} { return {} }
+    set launch_clock 0
+    if {$clock_start >= 0} {
+        set clock_points [regexp -all -inline {"arrival": ([-0-9.e+]+)} [string range $text $clock_start $path_start]]
+        if {[llength $clock_points]} { set launch_clock [lindex $clock_points end] }
+    }
+    set points {}
+    foreach point [split [string range $text $path_start $path_end] "\}"] {
+        if {[regexp {"instance": "([^"]*)"} $point -> instance] && [regexp {"arrival": ([-0-9.e+]+)} $point -> arrival]} {
+            lappend points $instance $arrival
+        }
+    }
+    set inside [string match $partition/* [lindex $points 0]]
+    set crossing ""
+    set previous ""
+    foreach {instance arrival} $points {
+        if {[string match $partition/* $instance] != $inside} {
+            set crossing [expr {$inside ? $previous : $arrival}]
+            break
+        }
+        set previous $arrival
+    }
+    if {$crossing eq ""} { return {} }
+    set period [expr {[get_property [get_clocks [json_field $text target_clock]] period] * 1e-12}]
+    set launch [expr {$crossing - $launch_clock}]
+    set capture [expr {[json_field $text data_arrival_time] - $crossing}]
+    set rest [expr {$period - [json_field $text slack] - $launch - $capture}]
+    list $launch $capture $rest [json_field $text startpoint] [json_field $text endpoint]
+}
+
+set ports [open $reports/flat.$mode.$corner.ports.txt w]
+puts $ports "# port groups of each partition, flat, mode $mode, corner $corner, in ps"
+puts $ports "# launch: launching clock pin to the boundary, or clock edge with input delay from a port"
+puts $ports "# capture: boundary to the capturing pin"
+puts $ports "# rest: setup or output delay, uncertainty and clock skew"
+puts $ports "# held: constant by case analysis in this mode"
+puts $ports [format "%-8s %-6s %-4s %-6s %6s %8s %8s %8s %8s  %s" \
+    partition group dir check paths worst launch capture rest "worst path"]
+foreach partition $partitions {
+    foreach {group patterns} $groups {
+        set pins [group_pins [list $partition] $patterns]
+        if {[held $pins]} {
+            puts $ports [format "%-8s %-6s %-4s %-6s %6s %8s" $partition $group - - - held]
+            continue
+        }
+        foreach direction {input output} {
+            set through [group_pins [list $partition] $patterns "direction == $direction"]
+            if {![llength $through]} continue
+            set short [dict get {input in output out} $direction]
+            foreach check {setup hold} {
+                lassign [group_figures $through $check] paths worst
+                if {!$paths} {
+                    lappend failures "$key-$partition-$group-$short-$check: no timed path"
+                    continue
+                }
+                set line [format "%-8s %-6s %-4s %-6s %6d %8s" $partition $group $short $check $paths [ps $worst]]
+                if {$check eq "setup"} {
+                    set parts [split_path $partition $through]
+                    if {![llength $parts]} {
+                        lappend failures "$key-$partition-$group-$short: the worst path does not cross the boundary"
+                        continue
+                    }
+                    lassign $parts launch capture rest from to
+                    append line [format " %8s %8s %8s  %s -> %s" [ps $launch] [ps $capture] [ps $rest] $from $to]
+                }
+                puts $ports $line
+            }
+        }
+    }
+}
+close $ports
+foreach group $held_groups {
+    say "HELD $key-$group: [join [dict get $groups $group] {, }] constant by case analysis, not timed"
 }
 
 # verdict
