@@ -855,6 +855,16 @@ with the sources spread along the M9 straps under each pad. Scaled to our densit
 1.7 to 2.1% at the top with spread sources, within its 2.5%, while a partition's own grid drops
 about 0.2%, within its 0.5% (all estimates).
 
+The sign-off's power check does not replace a memory's power with the statement of work's
+figure. It adds the figure (``power.macro_mw`` in the limits) to the power that the memory's
+Liberty gives, which is how the check is defined and not a fault of it. The kit's memory views
+charge 1.345 pJ on each edge of every clock pin, which is 3.16 mW a clock pin at 1.175 GHz
+whether the memory is used or not. A code memory therefore counts at 4.79 mW instead of 1.5 mW,
+and an accumulator register file, which has a read and a write clock, at 7.97 mW. The
+partition's eight memories come to 49.4 mW against the statement of work's 13.5 mW, and the
+engine's 37 to 224.5 mW against 64.5 mW (run 017). The drops that the sign-off reports, and so
+the grids that meet them, rest on these larger figures.
+
 Flops per chain
 ---------------
 
