@@ -8,32 +8,102 @@ contains four placed copies of the attention partition ``kva_attn`` and runs at 
 takes commands and queries from the sequencer on a 256-bit AXI4-Stream, sends results to the
 vector unit on a 128-bit AXI4-Stream, and sits on the configuration ring. The ports and
 registers are specified in the interface chapter, and the design and its budgets in the
-specification.
+specification. Every figure below names the run that made it (``runs/``), and the figures that
+rest on the memories' typical-only views are marked as estimates.
 
-Hand-off
---------
+Pins and budgets
+----------------
+
+The outline is 527.4 x 263.7 um (2:1). Each interface leaves the block on one edge, and may
+spend the share of the period below outside the block, counted from the mean clock arrival at
+the block's port registers. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF
+load.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Content
-   * - Top layout
-     - GDS of ``kva_engine`` with its four ``kva_attn`` instances (``u_attn0`` NW R0,
-       ``u_attn1`` SW MX, ``u_attn2`` NE MY, ``u_attn3`` SE R180)
-   * - Top views
-     - LEF, Liberty for the slow, typical and fast corners, netlist and SPEF
-   * - Partition abstracts
-     - LEF and Liberty for each corner of ``kva_attn``, each written with one corner loaded,
-       with the partition's port budget of 35% in and out
-   * - Constraints
-     - SDC for each level and each mode (``func``, ``bist``, ``shift``)
-   * - BIST map
-     - macro index, instance path, cell and placed location of all 37 macros, generated from
-       the layout
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside share
+     - Outside (ps)
+   * - AXI4 read port, to the adjacent NoC router
+     - ``axi_*``
+     - south
+     - ``clk``
+     - 35%
+     - 298
+   * - commands, from the sequencer
+     - ``cmd_*``
+     - south
+     - ``clk``
+     - 55%
+     - 468
+   * - results, to the vector unit
+     - ``res_*``
+     - east
+     - ``clk``
+     - 45%
+     - 383
+   * - ring and BIST status, to the test controller
+     - ``ring_in_*``, ``ring_out_*``, ``bist_done``, ``bist_pass``
+     - west
+     - ``ring_clk``
+     - 40%
+     - 1,600
+   * - scan, in ``shift``
+     - ``scan_in``, ``scan_out``
+     - west
+     - ``clk``, ``ring_clk`` for chain 71
+     - 40%
+     - 4,000
 
-Clocks and resets
------------------
+``clk`` and ``rst_n`` are on the south edge with the AXI and command pins, 844 pins between
+x = 231.4 and 299.5 um. The results take 131 pins on the east edge, and the ring, scan, BIST
+status, ``test_mode`` and ``scan_en`` take 168 pins on the west edge, both between y = 116.9
+and 146.8 um around the mouths of the channel between the partition rows (layout of run 012).
+
+Clocks
+------
+
+``clk`` runs at 851 ps in ``func`` and ``bist`` and at 10 ns in ``shift``. ``ring_clk`` runs at
+4 ns, asynchronous to ``clk``, and at 10 ns in ``shift``. The block forwards no clock and uses
+no divided clock. The insertion delays below run from each clock port to the clock pins of the
+registers and memories, with both levels' routed netlists and parasitics read flat (run 017, on
+the layout of run 012).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to the top's registers (ps)
+     - ``clk`` to the partitions' registers (ps)
+     - ``clk`` to the memories (ps)
+     - ``ring_clk`` (ps)
+   * - SS
+     - 430.5 to 442.8, mean 437.1
+     - 417.0 to 432.0, mean 424.9
+     - 428.6 to 447.3
+     - 187.7 to 189.9
+   * - TT
+     - 328.4 to 338.2, mean 333.2
+     - 313.5 to 324.9, mean 318.5
+     - 321.2 to 340.9
+     - 144.6 to 147.0
+   * - FF
+     - 269.9 to 280.0, mean 274.1
+     - 253.0 to 265.5, mean 258.9
+     - 260.1 to 280.2
+     - 119.7 to 122.4
+
+The interface registers are among the top's and lie within 6 ps of the top's mean for their
+clock, so the chip's tree can be balanced to that mean (437.1 ps at SS for ``clk`` and 189.4 ps
+for ``ring_clk``). The spread of ``clk`` over every register and memory of the block is at most
+30.3 ps (at SS). The sign-off's clock check passes at both levels (run 013).
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -41,60 +111,25 @@ Clocks and resets
    * - Port
      - Edge
      - Requirement
-   * - ``clk``
-     - south
-     - 851 ps in ``func`` and ``bist``, 10 ns in ``shift``
-   * - ``ring_clk``
-     - west
-     - 4 ns, asynchronous to ``clk``, 10 ns in ``shift``
    * - ``rst_n``
      - south
-     - active low, asserted asynchronously, released through a two-stage synchronizer
+     - active low, asserted asynchronously, released through a two-stage synchronizer, held
+       low for at least 4 ``clk`` cycles
    * - ``ring_rst_n``
      - west
-     - active low, asserted asynchronously, released through a two-stage synchronizer
+     - active low, asserted asynchronously, released through a two-stage synchronizer, held
+       low for at least 4 ``ring_clk`` cycles
+
+The minimum width lets an asserted reset reach every register's synchronous reset before it is
+released. The bench checks the width of every reset pulse and fails on a shorter one.
 
 ``rst_n`` is the interface reset (ARESETn) of the AXI4 read port and of both streams. The NoC
 port, the sequencer and the vector unit must reset their side of these interfaces with it,
-because the engine forgets every outstanding read. While ``rst_n`` is low, ``axi_arvalid``,
-``axi_rready``, ``cmd_tready`` and ``res_tvalid`` are low, so no transfer completes on the edge
-where reset arrives. Each reset may be applied alone, and the interface chapter, Clocks and
-resets and Ring, says what each keeps. The block forwards no clock and uses no divided clock.
-
-Port budgets
-------------
-
-Each interface may spend the share of the period below outside the block, counted from the
-mean clock arrival at the block's port registers. Every port is timed with a
-``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Outside share
-     - Outside (ps)
-   * - AXI4 read port (``axi_*``), to the adjacent NoC router
-     - south
-     - 35%
-     - 298
-   * - commands (``cmd_*``), from the sequencer
-     - south
-     - 55%
-     - 468
-   * - results (``res_*``), to the vector unit
-     - east
-     - 45%
-     - 383
-   * - ring and BIST status (``ring_*``, ``bist_done``, ``bist_pass``)
-     - west
-     - 40%
-     - 1,600
-   * - scan (``scan_*``), in ``shift``
-     - west
-     - 40%
-     - 4,000
+because the engine forgets every outstanding read. ``axi_arvalid``, ``axi_rready``,
+``cmd_tready`` and ``res_tvalid`` are constrained to fall within one main period of ``rst_n``
+falling, and stay low while it is low, so no transfer completes on the edge where reset arrives.
+Each reset may be applied alone, and the interface chapter, sections Clocks and resets and Ring,
+says what each keeps.
 
 AXI4 read master
 ----------------
@@ -124,53 +159,297 @@ after reset). ``axi_rready`` may fall for up to 4 cycles while a partition drain
 it never depends on ``axi_rid`` in the same cycle. A beat with an RRESP other than OKAY sets a
 sticky error bit, and its data is used as returned.
 
-Full throughput (B/32 tokens a cycle, 125 tokens per 1,000 cycles at B = 4) needs a read
-latency of at most 300 cycles from a slave that returns each burst whole and in order. The
-read path is then busy about 800 of every 1,024 cycles.
+The block is built with B = 2 tokens a pass, so its full throughput is B/32 tokens a cycle, 62.5
+tokens per 1,000 cycles. The bench's sustained workload, against a slave that returns each burst
+whole and in order after 300 cycles, scores 60.99 tokens per 1,000 cycles (0.976 of B/32, run
+013). All four partitions change page in the same pass, and their four pages take 800 of every
+2,048 cycles of the read path.
 
 Ring node
 ---------
 
 The block is one node on the byte-wide configuration ring at 250 MHz. A frame is six bytes
 on consecutive cycles, and byte 0 is the hop count. The node takes a frame whose hop count is
-0, and forwards every byte exactly 3 ring cycles after it arrives with the hop count
-decremented by one. While ``ring_rst_n`` is low ``ring_out_valid`` is low, and a frame that
-starts within 16 ring cycles after the release is dropped. The registers, including BIST
-control and results, are listed in the interface chapter, Ring.
+0, and forwards every byte 3 ring cycles after it arrives with the hop count decremented by
+one. While ``ring_rst_n`` is low ``ring_out_valid`` is low, and a frame that starts within 16
+ring cycles after the release is dropped. The registers, including BIST control and results,
+are listed in the interface chapter, section Ring.
 
-Test ports
-----------
+Test interface
+--------------
 
-``test_mode`` and ``scan_en`` are 0 in functional use and in BIST, and both are 1 in the
-``shift`` mode, where both clocks run at 10 ns. The block has 72 scan chains on
-``scan_in[71:0]`` and ``scan_out[71:0]``, each of at most 1,250 flops. Chain 16N + k is chain
-k of partition N, and chains 64 to 71 are the top's. A chain may invert its data, because the
-kit's scan flop has only an inverted output. Memory BIST runs March C- over all 37 macros
-at the main clock in about 2,600 cycles, is started over the ring and reports on
-``bist_done`` and ``bist_pass`` and in the ring registers.
+``test_mode`` and ``scan_en`` are 0 in functional use and in BIST. For scan shift both are 1
+and both clocks run at 10 ns (100 MHz). The block has 72 scan chains on ``scan_in[71:0]`` and
+``scan_out[71:0]``. Chain 16N + k is chain k of partition N and holds at most 746 flops, and
+chains 64 to 71 are the top's, with at most 1,197 (run 011). Chain 71 holds the ring domain's
+flops and shifts on ``ring_clk``, the others on ``clk``. A chain may invert its data, because
+the kit's scan flop has only an inverted output. Every chain shifts at its stitched length and
+polarity on the routed netlists (run 012).
+
+Memory BIST runs March C- over all 37 macros at the main clock. It starts with a ring write of
+``CONTROL.bist_start``, which is taken only when the engine is idle and otherwise sets
+``ERRORS.bist_refused``. ``cmd_tready`` stays low while BIST runs. At the end ``bist_done``
+rises, with ``bist_pass`` when no macro failed, on their pins in the ``ring_clk`` domain and in
+``STATUS``, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` hold one fail bit for each macro, by the
+index of the BIST map. A run takes 2,655 ``clk`` cycles on the RTL and on both routed netlists
+(run 012). BIST leaves every macro at zero and clears every loaded mark, so the host loads the
+basis, query and page table again before the next step.
 
 Power
 -----
 
-The block has one supply pair and no power domain. Its power mesh is on M8 and M9 and must be
-fed at bumps at most 50 um apart for each rail. The static IR-drop limit of 3% per rail is
-spent as 2.5% in the top's grid and 0.5% in each partition's, so the chip's own grid must
-deliver the supply at the bumps with no drop of its own charged to the block. Signals use M1
-to M7 inside the outline, and no chip-level wire may cross the block.
+The block has one supply pair and no power domain. The sign-off's power check runs the bench's
+workload on the routed netlists at the typical corner (0.7 V) and the main clock. The figures
+are estimates, because the memories have typical-only views and each counts with the
+specification's figure added to its Liberty power (the specification, section IR drop).
 
-The outline is 527.4 x 263.7 um (2:1), with AXI, commands, ``clk`` and
-``rst_n`` on the south edge, results on the east, and the ring, scan and BIST status on the
-west, facing the test controller.
+.. list-table::
+   :header-rows: 1
 
-Not yet delivered
------------------
+   * - Mode
+     - ``kva_engine`` with its partitions (mW)
+     - Each ``kva_attn`` (mW)
+     - Run
+   * - functional, sustained workload (three back-to-back steps of L = 2,048)
+     - 434.2
+     - 96.3
+     - 014, 013
+   * - BIST
+     - not measured
+     - not measured
+     -
+   * - scan shift
+     - not measured
+     - not measured
+     -
+   * - idle
+     - not measured
+     - not measured
+     -
 
-Both levels are routed, with no router violation, and ``make kva_engine-final`` builds the top
-GDS with its four partition instances and the partition's LEF and Liberty views for each corner.
-Both levels have been through the whole sign-off, and BIST and scan shift pass on the routed
-netlists; the BIST map is in ``doc/bist_map.rst``. The design is not signed off. The top's
-static drop is 11.27% against its 2.5% once the partitions draw their power, so the top's mesh
-on M8 and M9 has to be rebuilt before the supply figures above hold, and the partition's mutant
-score is one short of its bar. Power figures above come from the plan's estimates; the
-sign-off measured 96.3 mW for each partition and 434 mW for the engine in the bench's workload.
-The repository's README gives the measured results against the targets.
+Of the 434.2 mW the memories take 224.5 mW, sequential cells 89.3 mW, combinational cells 88.7
+mW and the clock trees 31.6 mW. Leakage is 5.4 mW at the typical corner, and it was not measured
+at SS or FF (runs 013 and 014, broken down in run 017).
+
+The power mesh is on M8 and M9, fed at bumps on a 50 um pitch in x and y for each rail, with
+VSS half a pitch off VDD in y. Each bump's 16 um pad sits over an M9 strap of its rail, and the
+drop analysis feeds the rail at three points 6 um apart along that strap. The static IR-drop
+limit of 3% per rail is spent as 2.5% in the top's grid and 0.5% in each partition's, so the
+chip's grid must deliver the supply at the bumps with no drop of its own charged to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Bump centres (um)
+     - Worst drop, top
+     - Worst drop, partition
+   * - VDD
+     - 55
+     - x = 8.6 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
+     - 11.27% (78.9 mV), run 014
+     - 0.33%, run 013
+   * - VSS
+     - 55
+     - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
+     - 10.75% (75.2 mV), run 014
+     - 0.34%, run 013
+
+The top's grid is being redesigned, because its drop is far over its 2.5%, so the bump map and
+the drop figures will change. Signals use M1 to M7 inside the outline, and no chip-level wire
+may cross the block.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off into ``build/handoff/``, and ``build/handoff/MANIFEST``
+lists every file with the build it came from. It holds these views of ``kva_engine`` and of
+``kva_attn``:
+
+* GDS, with the top's four partition instances (``u_attn0`` NW R0, ``u_attn1`` SW MX,
+  ``u_attn2`` NE MY, ``u_attn3`` SE R180);
+* LEF abstract;
+* Liberty timing views at SS, TT and FF, each written in a session with one corner loaded;
+* netlist of the routed level;
+* SPEF at SS, TT and FF;
+* SDC for each mode (``func``, ``bist``, ``shift``);
+* the BIST map, from macro index to instance, cell and placed location of all 37 macros.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides of the boundary. The partition's own
+configuration gives the top a share of the period on each boundary path and keeps the rest for
+the partition. The table gives those shares and the flat slack through each group, the worst of
+the four partitions, in ``func`` (``bist`` reads the same constraints and gives the same
+figures). The top's and the partition's side are the time spent on each side of the boundary on
+the worst setup path at SS, the largest of the four partitions. The net that crosses the
+boundary counts to the top. All figures come from the flat timing of run 017.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Top / partition share
+     - Top's side at SS (ps)
+     - Partition's side at SS (ps)
+     - Setup at SS (ps)
+     - Setup at FF (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - ``bcast_``
+     - in
+     - 35% / 65%
+     - 465
+     - 207
+     - +97.0
+     - +467.6
+     - +235.7
+     - +105.3
+   * - ``fill_``
+     - in
+     - 35% / 65%
+     - 342
+     - 331
+     - +96.4
+     - +462.0
+     - +189.6
+     - +100.8
+   * - ``fill_ready``
+     - out
+     - 35% / 65%
+     - 451
+     - 284
+     - +52.6
+     - +418.5
+     - +224.8
+     - +86.8
+   * - ``step_``
+     - in
+     - 35% / 65%
+     - 441
+     - 172
+     - +129.0
+     - +483.7
+     - +233.4
+     - +106.9
+   * - ``step_``
+     - out
+     - 35% / 65%
+     - 178
+     - 295
+     - +304.4
+     - +594.8
+     - +145.8
+     - +45.8
+   * - ``acc_``
+     - in
+     - 35% / 65%
+     - 426
+     - 255
+     - +160.7
+     - +473.7
+     - +193.5
+     - +103.8
+   * - ``acc_``
+     - out
+     - 35% / 65%
+     - 308
+     - 265
+     - +199.7
+     - +523.2
+     - +111.2
+     - +33.6
+   * - ``bist_``
+     - in
+     - 35% / 65%
+     - 149
+     - 285
+     - +307.8
+     - +573.2
+     - +172.6
+     - +87.5
+   * - ``bist_fail``
+     - out
+     - 35% / 65%
+     - 102
+     - 370
+     - +279.7
+     - +581.4
+     - +136.9
+     - +48.4
+   * - ``rst``
+     - in
+     - 35% / 65%
+     - 138
+     - 359
+     - +240.8
+     - +507.3
+     - +199.5
+     - +93.6
+   * - ``scan_in``
+     - in
+     - 5% / 95%, 40% / 60% in ``shift``
+     - 448
+     - 254
+     - +115.9, +5,307.4 in ``shift``
+     - +420.6, +5,612.1 in ``shift``
+     - +63.4
+     - +23.7
+   * - ``scan_out``
+     - out
+     - 5% / 95%, 40% / 60% in ``shift``
+     - 341
+     - 370
+     - +77.9, +5,269.5 in ``shift``
+     - +404.0, +5,595.5 in ``shift``
+     - +177.9
+     - +76.7
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 5% / 95%, 40% / 60% in ``shift``
+     - held
+     - held
+     - held
+     - held
+     - held
+     - held
+
+The scan paths start and end at the block's own scan ports, so the top's side of a scan input
+path includes the port's input delay. Scan enable and test mode are held constant by case
+analysis in every mode, so no path through them is timed, and they must be steady before a mode
+starts.
+
+The 35% share was derived from the top's floorplan with a register at each side of the
+boundary: the top's register's clock-to-output (about 75 ps), its fan-out buffers and up to
+75 um of wire across the spine (about 100 ps) take about 175 ps of the 298 ps, and the rest
+covers the skew between the two clock trees. The routed top spends more than that. Its registers
+sit 101 um on average and up to 177 um from the partition pins for the broadcast, and up to
+237 um for the fill data, and the broadcast crosses the spine through three repeaters. Its side
+of the worst broadcast path therefore takes 465 ps, 55% of the period. The partitions use far
+less than their 65% on the same paths, so no group has less than +52.6 ps of setup slack flat.
+The shares bound each level's own closure, and it is the flat timing that shows the two levels
+fit together. A partition that spent its whole 65% on the broadcast inputs would fail flat.
+
+Known limits
+------------
+
+* The design is not signed off. The partition's sign-off is open only on its mutant score (25
+  of 30 caught against a bar of 26, run 016). The top's fails (runs 013 and 014) on its drop and
+  its DRC below, and on the two checks that wait for a passing run of the partition and for the
+  top's own record.
+* The top's static drop is 11.27% on VDD and 10.75% on VSS against its 2.5% (run 014, an
+  estimate), and the two levels together drop 11.6% and 11.1% against 3%. A trial mesh, not
+  adopted, still dropped 4.82% (run 015).
+* The top's DRC finds 382 markers of rule M4.W.3 at the partition's accumulator register files
+  (run 013). The partition's GDS holds the same shapes.
+* The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
+  their slack, power and drop figures are estimates.
+* Power was measured only in the functional workload at the typical corner, and not in BIST,
+  in shift, idle, or at SS or FF.
+* The flat timing's least setup slack is +11.4 ps at SS and its least hold slack +2.0 ps at FF
+  (run 012, again in run 017).
+* Global routing ends with overflow (4 tracks in the partition, 45 at the top), which detailed
+  routing clears with no violation (run 012).
