@@ -19,3 +19,4 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 012-engine-grid,2026-12-21,8c85af4,kva_engine,final,9.1,0.0,13.3,45,0,7647.7,82.20
 015-engine-mesh-trial,2026-12-21,aa356a9,kva_engine,final,2.4,0.0,13.5,67,0,7694.4,82.23
 017-flat-ports,2026-12-21,8c85af4,kva_engine,final,11.4,0.0,2.0,-,-,-,-
+019-handoff,2026-12-21,8c85af4,kva_engine,final,9.1,0.0,13.3,45,0,7647.7,82.20
