@@ -7,7 +7,7 @@ CI_OUT = build/ci
 # the README's test command
 test: ci
 
-ci: tools-present units check-four-state check-four-state-cases function kva_engine-route \
+ci: tools-present units check-four-state check-four-state-cases function bench-cases kva_engine-route \
     check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases \
     check-equivalence check-equivalence-cases gate-scan gate-scan-cases gate-bist early
 	@echo "ci: every check passed or is listed in signoff/pending"
@@ -29,6 +29,11 @@ check-four-state-cases:
 # the top-level bench alone, outside the sign-off
 bench:
 	bash tests/run_bench.sh
+
+# the bench failing on bad case files and on a reset released an edge early
+.PHONY: bench-cases
+bench-cases:
+	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --self-test
 
 # lock, design description, bench, mutants and coverage at both levels
 function:

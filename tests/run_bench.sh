@@ -3,7 +3,7 @@
 #
 #   tests/run_bench.sh                 build, then run every entry of designs/kva_engine.json
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
-#   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files
+#   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files and short resets
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
 #   BENCH_OUT=DIR tests/run_bench.sh   build and log in DIR instead of build/bench
 #
@@ -136,6 +136,24 @@ EOF
       status=1
     else
       echo "self-test: the bad $root root fails on its fault: $first"
+    fi
+  done
+
+  # each reset released one edge of its clock early, which only the width check may fail
+  for reset in rst_n ring_rst_n; do
+    log="$out/logs/selftest_$reset.log"
+    timeout 600 "$out/obj/kva_tb" +verilator+seed+1 +test=nan_start +sram_init_nan "+short_reset=$reset" +period_ns=0.851 \
+      > "$log" 2>&1
+    code=$?
+    first=$(grep -m 1 "BENCH FAIL" "$log")
+    if judge "$log" $code; then
+      echo "self-test: the short $reset pulse passed, so the width check misses it"
+      status=1
+    elif [[ "$first" != *": $reset released after 3 "* ]] || ! grep -q "^BENCH FAIL nan_start: 1 errors" "$log"; then
+      echo "self-test: the short $reset pulse fails, but not on its width alone: ${first:-exit code $code}"
+      status=1
+    else
+      echo "self-test: the short $reset pulse fails on its width: $first"
     fi
   done
   exit $status
