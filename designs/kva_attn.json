@@ -38,51 +38,29 @@
     "sync": true
   },
   "bench": {
-    "top": "kva_tb",
+    "top": "kva_attn_tb",
     "files": [
-      "rtl/kva_bcast.sv",
-      "rtl/kva_bf16_round.sv",
-      "rtl/kva_bist_ctrl.sv",
-      "rtl/kva_cdc_handshake.sv",
-      "rtl/kva_cmd.sv",
-      "rtl/kva_engine.sv",
-      "rtl/kva_fetch.sv",
-      "rtl/kva_fp32_recip.sv",
-      "rtl/kva_merge.sv",
-      "rtl/kva_reset_sync.sv",
-      "rtl/kva_ring_cdc.sv",
-      "rtl/kva_ring_node.sv",
-      "rtl/kva_sram_basis.sv",
-      "rtl/kva_sram_word.sv",
-      "rtl/kva_store.sv",
-      "rtl/kva_sync.sv",
-      "rtl/kva_walker.sv",
-      "tb/kva_tb_axi_slave.sv",
-      "tb/kva_tb_cmd_source.sv",
-      "tb/kva_tb_result_sink.sv",
-      "tb/kva_tb_ring_host.sv",
-      "tb/kva_tb.sv"
+      "tests/unit/attn/kva_attn_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/attn"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_attn0",
     "plusargs": [
       "+test=workload",
-      "+test=lengths",
+      "+test=mixed",
+      "+test=mixed +stalls +readout_delay=300",
+      "+test=mixed +reset_at=430",
       "+test=long",
-      "+test=ooo +seed=3",
-      "+test=illegal",
-      "+test=loads",
-      "+test=reset_main",
-      "+test=reset_ring",
-      "+test=ring +sram_fault=u_st +fault_index=0,8,16,24,32-36",
-      "+test=bist",
-      "+test=bist_fault +sram_fault=u_value +fault_index=1-7,9-15,17-23,25-31",
-      "+test=nan_start +sram_init_nan"
+      "+test=tiny",
+      "+test=tiny +stalls +seed=4",
+      "+test=spread +stalls +seed=3",
+      "+test=spread +bist",
+      "+test=flush",
+      "+test=bist +sram_fault=u_memory +fail_bits=1f",
+      "+test=bist +sram_fault=u_accumulator +fail_bits=e0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,7 @@ model = ["models/fakeram7_256x34.sv"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
-# The top's memories, for the bench, which runs the partition where it stands
+# The top's memories, for the top's bench
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
@@ -81,24 +81,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
-# The partition's own bench checks m, l, the empty flag and every accumulator word, which the
-# top's merge partly hides: a score's low bits, or a score that must flush to zero, change m
-# but no result.
+# The top's bench runs the partition where it stands, in all four places, with the top's own
+# error, reset, ring and BIST runs around it.
 [[extra_bench]]
-top = "kva_attn_tb"
-files = ["tests/unit/attn/kva_attn_tb.sv"]
+top = "kva_tb"
+files = [
+  "rtl/kva_bcast.sv",
+  "rtl/kva_bf16_round.sv",
+  "rtl/kva_bist_ctrl.sv",
+  "rtl/kva_cdc_handshake.sv",
+  "rtl/kva_cmd.sv",
+  "rtl/kva_engine.sv",
+  "rtl/kva_fetch.sv",
+  "rtl/kva_fp32_recip.sv",
+  "rtl/kva_merge.sv",
+  "rtl/kva_reset_sync.sv",
+  "rtl/kva_ring_cdc.sv",
+  "rtl/kva_ring_node.sv",
+  "rtl/kva_sram_basis.sv",
+  "rtl/kva_sram_word.sv",
+  "rtl/kva_store.sv",
+  "rtl/kva_sync.sv",
+  "rtl/kva_walker.sv",
+  "tb/kva_tb_axi_slave.sv",
+  "tb/kva_tb_cmd_source.sv",
+  "tb/kva_tb_result_sink.sv",
+  "tb/kva_tb_ring_host.sv",
+  "tb/kva_tb.sv",
+]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=p0",
-  "+test=p1",
-  "+test=p2",
-  "+test=p3",
+  "+test=workload",
+  "+test=lengths",
   "+test=long",
-  "+test=tiny",
-  "+test=spread",
-  "+test=flush",
-  "+test=p1 +stalls +readout_delay=300",
-  "+test=p3 +stalls +seed=2",
-  "+test=spread +stalls +seed=3",
-  "+test=tiny +stalls +seed=4",
+  "+test=ooo +seed=3",
+  "+test=illegal",
+  "+test=loads",
+  "+test=reset_main",
+  "+test=reset_ring",
+  "+test=ring +sram_fault=u_st +fault_index=0,8,16,24,32-36",
+  "+test=bist",
+  "+test=bist_fault +sram_fault=u_value +fault_index=1-7,9-15,17-23,25-31",
+  "+test=nan_start +sram_init_nan",
 ]

@@ -5,6 +5,7 @@ the expected m, l, empty flag and accumulator words of each step.
 usage: gen_attn.py [--tokens B] [--out DIR]
 
 B defaults to PASS_TOKENS in rtl/kva_pkg.sv and DIR to tests/cases/attn, one folder a case.
+The workload case replays the command stream of the top's workload case in tests/cases.
 """
 
 import argparse
@@ -27,20 +28,20 @@ PLAIN = {"coefficient": (4, 10), "basis": (3, 10), "query": ("normal", 0.02), "s
 TINY = {"coefficient": (2, 6), "basis": (2, 6), "query": ("exponent", 1, 9), "scale": (122, 132)}
 SPREAD = {"coefficient": (1, 16), "basis": (5, 14), "query": ("normal", 0.002), "scale": (0, 256)}
 BOUNDARY = dict(PLAIN, boundary=True)
+WITH_NAN = dict(PLAIN, nan=True)
 
 MIXED = [(97, 100), (33, 4294967290), (300, 12345), (40, 0)]
 
-# name: (partition, data, steps as (L, position of token 0))
+# name: groups of steps, each (partition, data, steps as (L, position of token 0), seed)
 CASES = {
-    "p0": (0, PLAIN, MIXED),
-    "p1": (1, PLAIN, MIXED),
-    "p2": (2, PLAIN, MIXED),
-    "p3": (3, PLAIN, MIXED),
-    "long": (0, PLAIN, [(1024, 7), (1, 3)]),
-    "tiny": (0, TINY, [(2 + n % 4, 977 * n) for n in range(16)]),
-    "spread": (1, SPREAD, [(160, 4294967200), (70, 50), (129, 9000)]),
-    "flush": (0, BOUNDARY, [(2 + n % 4, 31 * n) for n in range(16)]),
+    "mixed": [(p, WITH_NAN, MIXED, p) for p in range(km.PARTS)],
+    "long": [(0, PLAIN, [(1024, 7), (1, 3)], 4)],
+    "tiny": [(0, TINY, [(2 + n % 4, 977 * n) for n in range(16)], 5)],
+    "spread": [(1, SPREAD, [(160, 4294967200), (70, 50), (129, 9000)], 6)],
+    "flush": [(0, BOUNDARY, [(2 + n % 4, 31 * n) for n in range(16)], 7)],
 }
+
+WORKLOAD = os.path.join(ROOT, "tests", "cases", "workload")
 
 
 def e4m3(rng, shape, low, high):
@@ -54,6 +55,10 @@ def e4m3(rng, shape, low, high):
 def random_frame(rng, data):
     frame = np.zeros(km.PAGE_BYTES, dtype=np.uint8)
     frame[:km.VALUE_OFFSET] = e4m3(rng, km.VALUE_OFFSET, *data["coefficient"])
+    if data.get("nan"):
+        # one NaN code in every token, which must read as zero
+        element = rng.integers(0, 32, size=32)
+        frame[32 * np.arange(32) + element] = 0x7F | (rng.integers(0, 2, size=32) << 7)
     for group in range(8):
         base = km.VALUE_OFFSET + km.GROUP_BYTES * group
         frame[base:base + 16] = rng.integers(*data["scale"], size=16)
@@ -92,11 +97,9 @@ def boundary_step(rng, data, pages, number):
     return basis, query, np.zeros(64, dtype=np.uint64), frames
 
 
-def write_case(out, tokens, partition, data, steps, seed):
+def random_steps(data, steps, seed):
+    """Basis, query, frequencies, frames, L and position of token 0 of each step."""
     rng = np.random.default_rng(seed)
-    os.makedirs(out, exist_ok=True)
-    fill, columns, expect, config = [], [], [], []
-
     for number, (length, pos0) in enumerate(steps):
         pages = (length + 31) // 32
         if data.get("boundary"):
@@ -106,6 +109,80 @@ def write_case(out, tokens, partition, data, steps, seed):
             query = random_query(rng, data)
             freq = FREQ
             frames = [random_frame(rng, data) for _ in range(pages)]
+        yield basis, query, freq, frames, length, pos0
+
+
+def workload_steps(folder):
+    """The steps of the top's workload case, decoded from its command beats as the interface
+    defines them. Every command of that case is legal."""
+    def hex_lines(name):
+        with open(os.path.join(folder, name)) as handle:
+            return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+
+    numbers = [int(line, 16) for line in hex_lines("frames.hex")]
+    words = hex_lines("mem.hex")
+    frames = {}
+    for index, number in enumerate(numbers):
+        chunk = words[64 * index:64 * index + 64]
+        frames[number] = np.frombuffer(b"".join(bytes.fromhex(word)[::-1] for word in chunk), dtype=np.uint8)
+    beats = [int(line[1:], 16) for line in hex_lines("cmd.hex")]
+
+    def field(word, high, low):
+        return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+    basis = [np.zeros((32, 128), dtype=np.uint8) for _ in range(2)]
+    query = [np.zeros(128, dtype=np.uint32) for _ in range(3)]
+    freq = np.zeros(64, dtype=np.uint64)
+    entries = [0] * 512
+    position = 0
+    while position < len(beats):
+        header = beats[position]
+        opcode = field(header, 7, 0)
+        position += 1
+        if opcode == 0x01:
+            slot = field(header, 8, 8)
+            for j in range(128):
+                for c in range(32):
+                    basis[slot][c, j] = field(beats[position + j], 8 * c + 7, 8 * c)
+            position += 128
+        elif opcode == 0x02:
+            slot = field(header, 9, 8)
+            for b in range(8):
+                for k in range(8):
+                    query[slot][8 * b + k] = field(beats[position + b], 16 * k + 15, 16 * k)
+                    query[slot][8 * b + 64 + k] = field(beats[position + b], 128 + 16 * k + 15, 128 + 16 * k)
+            position += 8
+        elif opcode == 0x03:
+            for b in range(8):
+                for k in range(8):
+                    freq[8 * b + k] = field(beats[position + b], 32 * k + 31, 32 * k)
+            position += 8
+        elif opcode == 0x04:
+            first = field(header, 24, 16)
+            count = field(header, 41, 32)
+            for n in range(count):
+                entries[first + n] = field(beats[position + n // 8], 32 * (n % 8) + 31, 32 * (n % 8))
+            position += (count + 7) // 8
+        elif opcode == 0x05:
+            first = field(header, 24, 16)
+            length = field(header, 46, 32)
+            pos0 = field(header, 95, 64)
+            pages = (length + 31) // 32
+            step_frames = [frames[entries[first + k]] for k in range(pages)]
+            yield (basis[field(header, 8, 8)].copy(), query[field(header, 10, 9)].copy(), freq.copy(),
+                   step_frames, length, pos0)
+        else:
+            sys.exit(f"{folder}/cmd.hex: unknown opcode {opcode:#x}")
+
+
+def write_case(out, tokens, groups):
+    """groups: (partition, steps) pairs, the steps of each seen from its partition."""
+    os.makedirs(out, exist_ok=True)
+    fill, columns, expect, config = [], [], [], []
+
+    steps = [(partition, step) for partition, group in groups for step in group]
+    for partition, (basis, query, freq, frames, length, pos0) in steps:
+        pages = (length + 31) // 32
         _, state = km.step(basis, query, freq, frames, length, pos0, pass_tokens=tokens)
 
         # this partition's pages, each a coefficient burst and a value burst with headers
@@ -156,8 +233,13 @@ def main():
     if tokens is None:
         package = open(os.path.join(ROOT, "rtl", "kva_pkg.sv")).read()
         tokens = int(re.search(r"parameter int PASS_TOKENS = (\d+);", package).group(1))
-    for number, (name, (partition, data, steps)) in enumerate(CASES.items()):
-        write_case(os.path.join(args.out, name), tokens, partition, data, steps, 1000 * tokens + number)
+
+    # Partition 0 takes pages 0, 4, 8 ... of the top's workload, as in the top's bench.
+    write_case(os.path.join(args.out, "workload"), tokens, [(0, list(workload_steps(WORKLOAD)))])
+    for name, groups in CASES.items():
+        steps = [(partition, list(random_steps(data, group, 1000 * tokens + seed)))
+                 for partition, data, group, seed in groups]
+        write_case(os.path.join(args.out, name), tokens, steps)
 
 
 main()

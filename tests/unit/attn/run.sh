@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the partition bench for B = 2, 3 and 4 and runs its cases; exits 1 on any miss.
+# Partition bench for B = 2, 3 and 4 and the page-last proof; exits 1 on any miss
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${ATTN_BUILD:-$root/build/attn/unit}
@@ -33,23 +33,60 @@ run() {
 for tokens in 2 3 4; do
   mkdir -p "$build/b$tokens"
   sed "s/parameter int PASS_TOKENS = [0-9]*;/parameter int PASS_TOKENS = $tokens;/" rtl/kva_pkg.sv > "$build/b$tokens/kva_pkg.sv"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --assert --timescale 1ns/1ps \
+  verilator --binary --timing -j ${ATTN_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --assert --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --top-module kva_attn_tb --Mdir "$build/b$tokens/obj" -o ../kva_attn_tb \
     "$build/b$tokens/kva_pkg.sv" $rtl models/fakeram7_64x256.sv models/fakeram7_256x34.sv \
     models/fakeregfile_32x46.sv -v "$stdcells" "$here/kva_attn_tb.sv" \
     > "$build/b$tokens/build.log" 2>&1 || { echo "MISS build B=$tokens (see $build/b$tokens/build.log)"; status=1; continue; }
   python3 "$here/gen_attn.py" --tokens $tokens --out "$build/cases/b$tokens" || { echo "MISS cases B=$tokens"; status=1; continue; }
 
-  for name in p0 p1 p2 p3 long tiny spread flush; do
+  for name in workload mixed long tiny flush; do
     run $tokens pass +test=$name
   done
-  run $tokens pass +test=p1 +stalls +readout_delay=300
-  run $tokens pass +test=p3 +stalls +seed=2
+  run $tokens pass +test=mixed +stalls +readout_delay=300
+  run $tokens pass +test=tiny +stalls +seed=4
   run $tokens pass +test=spread +stalls +seed=3
+  run $tokens pass +test=spread +bist
+  run $tokens pass +test=bist +sram_fault=u_memory +fail_bits=1f
+  run $tokens pass +test=bist +sram_fault=u_accumulator +fail_bits=e0
+  run $tokens pass +test=mixed +reset_at=430
 
-  # bad inputs: an expected word with one bit flipped, and a case folder that is missing
-  run $tokens "step 0 word 4" +test=p0 +planted_fault
+  # bad inputs: an expected word with one bit flipped, a case folder that is missing, and a
+  # stuck bit in the accumulators that the expected fail bits leave out
+  run $tokens "step 0 word 4" +test=mixed +planted_fault
   run $tokens "config.hex holds no step count" +test=absent
+  run $tokens "BIST fail bits" +test=bist +sram_fault=u_value +fail_bits=1e
 done
+
+# The softmax's page-last register may load in every cycle, since the value unit reads it only
+# at batch_push: a proof on the softmax and its copy so changed, a cover that such a batch is
+# pushed, and the stronger claim of equal flags in every cycle, which must fail.
+formal=$build/page_last
+rm -rf "$formal"
+mkdir -p "$formal/patched/rtl"
+for file in kva_pkg kva_attn_softmax kva_exp kva_fp32_add kva_fp32_mul kva_fp_horner_step; do
+  cp "rtl/$file.sv" "$formal/"
+done
+cp rtl/kva_attn_softmax.sv "$formal/patched/rtl/"
+cp "$here/page_last_check.sv" "$here/page_last.sby" "$formal/"
+if patch -s -p1 -d "$formal/patched" < tests/cases/attn_mutants/page_last_enable.patch; then
+  sed 's/^module kva_attn_softmax #(/module kva_attn_softmax_copy #(/' "$formal/patched/rtl/kva_attn_softmax.sv" \
+    > "$formal/kva_attn_softmax_copy.sv"
+  for task in proof reach every_cycle; do
+    (cd "$formal" && timeout 600 sby -f page_last.sby $task > $task.log 2>&1)
+    code=$?
+    if [ $task = every_cycle ] && [ $code -eq 2 ] && grep -q "DONE (FAIL" "$formal/$task.log"; then
+      echo "pass page_last $task (fails as it must)"
+    elif [ $task != every_cycle ] && [ $code -eq 0 ] && grep -q "DONE (PASS" "$formal/$task.log"; then
+      echo "pass page_last $task"
+    else
+      echo "MISS page_last $task (see $formal/$task.log)"
+      status=1
+    fi
+  done
+else
+  echo "MISS page_last: tests/cases/attn_mutants/page_last_enable.patch does not apply"
+  status=1
+fi
 
 exit $status
