@@ -592,6 +592,20 @@ a value slot once the last value pass of its tokens is complete. Its value passe
 order, and the first value pass of a step waits until the previous step's accumulators have been
 read out. ``step_ready`` is low while both batch buffers are taken.
 
+Pass starts outside the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition does not check the pass start rule. It takes a new token set at every column
+with ``bcast_first`` set and counts the pass's columns from there, so a caller other than the
+top must keep the rule as the top does. A pass that starts while ``step_ready`` is low has no
+defined result. The set then holds whatever the loader had put together by that cycle: slots
+that it had not reached keep the previous pass's tokens, a coefficient read still in flight
+lands after the set was taken, and the loader goes on after the tokens it had already taken.
+Tokens are scored twice or not at all, a value pass can wait for code rows that no burst will
+bring, and the step may never end. The same holds for a second ``bcast_first`` inside a pass
+and for ``bcast_odd`` out of the column order. Only a reset brings the partition back to a
+defined state.
+
 Readout
 ~~~~~~~
 
