@@ -701,8 +701,12 @@ Layers and power
 
 Partitions route on M1 to M6 and have their power pins on M6. The top routes on M1 to M7, and
 over the partitions on M7 only. M8 and M9 carry the power mesh, which the top joins to the
-partitions' M6 pins through M7 straps. The mesh is fed at bumps at most 50 um apart for each
-rail, and the sign-off's power sources are points on the M9 straps under each bump's pad. The
+partitions' M6 pins through M7 straps. A partition's pins are short boxes on its M6 straps at
+the points where the top's M7 straps cross them, VDD every 2.7 um from the partition's centre
+and VSS half a pitch off, with none in the 4 um band along the spine-side edge, where the top's
+wires to the partition's pins need M7. The mesh is fed at
+bumps at most 50 um apart for each rail, and the sign-off's power sources are points on the M9
+straps under each bump's pad. The
 static IR-drop limit of 3% per rail is split into 0.5% inside a partition and 2.5% at the top,
 because the drops of the two levels add and the top carries the current from the bumps to
 every partition.
@@ -854,6 +858,61 @@ rail's bumps 50 um apart drops about 2.7% when each bump is one source point and
 with the sources spread along the M9 straps under each pad. Scaled to our density that gives
 1.7 to 2.1% at the top with spread sources, within its 2.5%, while a partition's own grid drops
 about 0.2%, within its 0.5% (all estimates).
+
+Top grid and drop budget
+------------------------
+
+The top's grid is built from a budget of 2.5% (17.5 mV) per rail, at the power that the
+sign-off measured: 434 mW on the die, 96.3 mW in each partition (about 4 W/mm2 over its
+outline) and 49 mW in the top's own logic (run 014). Each rail's bumps stand 50 um apart, so a
+bump feeds 2,500 um2, which over a partition is 14.2 mA. The sign-off's resistances are 0.40
+ohm a square on M7 to M9 and 8.2 ohm a V6 or V7 cut. We take each segment from the bump down to
+a partition's pins in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Build
+     - Current
+     - Drop (estimate)
+   * - bump pad to the M9 straps
+     - each 16 um pad lands on the two or three straps of its rail beneath it
+     - 14.2 mA a bump
+     - under 0.1 mV
+   * - M9 and M8 mesh, spreading from a bump
+     - 2 um straps (the widest these layers allow) every 6.25 um a rail on both, so each
+       direction has 1.25 ohm a square
+     - 14.2 mA spread over 2,500 um2
+     - 2.3 mV (0.32%)
+   * - V8 at each mesh crossing
+     - 2 x 2 um, about 290 cuts
+     - a few mA next to a bump
+     - about 0.1 mV
+   * - M7 over the partitions, between M8 straps
+     - 0.544 um straps every 2.7 um a rail, crossing an M8 strap every 6.25 um
+     - 0.1 mA a segment
+     - under 0.1 mV
+   * - V7 and V6 stacks down to each pin
+     - one array at every crossing, 1,653 VDD and 1,630 VSS pins a partition
+     - 0.08 mA a pin
+     - under 0.1 mV
+
+The mesh term is that of a sheet fed at points on a 50 um lattice and loaded evenly,
+(I R / 2 pi) (ln(R_cell / r_pad) - 1/2) with R_cell = 28 um and r_pad = 8 um. The rest of the
+2.5% is left to the top's own cells, which hang from M1 rails under the mesh through M5 and M6
+straps every 5.4 um and M7 every 10.8 um, and to the uneven power across the die.
+
+Two things decided this build. First, the drop analysis puts a hardened block's current on the
+point of each of its pin shapes nearest to the block's centre. With whole M6 straps as pins,
+each partition's 137 mA entered the top's grid along one line through its centre, through the
+one or two M7 crossings nearest to it on each strap, and the grid read 11.27% (run 014) and
+4.82% with a mesh as dense as today's (run 015), while the top's own cells dropped 12 mV. Pins
+at the crossings spread the current over the partition as it is drawn, and the two levels'
+analyses meet at the same points: the partition's own run from its pins inward, the top's from
+the bumps to those pins. Second, M8 and M9 carry no signals at the top, so they take their
+widest straps, and M7 over the partitions carries only a few of the top's wires, so its straps
+there stand four times as dense as in the spine.
 
 Flops per chain
 ---------------

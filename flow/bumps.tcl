@@ -1,6 +1,7 @@
 # Bump sources for the sign-off's drop analysis: points on each rail's M9 straps under its pads
-# Each rail gets a bump every BUMP_PITCH um along x and y, VSS half a pitch off VDD in y, and
-# three points along the strap under each 16 um pad.
+# Each rail gets a bump every BUMP_PITCH um along x and y, VSS half a pitch off VDD in y. Its
+# 16 um pad lands on every strap of its rail beneath it, so each of those straps gets three
+# points along the pad.
 set pitch $::env(BUMP_PITCH)
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set channel [open $::env(REPORTS_DIR)/bumps.toml w]
@@ -15,18 +16,27 @@ foreach {net_name shift} {VDD 0.0 VSS 0.5} {
         }
     }
     set straps [lsort -real -unique $straps]
-    set points {}
+    set centres {}
     set last -1e9
     foreach x $straps {
         if {$x - $last < $pitch - 1.0} continue
         set last $x
+        lappend centres $x
+    }
+    set points {}
+    set bumps 0
+    foreach centre $centres {
         for {set y [expr {($shift + 0.5) * $pitch}]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-            foreach offset {-6 0 6} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+            incr bumps
+            foreach x $straps {
+                if {abs($x - $centre) > 8.0} continue
+                foreach offset {-6 0 6} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+                }
             }
         }
     }
     puts $channel "sources.$net_name = \[[join $points {, }]\]"
-    puts "bumps: [expr {[llength $points] / 3}] on $net_name"
+    puts "bumps: $bumps on $net_name, [llength $points] points"
 }
 close $channel

@@ -45,6 +45,13 @@ export PDN_M5_PITCH = 2.7
 export PDN_M6_OFFSET = 0.513
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096
+# Supply pins are short boxes on the M6 straps at the top's M7 lattice, VDD every 2.7 um from
+# the block's centre and VSS half a pitch off (flow/supply_pins.tcl). At 5.4 um the accumulator
+# register files, 8 mW each through a 6 um outline, dropped 0.71% to their nearest pins (run 021).
+export SUPPLY_PIN_PITCH = 2.7
+export SUPPLY_PIN_EDGE_GAP = 4.0
+export SUPPLY_PIN_LENGTH = 1.0
+export SUPPLY_PIN_LAYER = M6
 
 # placement
 # Repair may also take SLVT, which stays under a quarter of the cells.

@@ -1,11 +1,11 @@
-# kva_attn power grid: rails on M1 and M2, straps on M5 and M6, the M6 straps as the block's pins
+# kva_attn power grid: rails on M1 and M2, straps on M5 and M6, pins on the M6 straps
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
@@ -27,5 +27,8 @@ add_pdn_connect -grid memories -layers {M4 M5}
 define_pdn_grid -name registers -voltage_domains CORE -macro -cells {fakeregfile_32x46} \
     -halo [lrepeat 4 $::env(MACRO_KEEPOUT)]
 add_pdn_stripe -grid registers -layer M5 -width 0.216 -spacing 0.108 -pitch 0.648 -offset 0.2
-add_pdn_connect -grid registers -layers {M4 M5}
+
+# The generated V4 arrays on these straps fill the macros' 96 nm supply bars, an M4 width that the
+# deck's M4.W.3 forbids (run 013). Pairs of the kit's fixed V4 via keep M4 at 24 nm.
+add_pdn_connect -grid registers -layers {M4 M5} -fixed_vias {VIA45} -max_columns 2
 add_pdn_connect -grid registers -layers {M5 M6}

@@ -36,6 +36,10 @@ export PLANNED_ORIENTATIONS = u_attn0=R0 u_attn1=MX u_attn2=MY u_attn3=R180 \
 # power grid
 export PDN_TCL = kva_engine.pdn.tcl
 export BUMP_PITCH = 50
+# the partitions' supply pin lattice, which the top's M7 straps follow
+export SUPPLY_PIN_PITCH = 2.7
+export SUPPLY_PIN_EDGE_GAP = 4.0
+export SUPPLY_PIN_LENGTH = 1.0
 
 # placement
 # Repair may also take SLVT, which stays under a quarter of the cells.

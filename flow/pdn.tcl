@@ -5,6 +5,9 @@ read_db $build/floorplan.odb
 
 source [file join [file dirname [info script]] $::env(PDN_TCL)]
 pdngen
+if {[info exists ::env(SUPPLY_PIN_LAYER)]} {
+    source [file join [file dirname [info script]] supply_pins.tcl]
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
