@@ -44,6 +44,8 @@ early:
 check-slack:
 	python3 scripts/check_slack.py kva_attn place build/kva_attn/reports/place.figures
 	python3 scripts/check_slack.py kva_engine place build/kva_engine/reports/place.figures
+	python3 scripts/check_slack.py kva_attn grt build/kva_attn/reports/grt.figures
+	python3 scripts/check_slack.py kva_engine grt build/kva_engine/reports/grt.figures
 	python3 scripts/check_slack.py kva_attn route build/kva_attn/reports/route.figures
 	python3 scripts/check_slack.py kva_engine route build/kva_engine/reports/route.figures
 
@@ -56,6 +58,8 @@ check-slack-cases:
 	! python3 scripts/check_slack.py kva_attn route tests/cases/flow/routed_bad.figures > build/tests/slack_bad_route.txt
 	grep -q "^FAIL kva_attn-route-hold:" build/tests/slack_bad_route.txt
 	grep -q "^FAIL kva_attn-route-drc: 12" build/tests/slack_bad_route.txt
+	! python3 scripts/check_slack.py kva_engine grt tests/cases/flow/grt_bad.figures > build/tests/slack_bad_grt.txt
+	grep -q "^FAIL kva_engine-grt-overflow: 45 tracks" build/tests/slack_bad_grt.txt
 	@echo "slack check: failed on its bad input"
 
 # the last netlist of each level proved equal to its RTL, and the proof seen to fail on a changed gate

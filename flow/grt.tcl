@@ -40,10 +40,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt.congestion.final.rpt
 check_placement
+
+# final route
+# A whole route after the repairs, so that its congestion report is its own: an incremental
+# route leaves the first route's markers in the report (GRT-1279), which counted overflow that
+# had gone. Detailed routing follows these guides.
+file delete -force $::env(REPORTS_DIR)/grt.congestion.final.rpt
+global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/grt.congestion.final.rpt -verbose
 
 # antennas
 # The kit has no diode cell, so violations are cured with metal bridges alone.
@@ -55,12 +61,18 @@ if {$antenna_violations > 0} {
 puts "antennas: $antenna_violations nets over the rules after global route"
 
 # overflow, as the tracks over capacity summed over the congestion report's gcell edges
+# The router writes the report only for a route that ends with congestion markers, so after the
+# route above has returned, no report means no overflow.
 set overflow 0
-set channel [open $::env(REPORTS_DIR)/grt.congestion.final.rpt]
-foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-    incr overflow $tracks
+if {[file exists $::env(REPORTS_DIR)/grt.congestion.final.rpt]} {
+    set channel [open $::env(REPORTS_DIR)/grt.congestion.final.rpt]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+        incr overflow $tracks
+    }
+    close $channel
+} else {
+    puts "overflow: the final route stored no congestion markers"
 }
-close $channel
 set extra_figures [dict create overflow $overflow antennas $antenna_violations]
 
 estimate_parasitics -global_routing

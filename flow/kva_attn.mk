@@ -24,7 +24,9 @@ export CORE_ASPECT_RATIO = 0.62
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = kva_attn.macros.tcl
 export MACRO_KEEPOUT = 1.0
-export MACRO_CHANNEL = 10.0
+# Each pin channel holds the pins of the two memories that face it. At 10 um its mouth ended
+# global routing a track or two over on M3 and M5 (run 022).
+export MACRO_CHANNEL = 12.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_attn.pins.tcl
@@ -80,8 +82,11 @@ export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 45
 
 # global route
-# The stock share of 0.25 on every layer; M2 and M3 carry the cells' pin access.
-export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+# A quarter of M2 to M4 is left to detailed routing, where the cells' and memories' pins are
+# reached; M5 and M6 carry long wires and vias only, and keep 15%. At 25% there, the mouth of the
+# channel between two code memories, which holds both memories' pins, ended global routing one
+# track over on M5 (run 022).
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15
 export GRT_ITERATIONS = 60
 
 # detailed route

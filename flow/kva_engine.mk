@@ -22,7 +22,12 @@ export CHANNEL_WIDTH = 8.0
 export CHANNEL_LIMIT = 8.0
 export MACRO_PLACEMENT_TCL = kva_engine.macros.tcl
 export MACRO_KEEPOUT = 1.0
-export BASIS_CORRIDOR = 4.0
+# The corridor between each basis memory and the partitions carries the wires into the
+# partitions' spine-side pins, among them the broadcast, which runs from one driver to the pins
+# of both partitions of a side and so crosses the mouth of the channel's arm. At 4 um it ended
+# global routing 17 tracks over, at 6 um 3; 8 um moved the crowding over the basis memory and
+# gave 9 (run 022).
+export BASIS_CORRIDOR = 6.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_CONSTRAINTS = kva_engine.pins.tcl
@@ -69,7 +74,10 @@ export CLOCK_TRUNK_STEP = 35
 export CLOCK_TAP_GAP = 2.0
 
 # global route
-export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# A quarter of M2 to M4 is left to detailed routing, where the cells' and memories' pins are
+# reached; M5 to M7 carry long wires and vias only, and keep 15%. At 25% there, the east arm's
+# mouth at the spine ended global routing up to three tracks over on M6 and M7 (run 022).
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export GRT_ITERATIONS = 60
 
 # detailed route

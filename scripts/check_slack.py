@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative slack, router violations or a missing figure of a flow stage, unless signoff/pending lists it."""
+"""Fail on negative slack, global-route overflow, router violations or a missing figure of a flow stage, unless signoff/pending lists it."""
 
 import argparse
 import re
@@ -50,6 +50,19 @@ def main():
             print(f"OPEN {key}: {slack} ps, listed in {arguments.pending}")
         else:
             print(f"FAIL {key}: {slack} ps, not listed in {arguments.pending}")
+            failed += 1
+    if arguments.stage == "grt":
+        key = f"{arguments.level}-grt-overflow"
+        tracks = figures.get("overflow")
+        if tracks is None or not tracks.isdigit():
+            print(f"FAIL {key}: no overflow figure in {arguments.figures}")
+            failed += 1
+        elif int(tracks) == 0:
+            print(f"PASS {key}: no overflow")
+        elif key in listed:
+            print(f"OPEN {key}: {tracks} tracks over capacity, listed in {arguments.pending}")
+        else:
+            print(f"FAIL {key}: {tracks} tracks over capacity, not listed in {arguments.pending}")
             failed += 1
     if arguments.stage == "route":
         key = f"{arguments.level}-route-drc"
