@@ -1,16 +1,31 @@
 # The project's tests and the checks of continuous integration
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
+EARLY_JOBS ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci test units bench function early check-slack check-slack-cases
+.PHONY: ci ci-layout ci-function-kva_attn ci-function-kva_engine test units bench function early \
+    check-slack check-slack-cases
 
 # the README's test command
 test: ci
 
-ci: tools-present units check-four-state check-four-state-cases function bench-cases kva_engine-route \
-    check-slack check-slack-cases check-floorplan check-floorplan-cases check-targets-routed check-targets-cases \
-    check-equivalence check-equivalence-cases gate-scan gate-scan-cases gate-bist early
+# The function runs at the two levels need no layout, so they go side by side with the flow and
+# the checks on its netlists, which run one after another.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-layout
 	@echo "ci: every check passed or is listed in signoff/pending"
+
+ci-layout:
+	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
+	    kva_engine-route check-slack check-slack-cases check-floorplan check-floorplan-cases \
+	    check-targets-routed check-targets-cases check-equivalence check-equivalence-cases \
+	    gate-scan gate-scan-cases gate-bist early
+
+ci-function-kva_attn:
+	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
+
+ci-function-kva_engine:
+	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_engine-function
 
 # unit benches of the arithmetic, the infrastructure and the partition
 units:
@@ -36,14 +51,12 @@ bench-cases:
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --self-test
 
 # lock, design description, bench, mutants and coverage at both levels
-function:
-	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
-	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_engine-function
+function: ci-function-kva_attn ci-function-kva_engine
 
 # constraints and taps of each placed level
 early:
-	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
-	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
+	signoff run signoff/kva_attn.toml -j $(EARLY_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
+	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
 
 # placed and routed slack, and router violations, against signoff/pending
 check-slack:
