@@ -76,7 +76,7 @@ check-slack-cases:
 	! python3 scripts/check_slack.py kva_attn route tests/cases/flow/routed_bad.figures > build/tests/slack_bad_route.txt
 	grep -q "^FAIL kva_attn-route-hold:" build/tests/slack_bad_route.txt
 	grep -q "^FAIL kva_attn-route-drc: 12" build/tests/slack_bad_route.txt
-	! python3 scripts/check_slack.py kva_engine grt tests/cases/flow/grt_bad.figures > build/tests/slack_bad_grt.txt
+	! python3 scripts/check_slack.py kva_engine grt tests/cases/flow/grt_bad.figures --pending /dev/null > build/tests/slack_bad_grt.txt
 	grep -q "^FAIL kva_engine-grt-overflow: 45 tracks" build/tests/slack_bad_grt.txt
 	@echo "slack check: failed on its bad input"
 
