@@ -49,7 +49,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +hold_idle",
       "+test=mixed",
       "+test=mixed +stalls +readout_delay=300",
       "+test=mixed +reset_at=430",

@@ -40,7 +40,8 @@ for tokens in 2 3 4; do
     > "$build/b$tokens/build.log" 2>&1 || { echo "MISS build B=$tokens (see $build/b$tokens/build.log)"; status=1; continue; }
   python3 "$here/gen_attn.py" --tokens $tokens --out "$build/cases/b$tokens" || { echo "MISS cases B=$tokens"; status=1; continue; }
 
-  for name in workload mixed long tiny flush; do
+  run $tokens pass +test=workload +hold_idle
+  for name in mixed long tiny flush; do
     run $tokens pass +test=$name
   done
   run $tokens pass +test=mixed +stalls +readout_delay=300
