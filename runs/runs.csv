@@ -22,3 +22,4 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 019-handoff,2026-12-21,8c85af4,kva_engine,final,9.1,0.0,13.3,45,0,7647.7,82.20
 022-attn-final,2026-12-22,1458c12,kva_attn,final,13.1,0.0,12.9,3,0,12739.3,67.71
 022-engine-final,2026-12-22,1458c12,kva_engine,final,9.8,0.0,11.2,9,0,7636.7,82.19
+018-attn-mutants,2026-12-22,253b0c6,kva_attn,function,-,-,-,-,-,-,-
