@@ -24,24 +24,41 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # memory clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, which reaches them well
 # before the registers that they talk to and costs hold buffers on every input. We take their
-# clock pins off now and hang them on the register tree below.
+# clock pins off now and hang them on the register tree below. A memory whose clock pin hangs on
+# a clock gate of its own has the gate's clock pin taken off instead.
+proc memory_pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && [$master getName] in $::env(MACROS)} { lappend pins $iterm }
+    }
+    return $pins
+}
 set memory_clocks {}
 foreach port_name $::env(TREE_CLOCKS) {
     set clock_net [[$block findBTerm $port_name] getNet]
     foreach iterm [$clock_net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] || [$master getName] ni $::env(MACROS)} continue
-        lappend memory_clocks [list $iterm $clock_net]
-        $iterm disconnect
+        if {[$master isBlock] && [$master getName] in $::env(MACROS)} {
+            lappend memory_clocks [list $iterm $clock_net]
+            $iterm disconnect
+        } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            if {$gated eq "NULL" || [llength [memory_pins_of $gated]] == 0} continue
+            lappend memory_clocks [list $iterm $clock_net]
+            $iterm disconnect
+        }
     }
 }
-puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+puts "cts: [llength $memory_clocks] memory clock pins and memory clock gates taken off the tree"
 
 source [file join [file dirname [info script]] $::env(CTS_TCL)]
 
 # memory clock pins on the register tree
 # Each pin gets a buffer of its own, driven from the net that feeds the nearest leaf buffer of
-# its clock, so that it sits at the same depth as the registers beside it.
+# its clock, so that it sits at the same depth as the registers beside it. A memory's clock gate
+# takes the leaf's place on that net, and its gated clock gets the buffer at the memory's pin.
 proc clock_root_of {net} {
     while {1} {
         if {[llength [$net getBTerms]]} { return $net }
@@ -73,6 +90,14 @@ set count 0
 foreach entry $memory_clocks {
     lassign $entry iterm clock_net
     set inst [$iterm getInst]
+
+    # A memory's gate moves beside the memory's clock pin, where its gated clock is short.
+    if {![[$inst getMaster] isBlock]} {
+        set pin [lindex [memory_pins_of [[$inst findITerm GCLK] getNet]] 0]
+        set pin_box [$pin getBBox]
+        $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+    }
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -92,11 +117,18 @@ foreach entry $memory_clocks {
         error "cts: no leaf buffer of [$clock_net getName] for [$inst getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect [[$best findITerm A] getNet]
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $pin_name] \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name memory_clock_buffer_$count -net_name memory_clock_net_$count
-    incr count
+    set loads [list $iterm]
+    if {![[$inst getMaster] isBlock]} { set loads [memory_pins_of [[$inst findITerm GCLK] getNet]] }
+    foreach load $loads {
+        set box [$load getBBox]
+        set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set load_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell [[$best getMaster] getName] \
+            -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            -location [list $load_x $load_y] \
+            -buffer_name memory_clock_buffer_$count -net_name memory_clock_net_$count
+        incr count
+    }
 }
 detailed_placement
 estimate_parasitics -placement

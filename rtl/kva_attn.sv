@@ -175,6 +175,7 @@ module kva_attn (
   kva_attn_fill u_fill (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .beat_valid(fill_taken),
     .beat_header(fill_header_in),
     .beat_data(fill_data_in),
@@ -251,6 +252,7 @@ module kva_attn (
   kva_attn_pass #(.TOKENS(TOKENS)) u_pass (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .input_valid(bcast_valid_in),
     .input_odd(bcast_odd_in),
     .input_first(bcast_first_in),

@@ -4,6 +4,7 @@
 module kva_attn_fill (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         beat_valid,
   input  logic         beat_header,
   input  logic [127:0] beat_data,
@@ -65,11 +66,17 @@ module kva_attn_fill (
 
   // coefficient rows: the first half of a token waits in a register
   logic [127:0] coef_half;
+  logic         half_clock;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_header && !burst_values && !burst_beat[0]) begin
-      coef_half <= beat_data;
-    end
+  kva_clock_gate u_half_gate (
+    .clk(clk),
+    .enable(beat_valid && !beat_header && !burst_values && !burst_beat[0]),
+    .test_enable(test_enable),
+    .gated_clk(half_clock)
+  );
+
+  always_ff @(posedge half_clock) begin
+    coef_half <= beat_data;
   end
 
   assign coef_row_valid = beat_valid & ~beat_header & ~burst_values & burst_beat[0];
@@ -80,11 +87,17 @@ module kva_attn_fill (
   logic [127:0] scale_beat;
   logic [3:0]   row_in_group;
   logic [7:0]   row_scale;
+  logic         scale_clock;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_header && burst_values && group_beat == 5'd0) begin
-      scale_beat <= beat_data;
-    end
+  kva_clock_gate u_scale_gate (
+    .clk(clk),
+    .enable(beat_valid && !beat_header && burst_values && group_beat == 5'd0),
+    .test_enable(test_enable),
+    .gated_clk(scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    scale_beat <= beat_data;
   end
 
   assign row_in_group = 4'(group_beat - 5'd1);

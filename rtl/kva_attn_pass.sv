@@ -8,6 +8,7 @@ module kva_attn_pass #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
   input  logic                   input_valid,
   input  logic                   input_odd,
   input  logic                   input_first,
@@ -200,6 +201,7 @@ module kva_attn_pass #(
     kva_attn_score u_score (
       .clk(clk),
       .rst(rst),
+      .test_enable(test_enable),
       .column_valid(token_control[5]),
       .column_odd(token_control[4]),
       .pair_residue(token_control[3:2]),

@@ -6,6 +6,7 @@
 module kva_attn_score (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        column_valid,
   input  logic        column_odd,
   input  logic [1:0]  pair_residue,
@@ -196,21 +197,59 @@ module kva_attn_score (
   );
 
   // The first pair of each residue in a pass stores its term directly, since +0.0 + t is t
-  // with a negative zero made positive; that keeps the adder free for the combine steps.
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      if (term_valid & term_first & (term_residue == 2'(r))) begin
-        partial[r] <= (term[30:0] == 31'd0) ? 32'd0 : term;
-      end else if (write_valid & (write_residue == 2'(r))) begin
-        partial[r] <= accumulated;
+  // with a negative zero made positive; that keeps the adder free for the combine steps. Each
+  // partial sum loads once in eight cycles of a pass, so each has a clock gate of its own.
+  for (genvar r = 0; r < 4; r++) begin : g_partial
+    logic        store_term;
+    logic        store_sum;
+    logic        partial_clock;
+    logic [31:0] stored;
+
+    assign store_term = term_valid & term_first & (term_residue == 2'(r));
+    assign store_sum = write_valid & (write_residue == 2'(r));
+
+    kva_clock_gate u_gate (
+      .clk(clk),
+      .enable(store_term | store_sum),
+      .test_enable(test_enable),
+      .gated_clk(partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
+      if (store_term) begin
+        stored <= (term[30:0] == 31'd0) ? 32'd0 : term;
+      end else begin
+        stored <= accumulated;
       end
     end
-    if (combine_step[LA]) begin
-      combine_x <= accumulated;
-    end
-    if (combine_step[3*LA]) begin
-      score <= accumulated;
-    end
+
+    assign partial[r] = stored;
+  end
+
+  // combine and score registers
+  logic combine_clock;
+  logic score_clock;
+
+  kva_clock_gate u_combine_gate (
+    .clk(clk),
+    .enable(combine_step[LA]),
+    .test_enable(test_enable),
+    .gated_clk(combine_clock)
+  );
+
+  kva_clock_gate u_score_gate (
+    .clk(clk),
+    .enable(combine_step[3*LA]),
+    .test_enable(test_enable),
+    .gated_clk(score_clock)
+  );
+
+  always_ff @(posedge combine_clock) begin
+    combine_x <= accumulated;
+  end
+
+  always_ff @(posedge score_clock) begin
+    score <= accumulated;
   end
 
   always_ff @(posedge clk) begin

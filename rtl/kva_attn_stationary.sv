@@ -243,7 +243,8 @@ module kva_attn_stationary #(
     .bist_addr(bist_addr),
     .bist_data(bist_data),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail)
+    .bist_fail(bist_fail),
+    .test_enable(test_enable)
   );
 
   // coefficient banks, each behind its own clock gate

@@ -332,7 +332,8 @@ module kva_attn_value #(
       .bist_addr(bist_addr),
       .bist_data(bist_data),
       .bist_clear(bist_clear),
-      .bist_fail(bist_fail[m])
+      .bist_fail(bist_fail[m]),
+      .test_enable(test_enable)
     );
   end
 
@@ -442,7 +443,8 @@ module kva_attn_value #(
     .bist_addr(bist_addr),
     .bist_data(bist_data),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail[6:4])
+    .bist_fail(bist_fail[6:4]),
+    .test_enable(test_enable)
   );
 
   // readout answers two cycles after the read
@@ -461,10 +463,17 @@ module kva_attn_value #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (readout_stage[2]) begin
-      readout_data <= acc_read_data;
-    end
+  logic readout_clock;
+
+  kva_clock_gate u_readout_gate (
+    .clk(clk),
+    .enable(readout_stage[2]),
+    .test_enable(test_enable),
+    .gated_clk(readout_clock)
+  );
+
+  always_ff @(posedge readout_clock) begin
+    readout_data <= acc_read_data;
   end
 
   // step end: the batch's result leaves with its last write

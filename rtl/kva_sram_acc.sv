@@ -7,7 +7,9 @@
 // those registers and the macro pins. read_data is the functional capture register: it loads on
 // the edge after a read is sampled and holds until the next read. A read and a write of the same
 // word in one cycle read the old data. The macros have 32 words, so BIST addresses 32 to 255
-// leave them idle.
+// leave them idle. Each macro's read clock is gated open in every read cycle and its write clock
+// in every write cycle, both throughout BIST, and the capture register's clock in the cycle after
+// a read.
 module kva_sram_acc (
   input  logic         clk,
   input  logic         read_enable,
@@ -22,7 +24,8 @@ module kva_sram_acc (
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_clear,
-  output logic [2:0]   bist_fail
+  output logic [2:0]   bist_fail,
+  input  logic         test_enable
 );
 
   localparam int WIDTH = 46;
@@ -44,6 +47,9 @@ module kva_sram_acc (
   logic               expect_sampled;
   logic               expect_captured;
   logic [2:0]         mismatch;
+  logic [2:0]         read_clock;
+  logic [2:0]         write_clock;
+  logic               capture_clock;
 
   // collar muxes
   assign bist_in_range = bist_addr[7:5] == 3'b000;
@@ -56,9 +62,28 @@ module kva_sram_acc (
   assign macro_write_data = bist_en ? {3*WIDTH{bist_data}} : {10'b0, write_data};
   assign write_mask = '1;
 
+  // The gates latch their enables during the low phase before an edge, so the enable that opens
+  // an edge is the one that the macros sample at that edge. Each macro has its own pair of gates
+  // beside it.
+  for (genvar m = 0; m < 3; m++) begin : g_gate
+    kva_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(bist_en | read_enable),
+      .test_enable(test_enable),
+      .gated_clk(read_clock[m])
+    );
+
+    kva_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(bist_en | write_enable),
+      .test_enable(test_enable),
+      .gated_clk(write_clock[m])
+    );
+  end
+
   fakeregfile_32x46 u_macro0 (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock[0]),
+    .wclk      (write_clock[0]),
     .ren_in    (macro_read),
     .raddr_in  (macro_read_address),
     .rdata_out (macro_read_data[0 +: WIDTH]),
@@ -69,8 +94,8 @@ module kva_sram_acc (
   );
 
   fakeregfile_32x46 u_macro1 (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock[1]),
+    .wclk      (write_clock[1]),
     .ren_in    (macro_read),
     .raddr_in  (macro_read_address),
     .rdata_out (macro_read_data[WIDTH +: WIDTH]),
@@ -81,8 +106,8 @@ module kva_sram_acc (
   );
 
   fakeregfile_32x46 u_macro2 (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock[2]),
+    .wclk      (write_clock[2]),
     .ren_in    (macro_read),
     .raddr_in  (macro_read_address),
     .rdata_out (macro_read_data[2*WIDTH +: WIDTH]),
@@ -97,10 +122,15 @@ module kva_sram_acc (
     read_sampled <= macro_read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_sampled) begin
-      captured <= macro_read_data;
-    end
+  kva_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_sampled),
+    .test_enable(test_enable),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    captured <= macro_read_data;
   end
 
   assign read_data = captured[127:0];

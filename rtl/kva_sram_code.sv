@@ -3,7 +3,9 @@
 // The caller drives enable, write_enable, address and write_data straight from its own
 // registers, because the collar mux is the only gate allowed between those registers and the
 // macro pins. read_data is the functional capture register: it loads the macro output on the
-// edge after a read is sampled and holds until the next read.
+// edge after a read is sampled and holds until the next read. The macro's clock is gated open
+// in every access cycle and throughout BIST, and the capture register's clock in the cycle
+// after a read.
 module kva_sram_code (
   input  logic        clk,
   input  logic        enable,
@@ -17,7 +19,8 @@ module kva_sram_code (
   input  logic [7:0]  bist_addr,
   input  logic        bist_data,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        test_enable
 );
 
   logic        bist_access;
@@ -32,6 +35,8 @@ module kva_sram_code (
   logic        expect_sampled;
   logic        expect_captured;
   logic        mismatch;
+  logic        macro_clock;
+  logic        capture_clock;
 
   // collar muxes
   assign bist_access = bist_we | bist_re;
@@ -40,8 +45,17 @@ module kva_sram_code (
   assign macro_address = bist_en ? bist_addr : address;
   assign macro_write_data = bist_en ? {34{bist_data}} : write_data;
 
+  // The gate latches the enable during the low phase before an edge, so the enable that opens an
+  // edge is the one that the macro samples at that edge.
+  kva_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(bist_en | enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clock)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_address),
@@ -54,10 +68,15 @@ module kva_sram_code (
     read_sampled <= macro_enable & ~macro_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_sampled) begin
-      read_data <= macro_read_data;
-    end
+  kva_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_sampled),
+    .test_enable(test_enable),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= macro_read_data;
   end
 
   // compare one cycle after the capture

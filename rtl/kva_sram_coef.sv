@@ -4,7 +4,8 @@
 // registers, because the collar mux is the only gate allowed between those registers and the
 // macro pins. read_data is the functional capture register: it loads the macro output on the
 // edge after a read is sampled and holds until the next read. The macro has 64 words, so BIST
-// addresses 64 to 255 leave it idle.
+// addresses 64 to 255 leave it idle. The macro's clock is gated open in every access cycle and
+// throughout BIST, and the capture register's clock in the cycle after a read.
 module kva_sram_coef (
   input  logic         clk,
   input  logic         enable,
@@ -18,7 +19,8 @@ module kva_sram_coef (
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_clear,
-  output logic         bist_fail
+  output logic         bist_fail,
+  input  logic         test_enable
 );
 
   logic         bist_in_range;
@@ -34,6 +36,8 @@ module kva_sram_coef (
   logic         expect_sampled;
   logic         expect_captured;
   logic         mismatch;
+  logic         macro_clock;
+  logic         capture_clock;
 
   // collar muxes
   assign bist_in_range = bist_addr[7:6] == 2'b00;
@@ -43,8 +47,17 @@ module kva_sram_coef (
   assign macro_address = bist_en ? bist_addr[5:0] : address;
   assign macro_write_data = bist_en ? {256{bist_data}} : write_data;
 
+  // The gate latches the enable during the low phase before an edge, so the enable that opens an
+  // edge is the one that the macro samples at that edge.
+  kva_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(bist_en | enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clock)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_address),
@@ -57,10 +70,15 @@ module kva_sram_coef (
     read_sampled <= macro_enable & ~macro_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_sampled) begin
-      read_data <= macro_read_data;
-    end
+  kva_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_sampled),
+    .test_enable(test_enable),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= macro_read_data;
   end
 
   // compare one cycle after the capture

@@ -131,7 +131,8 @@ module kva_bist_ctrl_tb;
     .bist_addr    (command_partition[9:2]),
     .bist_data    (command_partition[1]),
     .bist_clear   (command_partition[0]),
-    .bist_fail    (partition_fail[0])
+    .bist_fail    (partition_fail[0]),
+    .test_enable  (1'b0)
   );
 
   kva_sram_code u_code (
@@ -147,7 +148,8 @@ module kva_bist_ctrl_tb;
     .bist_addr    (command_partition[9:2]),
     .bist_data    (command_partition[1]),
     .bist_clear   (command_partition[0]),
-    .bist_fail    (partition_fail[1])
+    .bist_fail    (partition_fail[1]),
+    .test_enable  (1'b0)
   );
 
   kva_sram_acc u_acc (
@@ -164,7 +166,8 @@ module kva_bist_ctrl_tb;
     .bist_addr     (command_partition[9:2]),
     .bist_data     (command_partition[1]),
     .bist_clear    (command_partition[0]),
-    .bist_fail     (partition_fail[4:2])
+    .bist_fail     (partition_fail[4:2]),
+    .test_enable   (1'b0)
   );
 
   kva_sram_basis u_basis (
