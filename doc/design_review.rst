@@ -136,3 +136,124 @@ interface chapter. The specification and the interface chapter describe the desi
      - The frequency table has a loaded mark, cleared by reset and by BIST, and a RUN without
        it is illegal.
      - ``+test=illegal``, ``+test=bist``
+
+Review of the clock gates
+-------------------------
+
+After the RTL freeze, run 020 put a clock gate on the clock pin of every memory and on the
+register banks that hold for most of a step, and the specification's clock plan and power sections
+changed with it. The change was reviewed in the same way, against the statement of work, by a
+reviewer who had no part in it and who worked from the changed specification and the change to
+the RTL.
+
+Several cases held. Every memory's gate opens on ``bist_en`` or on the caller's own enable
+register, and the macro samples that register (or the BIST access) at the same edge. Every capture
+register's gate opens on the read sampled at the previous edge, and every bank's gate on the load
+condition that the bank had before. In BIST and in shift every memory is clocked in every cycle.
+No gated bank has a reset, and every enable comes from registers with a synchronous reset or from
+ports qualified by them, so each gate's latch holds a known value within the first cycles of
+reset. The power section's figures agree with the reports and the workload activity of run 013,
+where the code memories are enabled in 12.16% of the cycles and the accumulators' read and write
+clocks in 48.62%. The estimate leaves out the gates' own clock power (0.42 uW a gate in run 013's
+report, about 13 uW a partition), which is small against the 25 mW that a partition saves, and the
+hold delay that finding G2 adds, which no layout has measured yet.
+
+The lockstep test (``tests/unit/lockstep/run.sh``) covers these cases. It runs the RTL beside the
+frozen RTL, with every module changed since the freeze taken again from the freeze commit, and
+fails at the first cycle in which any output of the two differs. The two matched in every run of
+the partition bench at B = 2 and 4 (10 runs each), in the 12 runs of the top-level bench, and in a
+random partition bench of 1,000,000 cycles for each of two seeds, with BIST windows and resets in
+mid-traffic. The random bench also checks that each watched memory clock pin rises in exactly the
+cycles in which its macro samples an access, and in every BIST cycle. With ``--self-test`` the
+test plants three faults in copies of the RTL (a capture register clocked a cycle early, the
+coefficient memory's gate closed in BIST and a command buffer entry loaded through the other
+entry's gate), and each run fails on its fault. The test is run by hand and is not yet part of
+``make units``.
+
+The faults found are below. Those that need a change to the RTL, the clock tree script or the
+specification are open, since this review changed none of them. G1 blocks the change, because the
+routed target check fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In the synthesized partition of run 020 the coefficient memory's ``ce_in`` passes a NAND2
+       and an OA211 after its enable register. The NAND2 forms ``bist_en`` or the enable for the
+       memory's clock gate, and synthesis reused it inside the collar mux. The four code memories'
+       ``ce_in`` and the three accumulators' ``wen_in`` pass two gates in the same way, 8 pins
+       against none in the frozen partition. At the top 7 pins pass two gates, where the frozen
+       top had 5.
+     - high
+     - Open. The gate's enable must not share logic with the collar mux, for example by coming
+       from a register of its own that loads the same value, or by making the mux a kept cell
+       behind a wrapper. The pending row of the top's test mux check names ``ce_in`` of the five
+       macros and must then name the pins that remain.
+     - the routed target check (``test_mux``), which fails on the gated partition
+   * - G2
+     - Run 020 has the clock tree script hang each memory's gate on the net that feeds the nearest
+       leaf buffer, so the gate takes the leaf's place and the memory's buffer follows it. At SS
+       without wires, with a BUFx4f leaf of 16 registers, the registers are clocked at 81.3 ps and
+       the memory pin at 129.5 ps, 48.2 ps later, against the 25 ps that the specification allows.
+       With the gate and its buffer in place of the last two buffers, as the specification
+       describes, the pin is 20.7 ps late. At FF the two are 21.8 and 7.1 ps late, where the
+       buffer alone of the frozen tree was 10.0 ps late.
+     - medium
+     - Open. The clock tree script must put the gate one level higher, as the specification says.
+       The clock report lists the memories apart, but no check holds them to the bound, and every
+       picosecond of lateness becomes hold delay on the memories' data and control pins.
+     - open (the clock report of the first gated layout)
+   * - G3
+     - The specification gives an enable about 30 ps less than a data path into its bank, because
+       the gate is one leaf stage earlier. A bank's gate sits at the root of the bank's subtree,
+       and 256 registers (the coefficient capture register) take three levels below it, such as
+       one BUFx12f, four BUFx6f and sixteen BUFx4f. At SS without wires the gate's clock pin is
+       then at 25.4 ps and the registers at 126.2 ps, so the enable loses about 100 ps. The command buffer's enable from ``cmd_tvalid`` kept 180 ps with
+       ideal clocks in run 020, which leaves about 80 ps before wires. The gates of the top's
+       accumulator words and fill beat registers take ``acc_valid`` and ``fill_ready`` from the
+       partition pins, so two boundary paths now end at an early clock as well.
+     - low
+     - Open. The specification should give the loss as the depth of the bank's subtree and name
+       the enables that come from ports or across the boundary (``cmd_tvalid``, ``axi_rvalid``,
+       ``axi_rid``, ``fill_ready`` and ``acc_valid``).
+     - open (the sign-off's gating slack and the flat timing of the first gated layout)
+   * - G4
+     - The specification says that the gate alone would drive the 25 fF memory clock pin in about
+       95 ps. The kit's SS table gives about 180 ps with a 268 ps edge. One BUFx4f between them
+       takes 52 ps with a 58 ps edge, above the tree's 45 ps slew aim, as in the frozen tree.
+     - low
+     - Open. The specification's figure must be corrected, and the buffer stays.
+     - the Liberty arithmetic of this review
+   * - G5
+     - The accumulator's read and write clocks now have a gate and a buffer each. The wrapper and
+       its model promise that a read and a write of one word in one cycle read the old data,
+       which held while ``rclk`` and ``wclk`` were one net. Their edges now differ by the skew of
+       two branches, and the macro's Liberty has no check between the two pins.
+     - low
+     - No change to the design, since no legal traffic reads and writes one word in one cycle.
+       The wrapper's promise should go, or the two gates be placed as a pair.
+     - the lockstep test's collision watch, which saw no such cycle in any partition or top-level
+       bench run and fails the random bench on one
+   * - G6
+     - ``test_mode`` joins ``scan_en`` in every gate's test enable, so every gate is open while
+       ``test_mode`` is high, not only in shift. The gated banks then load in every cycle of the
+       top-level bench's reset in test mode, and no scan capture can observe the logic of the 61
+       enables.
+     - low
+     - No change, since the statement of work asks for scan shift only, and shift through the
+       gated registers is unaffected.
+     - the lockstep run of ``+test=ring``, and the gate-level scan shift runs (not yet run on a
+       gated layout)
+
+The timing figures of G2 to G4 come from the kit's SS and FF Liberty tables, read by the static
+timing tool on small netlists without wires, and are estimates. G1 was found by following every
+memory input back to its functional register in the synthesized netlists of run 020 and of the
+frozen design. No layout of the gated RTL has been recorded, so the gating slack, the clock
+report, flat timing, power and drop, the gate-level benches, scan shift and BIST on routed
+netlists have not run on it.

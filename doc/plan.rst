@@ -363,10 +363,11 @@ Memories
 ========
 
 The engine holds 37 macros, 8 in each partition and 5 at the top. Each sits behind a
-``kva_sram_*`` wrapper with its BIST collar. The kit ships no usable model for
-fakeram7_64x256 and a fakeregfile_32x46 model with the wrong ports, so the project writes its
-own models of all five cells. Their Liberty views are typical-only, so timing through them
-carries a 10% derate and is an estimate.
+``kva_sram_*`` wrapper with its BIST collar, and in the partition a clock gate on each of its
+clock pins. The kit
+ships no usable model for fakeram7_64x256 and a fakeregfile_32x46 model with the wrong ports, so
+the project writes its own models of all five cells. Their Liberty views are typical-only, so
+timing through them carries a 10% derate and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -420,20 +421,104 @@ Clocks
 and branches to the four partition clock pins at their inner corners and to the top's
 registers. We balance the top's tree to the partitions' own insertion delay, read from their
 timing views, so that a boundary path sees the same clock arrival at both ends. The SRAM clock
-pins hang on the register tree rather than on a separate macro tree, because a macro tree
-clocks the SRAMs well ahead of the registers they talk to and costs hold buffers on every
-macro input.
+pins (the partition's each behind its own clock gate) hang on the register tree rather than on
+a separate macro tree, because a macro tree clocks the SRAMs well ahead of the registers they talk to and costs
+hold buffers on every macro input.
 
 ``ring_clk`` enters on the west edge and clocks only the ring node, the ring end of each
 crossing and the ``bist_done`` and ``bist_pass`` registers. It has no timed path to ``clk``.
 
-Clock gates (``kva_clock_gate``, the kit's integrated clock gate) switch the large register
-banks of the partition, the stationary coefficients and the batch buffers. Their test enable
-is driven from ``scan_en`` and ``test_mode``, so every flop shifts in the ``shift`` mode.
-
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 25 ps of setup uncertainty, 8 ps of
 hold uncertainty and 5% OCV early and late on cells and nets. In ``shift`` both clocks run at
 10 ns from their own pins.
+
+Clock gates
+-----------
+
+Much of the engine's power goes into clock pins that see no new data. A memory counts the
+energy of its clock pin at every edge, whether or not it is read or written, and a register
+bank with a load condition still clocks every flop in the cycles where it holds. We therefore
+gate the clock of every memory of the partition and of its register banks that load in a small
+share of the cycles. The gates are ``kva_clock_gate``, the kit's integrated clock gate. The top's
+five memories and its register banks are not gated in this build, since the top's gated branches
+were not yet balanced against its trunk and tree (run 020).
+
+A gate latches its enable while the clock is low and passes the next rising edge only if the
+latched enable is high. The enable that opens an edge is therefore the one that the gated macro
+or register samples at that same edge, which is the registered access or load enable and never
+a copy of it from an earlier cycle. The test enable of every gate is ``scan_en`` or
+``test_mode``, so every flop and macro is clocked in the ``shift`` mode.
+
+Each clock pin of the partition's 8 macros has a gate of its own inside the macro's wrapper, opened by the
+access enable from the caller's registers or by ``bist_en``. A memory is clocked only in the
+cycles in which it is read or written, and in every cycle of BIST, so March C- runs with the
+same clocking as without the gates. The gates sit on the clock pins only, and the collar mux
+stays the one gate between the caller's registers and the data and control pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated clock
+     - Gates
+     - Enable
+   * - partition
+     - coefficient memory
+     - 1
+     - ``bist_en`` or the memory's enable register
+   * - partition
+     - code memories 0 to 3
+     - 4
+     - ``bist_en`` or the code enable register
+   * - partition
+     - accumulator memories 0 to 2, read and write clocks apart
+     - 6
+     - ``bist_en`` or the read enable register, ``bist_en`` or the write enable register
+   * - partition
+     - capture registers of the coefficient, code and accumulator collars
+     - 6
+     - a read sampled at the previous edge
+   * - partition
+     - next and active coefficient banks of each stationary token
+     - 2 B
+     - the token's load from memory, the pass's first column
+   * - partition
+     - batch buffers
+     - 2
+     - a batch pushed into that buffer
+   * - partition
+     - first coefficient half and scale beat of the fill receiver
+     - 2
+     - a first half of a coefficient row, a scale beat
+   * - partition
+     - partial sums ps0 to ps3, combine and score registers of each token
+     - 6 B
+     - a first term or a sum for that residue, the combine steps
+   * - partition
+     - readout data register
+     - 1
+     - a readout answer
+
+The operand and broadcast input registers load in every cycle of a pass and stay ungated.
+
+A memory's gate sits beside the clock pin that it feeds, with one clock buffer between the two.
+The macro's clock pin is 25 fF, which the gate alone would reach in about 180 ps with a 268 ps
+edge at SS, while into one buffer the gate takes 20 to 35 ps. The clock tree stage takes the
+gate's clock pin off the tree, as it does a memory's pin, moves the gate beside the pin and
+hangs it one level above the nearest leaf buffer of the register tree, on the net that feeds
+that leaf's driver. The gate and its buffer then take the place of the last two buffers, so the
+memory is clocked at about the depth of the registers beside it. A register bank's gate sits at
+the root of the bank's subtree, and the tree builder balances through it, as it does for the
+stationary banks and batch buffers. A gated bank gets no skew budget of its own: its clock pins
+stay within the tree's 25 ps bound of the ungated registers.
+
+The clock-gating check of a gate falls at the gate's own clock pin, which the clock reaches as
+many stages earlier than the registers as the bank's subtree is deep, so an enable has that much
+less time than a data path into the same bank: about 100 ps for a bank of 256 registers, such as
+the coefficient capture register, at SS. Every enable is a register output or a few gates on
+register outputs. BIST opens a memory's gate through the gate's test enable, not its enable, so
+that synthesis cannot fold the enable into the collar mux, which must stay the one gate after
+the caller's enable register.
 
 Resets
 ======
@@ -547,11 +632,13 @@ is low. BIST leaves every macro at zero and clears every loaded and valid mark, 
 table's included, so a RUN after BIST is illegal until the host loads again.
 
 Every macro has a collar, which is one 2-input mux between each functional input register and
-the macro pin, and a comparator that reads the functional capture register one cycle after
-the read. The read path therefore keeps its single register and gains no gate. The controller
-reaches the partitions over the ``bist_*`` ports, registered on both sides, and each partition
-returns 8 sticky fail bits. The macro index map is below, and a BIST map generated from the
-placed layout adds each instance's path and location.
+the macro pin, and a comparator that reads the functional capture register one cycle after the
+read. The read path therefore keeps its single register and gains no gate. The clock gates of
+every macro stay open while ``bist_en`` is high, so each macro is clocked in every cycle of the
+run, as it would be without them. The controller reaches the partitions over the ``bist_*``
+ports, registered on both sides, and each partition returns 8 sticky fail bits. The macro index
+map is below, and a BIST map generated from the placed layout adds each instance's path and
+location.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +955,49 @@ and an accumulator register file, which has a read and a write clock, at 7.97 mW
 partition's eight memories come to 49.4 mW against the statement of work's 13.5 mW, and the
 engine's 37 to 224.5 mW against 64.5 mW (run 017). The drops that the sign-off reports, and so
 the grids that meet them, rest on these larger figures.
+
+Power
+-----
+
+The sign-off's power check runs the bench's workload on the final netlist and adds the
+statement of work's macro power (13.5 mW a partition, 10.5 mW at the top) to what the netlist
+draws. It counts each memory at its Liberty clock-pin energy of 1.345 pJ on both edges, which is
+about 3.2 mW for a clock pin that toggles in every cycle. Before the clock gates of the memories
+the partition drew 96.3 mW and the top's own logic 49.0 mW, 434 mW for the engine, or 3.1 W/mm2
+(runs 013 and 014). Of each partition's 96.3 mW, 35.9 mW went to the eight memories, although
+the workload reads or writes the coefficient memory in 3.0% of the cycles, the code memories
+in 12.2% and the accumulators in 48.6%.
+
+We estimate the gated power from those runs' reports. A gated memory keeps its clock-pin power
+only for the share of cycles in which its enable is high. A gated flop saves about 1.3 uW, the
+power of a flop that is clocked without new data (the readout address registers, for example),
+for each cycle in which its bank does not load. The clock buffers below the gates and the hold
+muxes that the gated banks lose are not counted, so the estimate is on the safe side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Partition before (mW)
+     - Partition gated, estimate (mW)
+   * - memories
+     - 35.89
+     - 11.96
+   * - newly gated register banks
+     - 1.85
+     - 0.31
+   * - everything else, with the statement's macro power
+     - 58.55
+     - 58.55
+   * - total
+     - 96.29
+     - 70.82
+
+The sign-off's power check on the gated partition's layout measured 70.7 mW (run 020), which
+brings the engine to about 335 mW with the top's own logic. The same estimate puts the top's
+own gates, which this build leaves out, at 49.05 to 38.38 mW: the basis and query memories are
+read in 97.5% of the cycles, and only the page-table memories and the fetch and command
+registers would gain much.
 
 Top grid and drop budget
 ------------------------

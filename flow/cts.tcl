@@ -58,7 +58,7 @@ source [file join [file dirname [info script]] $::env(CTS_TCL)]
 # memory clock pins on the register tree
 # Each pin gets a buffer of its own, driven from the net that feeds the nearest leaf buffer of
 # its clock, so that it sits at the same depth as the registers beside it. A memory's clock gate
-# takes the leaf's place on that net, and its gated clock gets the buffer at the memory's pin.
+# moves beside the memory and hangs one level higher, and its gated clock gets the buffer.
 proc clock_root_of {net} {
     while {1} {
         if {[llength [$net getBTerms]]} { return $net }
@@ -116,9 +116,18 @@ foreach entry $memory_clocks {
     if {$best eq ""} {
         error "cts: no leaf buffer of [$clock_net getName] for [$inst getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect [[$best findITerm A] getNet]
+    set tap [[$best findITerm A] getNet]
     set loads [list $iterm]
-    if {![[$inst getMaster] isBlock]} { set loads [memory_pins_of [[$inst findITerm GCLK] getNet]] }
+    if {![[$inst getMaster] isBlock]} {
+        # A gate and its buffer take two stages where the registers have one, so the gate hangs
+        # a level higher, on the net that feeds the leaf's own driver where that is a buffer.
+        set driver [$tap getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set tap [[[$driver getInst] findITerm A] getNet]
+        }
+        set loads [memory_pins_of [[$inst findITerm GCLK] getNet]]
+    }
+    $iterm connect $tap
     foreach load $loads {
         set box [$load getBBox]
         set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -19,6 +19,7 @@ foreach {net_name shift kind} {VDD 0 POWER VSS 0.5 GROUND} {
     set port [odb::dbBTerm_create $net $net_name]
     $port setSigType $kind
     $port setIoType INOUT
+    $port setSpecial
     set pin [odb::dbBPin_create $port]
 
     # lattice positions inside the die

@@ -64,19 +64,20 @@ module kva_sram_acc (
 
   // The gates latch their enables during the low phase before an edge, so the enable that opens
   // an edge is the one that the macros sample at that edge. Each macro has its own pair of gates
-  // beside it.
+  // beside it. BIST opens them through the test enable, so that synthesis cannot fold a gate's
+  // enable into the collar mux: the mux must stay the one gate after the enable register.
   for (genvar m = 0; m < 3; m++) begin : g_gate
     kva_clock_gate u_read_gate (
       .clk(clk),
-      .enable(bist_en | read_enable),
-      .test_enable(test_enable),
+      .enable(read_enable),
+      .test_enable(test_enable | bist_en),
       .gated_clk(read_clock[m])
     );
 
     kva_clock_gate u_write_gate (
       .clk(clk),
-      .enable(bist_en | write_enable),
-      .test_enable(test_enable),
+      .enable(write_enable),
+      .test_enable(test_enable | bist_en),
       .gated_clk(write_clock[m])
     );
   end

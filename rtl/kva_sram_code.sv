@@ -46,11 +46,13 @@ module kva_sram_code (
   assign macro_write_data = bist_en ? {34{bist_data}} : write_data;
 
   // The gate latches the enable during the low phase before an edge, so the enable that opens an
-  // edge is the one that the macro samples at that edge.
+  // edge is the one that the macro samples at that edge. BIST opens it through the test enable,
+  // so that synthesis cannot fold the gate's enable into the collar mux: the mux must stay the
+  // one gate after the enable register.
   kva_clock_gate u_macro_gate (
     .clk(clk),
-    .enable(bist_en | enable),
-    .test_enable(test_enable),
+    .enable(enable),
+    .test_enable(test_enable | bist_en),
     .gated_clk(macro_clock)
   );
 
