@@ -30,6 +30,10 @@ if [ -z "$changed" ]; then
   echo "MISS no module has changed since $frozen_commit, so there is nothing to compare"
   exit 1
 fi
+# Both levels' tops are always copied, so that each frozen level holds its frozen modules.
+for level in kva_attn kva_engine; do
+  case " $changed " in *" $level "*) ;; *) changed="$changed $level" ;; esac
+done
 names=$(echo $changed | tr ' ' '|')
 for module in $changed; do
   if ! git show "$frozen_commit:rtl/$module.sv" > "$src/frozen/$module.orig" 2> /dev/null; then
