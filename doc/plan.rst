@@ -1173,10 +1173,18 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        a RUN right after BIST
    * - ``+test=nan_start``
      - a first step of L = 1 after reset, with the accumulators holding a NaN pattern
-   * - partition bench ``+test=p0`` to ``p3``
-     - one partition of each index over steps of L = 97, 33, 300 and 40, with single-token
-       pages, passes of invalid slots and steps without a page, checking m, l, the empty flag
-       in every cycle after ``step_done`` and all 32 accumulator words bit for bit
+   * - partition bench ``+test=workload``
+     - the partition's main bench run and its power workload: the 48 pages that partition 0
+       takes in the top's workload, passes back to back, with the idle fields held as the top's
+       port registers hold them
+   * - partition bench ``+test=mixed``
+     - the four partition indices over steps with single-token pages, passes of invalid slots,
+       steps without a page and one NaN code in every token, checking m, l, the empty flag in
+       every cycle after ``step_done`` and all 32 accumulator words bit for bit, also with a
+       reset in mid-traffic (``+reset_at``)
+   * - partition bench ``+test=bist``, ``+bist``
+     - March C- through the collars, clean and with stuck bits in the coefficient and
+       accumulator memories
    * - partition bench ``+test=long``, ``tiny``, ``flush``, ``spread``
      - 128 passes in one step, scores near 2^-110 whose low bits only m shows, scores that must
        flush to zero just below 2^-126, and coefficient exponents and row scales over their
