@@ -129,11 +129,12 @@ attn_runs() {
   cases=$dir/cases
   python3 tests/unit/attn/gen_attn.py --tokens "$tokens" --out "$cases" > "$dir/cases.log" 2>&1 \
     || { echo "MISS cases B=$tokens (see $dir/cases.log)"; status=1; return; }
-  for name in p0 p1 p2 p3 long tiny spread flush; do
-    run "attn_b$tokens" pass "$binary" +verilator+seed+1 +cases="$cases" +test=$name +no_collisions +period_ns=0.851
-  done
-  run "attn_b$tokens" pass "$binary" +verilator+seed+1 +cases="$cases" +test=p1 +stalls +readout_delay=300 +no_collisions +period_ns=0.851
-  run "attn_b$tokens" pass "$binary" +verilator+seed+1 +cases="$cases" +test=p3 +stalls +seed=2 +no_collisions +period_ns=0.851
+  python3 -c "import json; print('\\n'.join(json.load(open('designs/kva_attn.json'))['bench']['plusargs']))" \
+    > "$dir/entries"
+  while read -r entry; do
+    # shellcheck disable=SC2086
+    run "attn_b$tokens" pass "$binary" +verilator+seed+1 +cases="$cases" $entry +no_collisions +period_ns=0.851
+  done < "$dir/entries"
 }
 
 if [ "${1:-}" = "--self-test" ]; then
@@ -169,8 +170,8 @@ if [ "${1:-}" = "--self-test" ]; then
   if plant capture kva_sram_code.sv '\.enable(read_sampled)' '.enable(macro_enable \& ~macro_write)' \
     && planted_build capture build_attn "$out/selftest/capture/b2" 2 kva_attn_tb tests/unit/attn/kva_attn_tb.sv --assert; then
     python3 tests/unit/attn/gen_attn.py --tokens 2 --out "$out/selftest/capture/cases" > /dev/null 2>&1
-    run selftest_capture "lockstep" "$out/selftest/capture/b2/kva_attn_tb" +verilator+seed+1 \
-      +cases="$out/selftest/capture/cases" +test=p0 +period_ns=0.851
+    run selftest_capture "lockstep:" "$out/selftest/capture/b2/kva_attn_tb" +verilator+seed+1 \
+      +cases="$out/selftest/capture/cases" +test=mixed +period_ns=0.851
   fi
 
   if plant bist kva_sram_coef.sv '\.test_enable(test_enable | bist_en)' '.test_enable(test_enable)' \
@@ -193,8 +194,8 @@ if [ "${1:-}" = "--self-test" ]; then
   if plant write kva_sram_acc.sv '\.enable(write_enable)' '.enable(read_enable)' \
     && planted_build write build_attn "$out/selftest/write/b2" 2 kva_attn_tb tests/unit/attn/kva_attn_tb.sv --assert; then
     python3 tests/unit/attn/gen_attn.py --tokens 2 --out "$out/selftest/write/cases" > /dev/null 2>&1
-    run selftest_write "lockstep" "$out/selftest/write/b2/kva_attn_tb" +verilator+seed+1 \
-      +cases="$out/selftest/write/cases" +test=p0 +period_ns=0.851
+    run selftest_write "lockstep:" "$out/selftest/write/b2/kva_attn_tb" +verilator+seed+1 \
+      +cases="$out/selftest/write/cases" +test=mixed +period_ns=0.851
   fi
   exit $status
 fi
