@@ -48,25 +48,34 @@ Figures
      - gated partition
    * - synthesized cells, partition
      - 82,550
-     - 81,729
+     - 82,035 (commit 7dca966)
    * - flow setup / hold after routing, partition
      - +13.1 / +12.9 ps
-     - +20.6 / +10.3 ps
-   * - memory clock pins after the registers, partition (clock tree stage)
-     - about 0
-     - about 50 ps (306.8 ps against 256.8 ps at SS); 150 ps before the gates were moved
-       beside their pins
-   * - power, partition (``--only power``)
-     - 95.8 mW
-     - 70.7 mW (on the layout before the gates were moved)
+     - +14.5 / +12.6 ps (commit 7dca966)
+   * - latest memory clock pin, partition (clock tree stage, SS, estimated wires)
+     - 284 ps
+     - 367 ps with the gates where placement left them, 307 ps with each gate beside its pin,
+       304 ps with the gate also a level higher (commit 7dca966)
+   * - power, partition
+     - 95.8 mW (run 021)
+     - 70.7 mW on a first layout with the gates where placement left them; 73.2 mW in run 023,
+       with the partition bench's workload
    * - static drop, partition VDD / VSS
-     - 0.52% / 0.53%
-     - 0.42% / 0.37% (same layout)
+     - 0.52% / 0.53% (run 021)
+     - 0.42% / 0.37% on the first layout; 0.32% / 0.35% in run 023
 
-Verification on the gated RTL: the unit benches (the BIST bench with the gated wrappers), the
-four-state check, the top's twelve bench runs (60.992 tokens per 1,000 cycles, the same as
-before) and the sign-off's bench, coverage and mutant checks at both levels, and the equivalence
-of each level's synthesized netlist with its RTL. The gated RTL was not proved equal to the
-frozen RTL: the proof stops at the first memory clock pin, which is the intended difference, so
-unchanged function rests on the benches and mutants. The whole run of the gated partition is
-run 023.
+The design review of the change (``doc/design_review.rst``, Review of the clock gates) found
+that synthesis had folded each memory gate's enable, ``bist_en`` or the access enable, into the
+collar mux, so 8 memory pins sat two gates after their registers. BIST now opens the gates
+through their test enable, and the routed target check finds 0 of 752 pins over one gate. The
+review's lockstep test runs the RTL beside the frozen RTL: 38 runs of the partition bench at
+B = 2 and 4, a random partition bench of 1,000,000 cycles for each of two seeds and the top's
+twelve runs match, and each of four planted gating faults fails on its mismatch.
+
+Verification on the gated RTL of commit 7dca966: the unit benches (the BIST bench with the gated
+wrappers), CI's function runs at both levels (mutants 26 of 30 by the partition's own bench
+alone, 16 of 20 in control logic), the equivalence of each level's final netlist with its RTL,
+scan shift and BIST on the routed netlists, and the partition's whole run (run 023). The gated
+RTL was not proved equal to the frozen RTL: the proof stops at the first memory clock pin, which
+is the intended difference, so unchanged function rests on the benches, the mutants and the
+lockstep test.

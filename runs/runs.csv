@@ -23,3 +23,6 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 022-attn-final,2026-12-22,1458c12,kva_attn,final,13.1,0.0,12.9,3,0,12739.3,67.71
 022-engine-final,2026-12-22,1458c12,kva_engine,final,9.8,0.0,11.2,9,0,7636.7,82.19
 018-attn-mutants,2026-12-22,253b0c6,kva_attn,function,-,-,-,-,-,-,-
+020-attn-gated,2026-12-22,7dca966,kva_attn,final,14.5,0.0,12.6,1,0,12648.9,67.63
+020-engine-gated-partition,2026-12-22,7dca966,kva_engine,final,22.5,0.0,13.4,26,0,7768.0,82.31
+023-attn-whole,2026-12-22,7dca966,kva_attn,signoff,23.1,-,12.5,-,0,12648.9,-
