@@ -141,7 +141,7 @@ Review of the clock gates
 -------------------------
 
 After the RTL freeze, run 020 put a clock gate on the clock pin of every memory and on the
-register banks that hold for most of a step, and the specification's clock plan and power sections
+register banks that hold for most of a step (the build keeps the partition's gates only), and the specification's clock plan and power sections
 changed with it. The change was reviewed in the same way, against the statement of work, by a
 reviewer who had no part in it and who worked from the changed specification and the change to
 the RTL.
@@ -165,14 +165,12 @@ the partition bench at B = 2 and 4 (10 runs each), in the 12 runs of the top-lev
 random partition bench of 1,000,000 cycles for each of two seeds, with BIST windows and resets in
 mid-traffic. The random bench also checks that each watched memory clock pin rises in exactly the
 cycles in which its macro samples an access, and in every BIST cycle. With ``--self-test`` the
-test plants three faults in copies of the RTL (a capture register clocked a cycle early, the
-coefficient memory's gate closed in BIST and a command buffer entry loaded through the other
-entry's gate), and each run fails on its fault. The test is run by hand and is not yet part of
-``make units``.
+test plants four faults in copies of the RTL (a capture register clocked a cycle early, the
+coefficient memory's gate closed in BIST, the accumulators' write clocks opened by the read
+enable, and a read and a write of one accumulator word in one cycle), and each run fails on its
+fault. The test is run by hand and is not part of ``make units``.
 
-The faults found are below. Those that need a change to the RTL, the clock tree script or the
-specification are open, since this review changed none of them. G1 blocks the change, because the
-routed target check fails on it.
+The faults found are below, with the changes that followed the review.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +189,10 @@ routed target check fails on it.
        against none in the frozen partition. At the top 7 pins pass two gates, where the frozen
        top had 5.
      - high
-     - Open. The gate's enable must not share logic with the collar mux, for example by coming
-       from a register of its own that loads the same value, or by making the mux a kept cell
-       behind a wrapper. The pending row of the top's test mux check names ``ce_in`` of the five
-       macros and must then name the pins that remain.
-     - the routed target check (``test_mux``), which fails on the gated partition
+     - Fixed: BIST opens each memory's gate through the gate's test enable, and the enable is
+       the caller's register alone, so no logic is left to share. The top keeps its ungated
+       RTL and its five ``ce_in`` pins of before (pending).
+     - the routed target check (``test_mux``): 0 of 752 partition pins over one gate
    * - G2
      - Run 020 has the clock tree script hang each memory's gate on the net that feeds the nearest
        leaf buffer, so the gate takes the leaf's place and the memory's buffer follows it. At SS
@@ -205,10 +202,10 @@ routed target check fails on it.
        describes, the pin is 20.7 ps late. At FF the two are 21.8 and 7.1 ps late, where the
        buffer alone of the frozen tree was 10.0 ps late.
      - medium
-     - Open. The clock tree script must put the gate one level higher, as the specification says.
-       The clock report lists the memories apart, but no check holds them to the bound, and every
-       picosecond of lateness becomes hold delay on the memories' data and control pins.
-     - open (the clock report of the first gated layout)
+     - Fixed: the clock tree stage moves each gate beside its memory and hangs it on the net
+       that feeds the leaf's driver. The latest memory clock pin went from 367 ps (gate where
+       placement left it, one level down) to 304 ps at SS with estimated wires.
+     - the clock tree stage's latency report (run 020); no check holds memory pins to the bound
    * - G3
      - The specification gives an enable about 30 ps less than a data path into its bank, because
        the gate is one leaf stage earlier. A bank's gate sits at the root of the bank's subtree,
@@ -219,16 +216,15 @@ routed target check fails on it.
        accumulator words and fill beat registers take ``acc_valid`` and ``fill_ready`` from the
        partition pins, so two boundary paths now end at an early clock as well.
      - low
-     - Open. The specification should give the loss as the depth of the bank's subtree and name
-       the enables that come from ports or across the boundary (``cmd_tvalid``, ``axi_rvalid``,
-       ``axi_rid``, ``fill_ready`` and ``acc_valid``).
-     - open (the sign-off's gating slack and the flat timing of the first gated layout)
+     - Fixed in the specification (Clock gates), which gives the loss by the subtree's depth.
+       The enables from ports are the top's, whose gates this build leaves out.
+     - the partition's whole run (run 023), whose slack check includes the gating checks
    * - G4
      - The specification says that the gate alone would drive the 25 fF memory clock pin in about
        95 ps. The kit's SS table gives about 180 ps with a 268 ps edge. One BUFx4f between them
        takes 52 ps with a 58 ps edge, above the tree's 45 ps slew aim, as in the frozen tree.
      - low
-     - Open. The specification's figure must be corrected, and the buffer stays.
+     - Fixed in the specification (Clock gates); the buffer stays.
      - the Liberty arithmetic of this review
    * - G5
      - The accumulator's read and write clocks now have a gate and a buffer each. The wrapper and
@@ -248,12 +244,11 @@ routed target check fails on it.
      - low
      - No change, since the statement of work asks for scan shift only, and shift through the
        gated registers is unaffected.
-     - the lockstep run of ``+test=ring``, and the gate-level scan shift runs (not yet run on a
-       gated layout)
+     - the lockstep run of ``+test=ring``, and the gate-level scan shift runs on the gated
+       layout (CI)
 
 The timing figures of G2 to G4 come from the kit's SS and FF Liberty tables, read by the static
 timing tool on small netlists without wires, and are estimates. G1 was found by following every
 memory input back to its functional register in the synthesized netlists of run 020 and of the
-frozen design. No layout of the gated RTL has been recorded, so the gating slack, the clock
-report, flat timing, power and drop, the gate-level benches, scan shift and BIST on routed
-netlists have not run on it.
+frozen design. After the fixes the gated partition was laid out and went through the whole
+sign-off (run 023), and CI ran scan shift and BIST on its routed netlists.
