@@ -70,8 +70,8 @@ Clocks
 ``clk`` runs at 851 ps in ``func`` and ``bist`` and at 10 ns in ``shift``. ``ring_clk`` runs at
 4 ns, asynchronous to ``clk``, and at 10 ns in ``shift``. The block forwards no clock and uses
 no divided clock. The insertion delays below run from each clock port to the clock pins of the
-registers and memories, with both levels' routed netlists and parasitics read flat (run 017, on
-the layout of run 012).
+registers and memories, with both levels' routed netlists and parasitics read flat (the clock
+report of the layout of commit 7dca966, run 024).
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +82,26 @@ the layout of run 012).
      - ``clk`` to the memories (ps)
      - ``ring_clk`` (ps)
    * - SS
-     - 430.5 to 442.8, mean 437.1
-     - 417.0 to 432.0, mean 424.9
-     - 428.6 to 447.3
-     - 187.7 to 189.9
+     - 442.2 to 456.7, mean 446.8
+     - 416.4 to 440.1, mean 424.5
+     - 433.0 to 460.2
+     - 197.6 to 199.6
    * - TT
-     - 328.4 to 338.2, mean 333.2
-     - 313.5 to 324.9, mean 318.5
-     - 321.2 to 340.9
-     - 144.6 to 147.0
+     - 329.2 to 337.1, mean 332.8
+     - 313.9 to 337.3, mean 322.3
+     - 326.8 to 340.0
+     - 149.9 to 152.1
    * - FF
-     - 269.9 to 280.0, mean 274.1
-     - 253.0 to 265.5, mean 258.9
-     - 260.1 to 280.2
-     - 119.7 to 122.4
+     - 264.3 to 274.9, mean 268.7
+     - 254.2 to 279.6, mean 264.7
+     - 266.7 to 278.2
+     - 122.5 to 124.9
 
-The interface registers are among the top's and lie within 6 ps of the top's mean for their
-clock, so the chip's tree can be balanced to that mean (437.1 ps at SS for ``clk`` and 189.4 ps
-for ``ring_clk``). The spread of ``clk`` over every register and memory of the block is at most
-30.3 ps (at SS). The sign-off's clock check passes at both levels (run 013).
+The interface registers are among the top's and lie within 10 ps of the top's mean for their
+clock, so the chip's tree can be balanced to that mean (446.8 ps at SS for ``clk`` and 198.7 ps
+for ``ring_clk``). The spread of ``clk`` over the registers of each partition is at most 25.4 ps
+(at FF), and each partition's memories are clocked between its registers' mean and 6 ps after
+its latest register (run 024).
 
 Resets
 ------
@@ -211,9 +212,9 @@ specification's figure added to its Liberty power (the specification, section IR
      - Each ``kva_attn`` (mW)
      - Run
    * - functional, sustained workload (three back-to-back steps of L = 2,048)
-     - 434.2
-     - 96.3
-     - 014, 013
+     - 342.1
+     - 73.2
+     - 024, 023
    * - BIST
      - not measured
      - not measured
@@ -227,15 +228,18 @@ specification's figure added to its Liberty power (the specification, section IR
      - not measured
      -
 
-Of the 434.2 mW the memories take 224.5 mW, sequential cells 89.3 mW, combinational cells 88.7
-mW and the clock trees 31.6 mW. Leakage is 5.4 mW at the typical corner, and it was not measured
-at SS or FF (runs 013 and 014, broken down in run 017).
+The partition's memories and its register banks that hold for most of a step are clock gated
+(run 020), which took each partition from 96.3 to 73.2 mW and the engine from 434.2 to 342.1 mW.
+A partition's memories now draw 25.7 mW, its sequential cells 18.4 mW, its combinational cells
+23.3 mW and its clock tree 5.7 mW (run 023). The top's own memories and registers are not gated.
+Leakage is 1.2 mW a partition at the typical corner, and it was not measured at SS or FF.
 
-The power mesh is on M8 and M9, fed at bumps on a 50 um pitch in x and y for each rail, with
-VSS half a pitch off VDD in y. Each bump's 16 um pad sits over an M9 strap of its rail, and the
-drop analysis feeds the rail at three points 6 um apart along that strap. The static IR-drop
-limit of 3% per rail is spent as 2.5% in the top's grid and 0.5% in each partition's, so the
-chip's grid must deliver the supply at the bumps with no drop of its own charged to the block.
+The power mesh is on M8 and M9, 2 um straps every 6.25 um for each rail, fed at bumps on a 50 um
+pitch in x and y for each rail, with VSS half a pitch off VDD in y. Each bump's 16 um pad lands
+on the M9 straps of its rail beneath it, and the drop analysis feeds the rail at three points
+6 um apart along each of those straps. The static IR-drop limit of 3% per rail is spent as 2.5%
+in the top's grid and 0.5% in each partition's, so the chip's grid must deliver the supply at the
+bumps with no drop of its own charged to the block.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +251,16 @@ chip's grid must deliver the supply at the bumps with no drop of its own charged
      - Worst drop, partition
    * - VDD
      - 55
-     - x = 8.6 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
-     - 11.27% (78.9 mV), run 014
-     - 0.33%, run 013
+     - x = 9.1 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
+     - 0.90% (6.3 mV), run 024
+     - 0.32%, run 023
    * - VSS
      - 55
      - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
-     - 10.75% (75.2 mV), run 014
-     - 0.34%, run 013
+     - 0.93% (6.5 mV), run 024
+     - 0.35%, run 023
 
-The top's grid is being redesigned, because its drop is far over its 2.5%, so the bump map and
-the drop figures will change. Signals use M1 to M7 inside the outline, and no chip-level wire
-may cross the block.
+Signals use M1 to M7 inside the outline, and no chip-level wire may cross the block.
 
 Hand-off
 --------
@@ -429,27 +431,26 @@ covers the skew between the two clock trees. The routed top spends more than tha
 sit 101 um on average and up to 177 um from the partition pins for the broadcast, and up to
 237 um for the fill data, and the broadcast crosses the spine through three repeaters. Its side
 of the worst broadcast path therefore takes 465 ps, 55% of the period. The partitions use far
-less than their 65% on the same paths, so no group has less than +52.6 ps of setup slack flat.
+less than their 65% on the same paths, so no group has less than +52.6 ps of setup slack flat
+(run 017). On the layout of commit 7dca966 the least group slack flat at SS is +60.4 ps of setup
+(fill) and +63.4 ps of hold (scan) (run 024).
 The shares bound each level's own closure, and it is the flat timing that shows the two levels
 fit together. A partition that spent its whole 65% on the broadcast inputs would fail flat.
 
 Known limits
 ------------
 
-* The design is not signed off. The partition's sign-off is open only on its mutant score (25
-  of 30 caught against a bar of 26, run 016). The top's fails (runs 013 and 014) on its drop and
-  its DRC below, and on the two checks that wait for a passing run of the partition and for the
-  top's own record.
-* The top's static drop is 11.27% on VDD and 10.75% on VSS against its 2.5% (run 014, an
-  estimate), and the two levels together drop 11.6% and 11.1% against 3%. A trial mesh, not
-  adopted, still dropped 4.82% (run 015).
-* The top's DRC finds 382 markers of rule M4.W.3 at the partition's accumulator register files
-  (run 013). The partition's GDS holds the same shapes.
+* The design is not signed off. The partition's last whole run (run 023) fails only because it
+  read a pending row for its mutant score that had become stale; its bars pass. The top has not
+  had a whole run on this layout: its checks ran one by one (run 024), and its ``levels`` and
+  ``record`` checks wait for a passing run of the partition and for its own whole run.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
   their slack, power and drop figures are estimates.
 * Power was measured only in the functional workload at the typical corner, and not in BIST,
   in shift, idle, or at SS or FF.
-* The flat timing's least setup slack is +11.4 ps at SS and its least hold slack +2.0 ps at FF
-  (run 012, again in run 017).
-* Global routing ends with overflow (4 tracks in the partition, 45 at the top), which detailed
-  routing clears with no violation (run 012).
+* The flat timing's least setup slack is +14.5 ps at SS and its least hold slack +2.2 ps at SS
+  (+12.6 ps at FF), on the layout of commit 7dca966 (run 024).
+* Global routing ends 1 track (partition) and 26 tracks (top) over the capacity it keeps for
+  detailed routing, which ends with no violation (runs 020 and 022).
+* The enable pin (``ce_in``) of each of the top's five memories sits two gates after its
+  register, where the specification allows one (the routed target check, CI).
