@@ -1054,6 +1054,10 @@ the bumps to those pins. Second, M8 and M9 carry no signals at the top, so they 
 widest straps, and M7 over the partitions carries only a few of the top's wires, so its straps
 there stand four times as dense as in the spine.
 
+With the partitions' memories gated (run 020) the engine draws 342 mW, and the build drops 0.90%
+on VDD and 0.93% on VSS at the top and 0.32% and 0.35% inside a partition, 1.22% and 1.28% per rail
+together (runs 023 and 024).
+
 Flops per chain
 ---------------
 
