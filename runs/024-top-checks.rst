@@ -37,10 +37,17 @@ The IR sum of both levels, by ``scripts/check_targets.py ir`` on the drop report
 
 DRC. The partition's deck ran with the default windows (run 023) and with ``--seed 2`` and
 ``--seed 3``; all three pass with no marker beyond the stock classes, so the M4.W.3 markers of
-run 013 are gone from the partition. The top's deck, which reads the merged GDS, had finished
-153 of its 287 windows of the default seed when this record was written, and its seed 2 and 3
-runs were stopped at 64 windows each to give it the machine. The top's DRC on this layout is
-therefore not yet judged.
+run 013 are gone from the partition. The top's deck, which reads the merged GDS with the four partitions,
+passes with the default windows too (287 of the die's 1,431 windows, 9,384 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9384 s
+           note: the deck ran on 287 of the die's 1431 windows; --seed draws others
+           note: 297883 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Its ``--seed 2`` and ``--seed 3`` runs were stopped at 64 windows each to give the default run
+the machine, so the top has been judged at one draw of windows only.
 
 Flat timing (``make flat-timing-run``, both levels read flat with their extracted parasitics):
 
