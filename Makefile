@@ -31,21 +31,38 @@ clock-report: kva_engine-finish
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
-# Sign-off: every level rebuilt from nothing to GDS and views, then the project's clock report and
-# flat timing, the sign-off command on the partition and on the top, and the target check. It runs outside CI, one level at a
-# time, since a sign-off of either level takes most of the machine's memory.
-SIGNOFF_FULL_JOBS ?= 4
+# Sign-off: every level rebuilt from nothing to GDS and views; the sign-off command on the
+# partition as soon as its views exist, beside the top's layout; then on the routed top the
+# project's clock report, flat timing, hand-off, equivalence, scan shift and BIST; the sign-off
+# command on the top once the partition's run has ended (its levels check reads that run); and
+# the target check on both. SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+# It runs outside CI: a sign-off of either level takes much of the machine's memory.
+SIGNOFF_FULL_JOBS ?= 10
+SIGNOFF_BLOCK_JOBS ?= 6
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = build/signoff-steps
 .PHONY: signoff
 signoff:
-	rm -rf build/kva_attn build/kva_engine
-	$(MAKE) kva_engine-final clock-report
+	rm -rf build/kva_attn build/kva_engine $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	$(MAKE) kva_attn-final
 	status=0; \
-	$(MAKE) flat-timing-run flat-timing-cases || status=1; \
-	signoff run signoff/kva_attn.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
-	signoff run signoff/kva_engine.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
-	$(MAKE) handoff-run || status=1; \
-	$(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases || status=1; \
+	( signoff run signoff/kva_attn.toml -j $(SIGNOFF_BLOCK_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_STEPS)/kva_attn.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STEPS)/kva_attn.rc ) & \
+	if $(MAKE) kva_engine-final clock-report; then \
+	    $(MAKE) flat-timing-run flat-timing-cases || status=1; \
+	    $(MAKE) handoff-run || status=1; \
+	    $(MAKE) check-equivalence || status=1; \
+	    $(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	wait; \
+	cat $(SIGNOFF_STEPS)/kva_attn.log; \
+	[ "$$(cat $(SIGNOFF_STEPS)/kva_attn.rc 2>/dev/null)" = 0 ] || status=1; \
+	signoff run signoff/kva_engine.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-targets || status=1; \
+	[ $$status = 0 ] && echo "make signoff: every step ended without error" || echo "make signoff: a step failed"; \
 	exit $$status
 
 # setup and hold across both levels flat, each mode and corner in a session of its own
