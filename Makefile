@@ -102,7 +102,7 @@ flat-timing-cases:
 	grep -q "^FAIL flat-func-ss-setup: -" build/tests/flat/tight.log
 	@echo "flat timing: failed on each bad input"
 
-# targets that the sign-off does not measure, on the routed levels and the sign-off's drop reports
+# targets that the sign-off does not measure, on the routed levels, their clock reports and the sign-off's drop reports
 TARGETS_STAGE = final
 SIGNOFF_OUT = build/signoff
 .PHONY: check-targets check-targets-cases check-targets-routed
@@ -110,6 +110,8 @@ check-targets:
 	status=0; \
 	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/$(TARGETS_STAGE).def || status=1; \
 	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/$(TARGETS_STAGE).def || status=1; \
+	python3 scripts/check_targets.py clocks kva_attn --def build/kva_attn/$(TARGETS_STAGE).def || status=1; \
+	python3 scripts/check_targets.py clocks kva_engine || status=1; \
 	python3 scripts/check_targets.py ir --partition $(SIGNOFF_OUT)/kva_attn/ir --top $(SIGNOFF_OUT)/kva_engine/ir || status=1; \
 	exit $$status
 
@@ -137,6 +139,17 @@ check-targets-cases:
 	grep -q "^FAIL kva_attn-targets-test_mux: 2 of 44 " build/tests/targets_test_mux.txt
 	grep -q "^  miss: u_code/ce_in 2 gates: enable_reg/QN" build/tests/targets_test_mux.txt
 	grep -q "^  miss: u_code/addr_in\[1\] from net floating with no driver" build/tests/targets_test_mux.txt
+	! python3 scripts/check_targets.py --pending /dev/null clocks kva_attn --def tests/cases/targets/kva_attn_clocks.def \
+	    --reports tests/cases/targets/clocks_bad > build/tests/targets_clocks.txt
+	for check in gating memory_gates gated_skew; do \
+	    grep -q "^FAIL kva_attn-targets-$$check:" build/tests/targets_clocks.txt || { echo "target check passed $$check on a bad input"; exit 1; }; \
+	done
+	for miss in "u_code2/clk behind no clock gate" "u_code0/clk has 3 buffers" "u_code1/clk is 12.0 um" "u_accumulator_gate.u_cell clocks 2"; do \
+	    grep -q "^  miss: $$miss" build/tests/targets_clocks.txt || { echo "target check missed: $$miss"; exit 1; }; \
+	done
+	! python3 scripts/check_targets.py --pending /dev/null clocks kva_attn --def tests/cases/targets/kva_attn_clocks.def \
+	    --reports tests/cases/targets/absent > build/tests/targets_clocks_absent.txt
+	grep -q "^FAIL kva_attn-targets-gating: no clock report" build/tests/targets_clocks_absent.txt
 	@echo "target check: every check failed on its bad input"
 
 # BIST map of the routed top: each macro's index, instance, cell and outline on the die

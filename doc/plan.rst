@@ -510,7 +510,12 @@ that leaf's driver. The gate and its buffer then take the place of the last two 
 memory is clocked at about the depth of the registers beside it. A register bank's gate sits at
 the root of the bank's subtree, and the tree builder balances through it, as it does for the
 stationary banks and batch buffers. A gated bank gets no skew budget of its own: its clock pins
-stay within the tree's 25 ps bound of the ungated registers.
+stay within the tree's 25 ps bound of the ungated registers. The target check reads these
+figures from each corner's clock report of the routed partition: the gates, the registers
+behind them (about a fifth of the partition's), the gate, buffers and distance at each memory
+clock pin, and the arrivals of gated and ungated registers apart. The memories' own arrivals
+are listed there too; the plan gives them no bound beyond the sign-off's timing of every path
+into and out of them.
 
 The clock-gating check of a gate falls at the gate's own clock pin, which the clock reaches as
 many stages earlier than the registers as the bank's subtree is deep, so an enable has that much
@@ -1243,6 +1248,11 @@ shown to fail once on a bad input before we rely on it.
    * - clock skew and insertion
      - the top's insertion delay to the partitions matches theirs, and on every boundary path
        the clock arrivals at the two registers differ by at most 30 ps in the flat timing
+   * - clock gates (partition)
+     - the routed partition has the 38 gates of the Clock gates table, clocking at least a
+       fifth of its registers; each of its 11 memory clock pins has a gate of its own, within
+       5 um and with at most one clock buffer between; and at SS, TT and FF no gated register's
+       clock arrives more than the tree's 25 ps from any ungated register's
 
 The RTL carries assertions that a basis column reaches the ``bcast_*`` outputs of the top and
 the operand registers of each partition at the cycles above.

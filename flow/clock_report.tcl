@@ -67,6 +67,56 @@ proc say_row {label values} {
 say "# clock arrivals of $::env(DESIGN_NAME), $scope, corner $corner, in ps"
 say [format "%-32s %7s %8s %8s %8s %8s" group sinks least mean most spread]
 
+# clock gates and the sinks behind them
+# A sink is gated when the output of a clock gate reaches its clock pin through buffers and
+# inverters alone. For each memory clock pin we note its gate, the buffers between the two and
+# their distance, since the plan puts each memory's gate beside the pin that it feeds.
+proc passes_clock {master} {
+    foreach prefix {BUF INV HB CKINVDC} {
+        if {[string match $prefix* $master]} { return 1 }
+    }
+    return 0
+}
+proc walk_gated {net gate depth} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[passes_clock $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                    walk_gated [$out getNet] $gate [expr {$depth + 1}]
+                }
+            }
+        } else {
+            dict set ::gated_by [string map {\\ ""} [$inst getName]] $gate
+            if {[string match fake* $master]} {
+                lappend ::memory_gates [list [$inst getName]/[[$iterm getMTerm] getName] $gate $depth $iterm]
+            }
+        }
+    }
+}
+set gated_by {}
+set memory_gates {}
+set memory_gate_rows {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out ne "NULL"} { walk_gated $out [$inst getName] 0 }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $memory_gates {
+    lassign $entry pin gate depth iterm
+    set box [[$block findInst $gate] getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+    lappend memory_gate_rows [format "memory clock pin %-40s gate %s, %d buffers between, %.1f um apart" $pin $gate $depth $distance]
+}
+
 # registers and memories by clock and by owner
 # Clock gates are no registers here, and the memories' clock pins are listed apart, as are the
 # blocks' clock pins at the level.
@@ -85,6 +135,10 @@ foreach clock [all_clocks] {
         set group [owner [get_full_name $pin]]
         if {[string match fake* $master]} { set group "$group memories" }
         dict lappend groups $group $time
+        if {$gates && ![string match fake* $master]} {
+            set kind [expr {[dict exists $gated_by [get_full_name [get_cells -of_objects $pin]]] ? "gated" : "ungated"}]
+            dict lappend groups "$group $kind registers" $time
+        }
         dict set arrival [get_full_name [get_cells -of_objects $pin]] $time
         dict set clock_of [get_full_name [get_cells -of_objects $pin]] $clock_name
         set slew [get_property $pin slew_max]
@@ -95,6 +149,8 @@ foreach clock [all_clocks] {
     }
     dict set slews $clock_name $sharpest
 }
+say [format "clock gates: %d, with %d sinks behind them, %d of them memory clock pins" $gates [dict size $gated_by] [llength $memory_gates]]
+foreach row [lsort $memory_gate_rows] { say $row }
 dict for {clock_name slew} $slews {
     say [format "%s: slowest edge at a register clock pin %.1f ps" $clock_name $slew]
 }

@@ -52,6 +52,16 @@ PASS_THROUGH = ("BUF", "INV", "HB", "CKINVDC")
 CLOCK_PINS = ("clk", "rclk", "wclk")
 TEST_SOURCE = re.compile(r"bist", re.IGNORECASE)
 
+# Clock gates of the partition, from the plan's Clock gates section: its table gives 22 + 8 B
+# gates (B = 2), which clock about a fifth of the partition's registers and every memory clock
+# pin, each memory's gate beside its pin with one clock buffer between. A gated bank's clock pins
+# stay within the tree's skew bound (CTS_MAX_SKEW) of the ungated registers.
+PLANNED_GATES = {"kva_attn": 38}
+GATED_SHARE_PCT = 20.0
+MEMORY_GATE_BUFFERS = 1
+MEMORY_GATE_DISTANCE_UM = 5.0
+CLOCK_CORNERS = ("ss", "tt", "ff")
+
 
 def read_routed_def(path):
     """Die, components, pins and net connections of a DEF; the wiring is skipped, since it is most of the file."""
@@ -557,6 +567,113 @@ def check_level(arguments, pending):
     return report
 
 
+def read_clock_report(path):
+    """Rows, gate count and memory gate rows of one corner's clock report (flow/clock_report.tcl)."""
+    if not os.path.isfile(path):
+        return None, f"no clock report {path}"
+    report = {"rows": {}, "gates": None, "memory_pins": {}}
+    with open(path) as handle:
+        for line in handle:
+            text = line.rstrip("\n")
+            row = re.match(r"^(\S.*?)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", text)
+            gates = re.match(r"^clock gates: (\d+), with (\d+) sinks behind them, (\d+) of them memory clock pins$", text)
+            memory = re.match(r"^memory clock pin (\S+)\s+gate (\S+), (\d+) buffers between, ([\d.]+) um apart$", text)
+            if gates:
+                report["gates"] = tuple(int(value) for value in gates.groups())
+            elif memory:
+                pin, gate, buffers, distance = memory.groups()
+                report["memory_pins"][unescape(pin)] = (unescape(gate), int(buffers), float(distance))
+            elif row and not text.startswith("group"):
+                count, least, mean, most, spread = row.groups()[1:]
+                report["rows"][row.group(1)] = (int(count), float(least), float(mean), float(most))
+    if report["gates"] is None:
+        return None, f"no clock gate line in {path}"
+    return report, path
+
+
+def memory_clock_pins(design, macros):
+    """The clock pins of the level's memories that a net reaches, as INSTANCE/PIN."""
+    pins = set()
+    for connections in design["nets"].values():
+        for instance, pin in connections:
+            if pin in CLOCK_PINS and design["components"].get(instance, {}).get("master") in macros:
+                pins.add(f"{instance}/{pin}")
+    return pins
+
+
+def check_clocks(arguments, pending):
+    """Clock-gating share, each memory's gate beside its clock pin, and the gated registers' skew."""
+    level = arguments.level
+    settings = read_settings(arguments.settings or f"flow/{level}.mk")
+    report = Report(f"{level}-targets", pending)
+    if level not in PLANNED_GATES:
+        print(f"SKIP {level}-targets-gating: the plan gates no clock at this level (Clock gates), so there is nothing to hold")
+        return report
+    bound = float(settings["CTS_MAX_SKEW"])
+    folder = arguments.reports or f"build/{level}/reports"
+    corners = {}
+    for corner in CLOCK_CORNERS:
+        found, note = read_clock_report(os.path.join(folder, f"clock.level.{corner}.txt"))
+        if found is None:
+            report.line("gating", False, note)
+            return report
+        corners[corner] = found
+    clock = f"clk {level}"
+    first = corners[CLOCK_CORNERS[0]]
+    missing = [f"{corner}: {clock} {kind} registers" for corner, found in corners.items()
+               for kind in ("gated", "ungated") if f"{clock} {kind} registers" not in found["rows"]]
+    if missing:
+        report.line("gating", False, "no row for " + ", ".join(missing))
+        return report
+
+    gates = first["gates"][0]
+    gated = first["rows"][f"{clock} gated registers"][0]
+    ungated = first["rows"][f"{clock} ungated registers"][0]
+    share = 100.0 * gated / max(gated + ungated, 1)
+    planned = PLANNED_GATES[level]
+    report.line("gating", gates == planned and share >= GATED_SHARE_PCT,
+                f"{gates} clock gates (plan {planned}), clocking {gated} of {gated + ungated} registers, "
+                f"{share:.1f}%, at least {GATED_SHARE_PCT:g}%")
+
+    design = read_routed_def(arguments.def_file or f"build/{level}/final.def")
+    expected = memory_clock_pins(design, set(settings["MACROS"].split()))
+    rows = first["memory_pins"]
+    faults = [f"{pin} behind no clock gate" for pin in sorted(expected - set(rows))]
+    faults += [f"{pin} is no memory clock pin of the layout" for pin in sorted(set(rows) - expected)]
+    owners = {}
+    for pin, (gate, buffers, distance) in sorted(rows.items()):
+        owners.setdefault(gate, []).append(pin)
+        if buffers > MEMORY_GATE_BUFFERS:
+            faults.append(f"{pin} has {buffers} buffers after {gate}")
+        if distance > MEMORY_GATE_DISTANCE_UM:
+            faults.append(f"{pin} is {distance:.1f} um from {gate}")
+    faults += [f"{gate} clocks {len(pins)} memory pins" for gate, pins in sorted(owners.items()) if len(pins) > 1]
+    farthest = max((distance for gate, buffers, distance in rows.values()), default=0.0)
+    for fault in faults[:20]:
+        print(f"  miss: {fault}")
+    report.line("memory_gates", bool(expected) and not faults,
+                f"{len(faults)} faults among {len(expected)} memory clock pins, each to have a gate of its own with at most "
+                f"{MEMORY_GATE_BUFFERS} buffer between, within {MEMORY_GATE_DISTANCE_UM:g} um (farthest {farthest:.1f} um)")
+
+    worst = (0.0, "")
+    texts = []
+    for corner, found in corners.items():
+        _, gated_least, _, gated_most = found["rows"][f"{clock} gated registers"]
+        _, free_least, _, free_most = found["rows"][f"{clock} ungated registers"]
+        apart = max(gated_most - free_least, free_most - gated_least)
+        texts.append(f"{corner} {apart:.1f}")
+        memories = found["rows"].get(f"{clock} memories")
+        if memories:
+            print(f"  {corner}: memory clock pins {memories[1]:.1f} to {memories[3]:.1f} ps, registers "
+                  f"{min(gated_least, free_least):.1f} to {max(gated_most, free_most):.1f} ps")
+        if apart > worst[0]:
+            worst = (apart, corner)
+    report.line("gated_skew", worst[0] <= bound,
+                f"gated and ungated registers' clock arrivals at most {worst[0]:.1f} ps apart ({', '.join(texts)} ps), "
+                f"limit {bound:g} ps")
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--pending", default="signoff/pending")
@@ -566,13 +683,19 @@ def main():
     level.add_argument("--settings")
     level.add_argument("--def", dest="def_file")
     level.add_argument("--set", action="append", default=[], help="override a setting, as NAME=VALUE")
+    clocks = commands.add_parser("clocks")
+    clocks.add_argument("level")
+    clocks.add_argument("--settings")
+    clocks.add_argument("--def", dest="def_file")
+    clocks.add_argument("--reports", help="folder of clock.level.CORNER.txt")
     drop = commands.add_parser("ir")
     drop.add_argument("--partition", default="build/signoff/kva_attn/ir")
     drop.add_argument("--top", default="build/signoff/kva_engine/ir")
     arguments = parser.parse_args()
 
     pending = read_pending(arguments.pending)
-    report = check_level(arguments, pending) if arguments.command == "level" else check_ir(arguments, pending)
+    checks = {"level": check_level, "clocks": check_clocks, "ir": check_ir}
+    report = checks[arguments.command](arguments, pending)
     print(f"{report.prefix}: {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
