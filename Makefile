@@ -36,8 +36,11 @@ clock-report: kva_engine-finish
 # project's clock report, flat timing, hand-off, equivalence, scan shift and BIST; the sign-off
 # command on the top once the partition's run has ended (its levels check reads that run); and
 # the target check on both. SIGNOFF_ARGS passes --record or --release to both sign-off runs.
-# It runs outside CI: a sign-off of either level takes much of the machine's memory.
-SIGNOFF_FULL_JOBS ?= 10
+# It runs outside CI: a sign-off of either level takes much of the machine's memory. The top's
+# run holds about 11 GB itself and about 5 GB for each timing session, so on this machine's
+# 47 GB it runs at 5 jobs and alone (at 10 jobs, beside other runs, it ran out of memory in the
+# release run, run 026); the partition's takes about 6 GB and 3 GB a session.
+SIGNOFF_FULL_JOBS ?= 5
 SIGNOFF_BLOCK_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build/signoff-steps
