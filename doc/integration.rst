@@ -212,9 +212,9 @@ specification's figure added to its Liberty power (the specification, section IR
      - Each ``kva_attn`` (mW)
      - Run
    * - functional, sustained workload (three back-to-back steps of L = 2,048)
-     - 342.1
-     - 73.2
-     - 024, 023
+     - 334.25
+     - 71.25
+     - 026
    * - BIST
      - not measured
      - not measured
@@ -229,9 +229,11 @@ specification's figure added to its Liberty power (the specification, section IR
      -
 
 The partition's memories and its register banks that hold for most of a step are clock gated
-(run 020), which took each partition from 96.3 to 73.2 mW and the engine from 434.2 to 342.1 mW.
-A partition's memories now draw 25.7 mW, its sequential cells 18.4 mW, its combinational cells
-23.3 mW and its clock tree 5.7 mW (run 023). The top's own memories and registers are not gated.
+(run 020), which took each partition from 96.3 to 73.2 mW and the engine from 434.2 to 342.1 mW
+(runs 020, 023 and 024, with the partition's earlier workload). With the workload of the release
+run, a partition's memories draw 25.7 mW, its sequential cells 18.0 mW, its combinational cells
+21.9 mW and its clock tree 5.7 mW; the top's own cells draw 22.2 mW beside its memories and the
+four partitions (run 026). The top's own memories and registers are not gated.
 Leakage is 1.2 mW a partition at the typical corner, and it was not measured at SS or FF.
 
 The power mesh is on M8 and M9, 2 um straps every 6.25 um for each rail, fed at bumps on a 50 um
@@ -252,13 +254,13 @@ bumps with no drop of its own charged to the block.
    * - VDD
      - 55
      - x = 9.1 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
-     - 0.90% (6.3 mV), run 024
-     - 0.32%, run 023
+     - 0.90% (6.3 mV), run 026
+     - 0.32% (2.2 mV), run 026
    * - VSS
      - 55
      - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
-     - 0.93% (6.5 mV), run 024
-     - 0.35%, run 023
+     - 0.93% (6.5 mV), run 026
+     - 0.35% (2.4 mV), run 026
 
 Signals use M1 to M7 inside the outline, and no chip-level wire may cross the block.
 
@@ -440,16 +442,17 @@ fit together. A partition that spent its whole 65% on the broadcast inputs would
 Known limits
 ------------
 
-* The design is not signed off. The partition's last whole run (run 023) fails only because it
-  read a pending row for its mutant score that had become stale; its bars pass. The top has not
-  had a whole run on this layout: its checks ran one by one (run 024), and its ``levels`` and
-  ``record`` checks wait for a passing run of the partition and for its own whole run.
+* Both levels are signed off in the release run (run 026): SIGNOFF PASS at ``kva_attn`` and
+  ``kva_engine``. The targets that stay open are listed in the README and in
+  ``signoff/pending``: global-route overflow of 1 and 26 tracks with detailed routing clean, the
+  top memories' enables two gates after their registers, and the partition's gated registers
+  clocked up to 25.4 ps before its latest ungated one at FF, against the tree's 25 ps.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
   their slack, power and drop figures are estimates.
 * Power was measured only in the functional workload at the typical corner, and not in BIST,
   in shift, idle, or at SS or FF.
 * The flat timing's least setup slack is +14.5 ps at SS and its least hold slack +2.2 ps at SS
-  (+12.6 ps at FF), on the layout of commit 7dca966 (run 024).
+  (+12.6 ps at FF), on the layout of commit 7dca966 (runs 024 and 026).
 * Global routing ends 1 track (partition) and 26 tracks (top) over the capacity it keeps for
   detailed routing, which ends with no violation (runs 020 and 022).
 * The enable pin (``ce_in``) of each of the top's five memories sits two gates after its

@@ -27,3 +27,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 020-engine-gated-partition,2026-12-22,7dca966,kva_engine,final,22.5,0.0,13.4,26,0,7768.0,82.31
 023-attn-whole,2026-12-22,7dca966,kva_attn,signoff,23.1,-,12.5,-,0,12648.9,-
 024-engine-checks,2026-12-22,7dca966,kva_engine,signoff,24.5,-,13.0,-,-,7768.0,82.31
+026-release-attn,2026-12-22,efa17d8,kva_attn,signoff,23.1,-,12.5,-,0,12648.9,-
+026-release-engine,2026-12-22,efa17d8,kva_engine,signoff,24.5,-,13.0,-,0,7768.0,-
