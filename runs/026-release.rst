@@ -55,7 +55,7 @@ Sequence and what each step gave
        of both levels together is 1.22% on VDD and 1.28% on VSS, against 3%
 
 Then, in the same clone and build, with ``runs/signoff.csv`` as the two record runs had left
-it (committed after this run):
+it (committed as cb9c940, the same file byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,9 @@ it (committed after this run):
        figures of the record run above); not applicable: frozen, antenna, rebuilt, levels, faults
        (12:45 to 13:32)
    * - ``signoff run signoff/kva_engine.toml --release -j 5``
-     - not recorded yet (its run had not ended when this was committed)
+     - **SIGNOFF PASS kva_engine**: 30 passed, ``levels``, ``goals`` and ``record`` among them
+       (19 of 19 items); not applicable: frozen, antenna, rebuilt, faults (14:15 to 15:07;
+       drc 3,088 s, mutants 2,465 s)
    * - the top's DRC with ``--only drc --seed 2`` and ``--seed 3`` (4 jobs each)
      - both PASS, each on 287 of the die's 1,431 windows with no marker beyond the 17 stock
        classes (``--seed 2``: 2,253 s; ``--seed 3``: 2,372 s)
