@@ -43,6 +43,10 @@ read_rtl {*}$rtl_options {*}$files
 # the scan chains.
 set_keep_hierarchy kva_sync*
 
+# A memory collar's BIST mux stays a module of its own, so that it maps to one gate after the
+# functional register (the specification's limit on test muxing at a macro pin).
+set_keep_hierarchy kva_collar_mux*
+
 # Registers keep their RTL names and stay even when constant or equal, so that the sign-off's
 # register-by-register check pairs them with the RTL.
 set_register_policy keep
