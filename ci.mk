@@ -19,7 +19,7 @@ ci-layout:
 	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
 	    kva_engine-route check-slack check-slack-cases check-floorplan check-floorplan-cases \
 	    check-targets-routed check-targets-cases check-equivalence check-equivalence-cases \
-	    gate-scan gate-scan-cases gate-bist early
+	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review
 
 ci-function-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
@@ -40,6 +40,12 @@ check-four-state:
 
 check-four-state-cases:
 	bash tools/four_state.sh --self-test
+
+# the review benches of the top's memory clock gates, and their planted faults
+.PHONY: review
+review:
+	REVIEW_OUT=$(CI_OUT)/review sh tests/unit/review/run.sh
+	REVIEW_OUT=$(CI_OUT)/review-cases sh tests/unit/review/run.sh --self-test
 
 # the top-level bench alone, outside the sign-off
 bench:

@@ -17,6 +17,7 @@
     "rtl/kva_cdc_handshake.sv",
     "rtl/kva_clock_gate.sv",
     "rtl/kva_cmd.sv",
+    "rtl/kva_collar_mux.sv",
     "rtl/kva_engine.sv",
     "rtl/kva_exp.sv",
     "rtl/kva_fetch.sv",

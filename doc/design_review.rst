@@ -252,3 +252,82 @@ timing tool on small netlists without wires, and are estimates. G1 was found by 
 memory input back to its functional register in the synthesized netlists of run 020 and of the
 frozen design. After the fixes the gated partition was laid out and went through the whole
 sign-off (run 023), and CI ran scan shift and BIST on its routed netlists.
+
+Review of the top's clock gates
+-------------------------------
+
+Run 027 put a clock gate on each of the top's five memories and moved the collar muxes of the
+basis and word wrappers into ``kva_collar_mux``, which synthesis keeps as a module of its own. The
+change was reviewed apart from its design, against the statement of work and the changed clock
+plan, from the specification and the change to the RTL alone, and only faults that a failing case
+could show were to be reported. The RTL
+reviewed is the working tree in which ``kva_collar_mux`` takes a pass term, the functional value
+and a BIST term, and carries the enable, write enable, address and write data of every wrapper.
+
+Several cases held. Each gate is opened by the wrapper's own enable register, which is also the
+functional input of the enable mux, so the edge that the gate passes is the one at which the macro
+samples that register. ``bist_en`` is a register of the BIST controller and opens every gate from
+the cycle in which it rises to the last drain cycle, so every BIST access and the compare two
+cycles after the last read are clocked. ``scan_en`` or ``test_mode`` opens every gate in shift and
+in capture. The enable registers reset synchronously, so the gates are closed from the first edge
+of reset, and an access in the first cycle after reset is clocked. The capture registers stay on
+the free-running clock and load only on a read sampled at the previous edge, which is always a
+clocked edge, so no value of an unclocked macro reaches them. The page-table write path, with
+``page_write_ready`` low while a lookup is taken, and the query word kinds matched the frozen store
+in every cycle. The collar mux computes ``pass & functional | bist``, and every wrapper passes
+``~bist_en``, the functional register and ``bist_en`` ANDed with the BIST value in that order.
+
+The store review test (``tests/unit/review/run.sh``) runs the gated ``kva_store`` beside the
+frozen one under random traffic, with BIST windows in the controller's order and two variants of
+their first and last cycles, shift and capture windows with random functional inputs, and resets
+of one to three cycles in mid-traffic followed by an access in the first cycle after release. It
+fails at the first cycle in which any output differs, in which a memory clock rises without its
+gate enable or stays low with it, in which a macro samples an access with its clock closed, in
+which a memory is not clocked in a BIST, shift or test cycle, or in which an enable mux gives other
+than its select and values. A second bench drives every input combination of the collar mux. With
+``--self-test`` the test plants four faults in copies of the RTL (the mux's functional value and
+BIST term swapped, the word memories' gate closed in BIST, the basis memories' gate closed in
+shift and test mode, the word memories' gate opened by the write enable alone), and each run fails
+on its fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Run
+     - Result
+     - Figures
+   * - store review, seeds 1 to 3, 200,000 edges each
+     - pass
+     - 490,227 to 497,734 memory accesses, 468,309 to 478,055 closed memory edges, 16,573 to
+       19,022 BIST cycles and 7,476 to 8,102 test cycles a run
+   * - collar mux, every input
+     - pass
+     - 8 combinations at widths 1 and 2
+   * - self-test, 5 runs
+     - each fails
+     - swapped mux at edge 1,194 in the store and on the first combination with a BIST term,
+       BIST gate at edge 1,194, shift gate at edge 24, write-only gate at edge 13
+   * - store review in the four-state simulator, seed 1, 20,000 edges
+     - bench pass
+     - no output differs in four states; the store's broadcast assertion fails at the same 30
+       edges in both the gated and the frozen store, since the random stimulus breaks the
+       caller's read and write spacing, so the run exits 1
+   * - engine lockstep, 12 runs of the top bench on the present tree
+     - pass
+     - the gated engine matched the frozen one in every run (101,085 edges in the workload)
+   * - synthesis of the top
+     - 0 of 402
+     - macro input bits with more than one gate after a functional register, counting as the
+       target check does (buffers and inverters pass); every ``ce_in`` and ``we_in`` is one AO21
+       after an inverter on the register's QN
+
+No fault of the gated RTL was shown, so the review table has no new row. A synthesis of an
+earlier state, in which only the enable and write enable went through ``kva_collar_mux``, left
+bit 5 of both basis memories' ``addr_in`` two gates after ``basis_address[5]`` (a NOR2 with
+``bist_en`` and then an AO21). The present RTL, with the address and data muxes in the module
+too, clears it (run 027).
+
+Not run: a layout or the routed target check of the present tree, timing of the ICGs' enable
+and test-enable paths in each mode, equivalence, and the partition's lockstep runs, since the
+partition did not change.

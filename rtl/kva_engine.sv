@@ -321,7 +321,9 @@ module kva_engine
     .bcast_odd(bcast_odd),
     .bcast_basis(bcast_basis),
     .bcast_query(bcast_query),
-    .bcast_freq(bcast_freq)
+    .bcast_freq(bcast_freq),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
   );
 
   // walker

@@ -57,8 +57,17 @@ module kva_store
   output logic         bcast_odd,
   output logic [255:0] bcast_basis,
   output logic [15:0]  bcast_query,
-  output logic [31:0]  bcast_freq
+  output logic [31:0]  bcast_freq,
+
+  // test
+  input  logic         scan_en,
+  input  logic         test_mode
 );
+
+  // The memories' clock gates open for every shift cycle and throughout test mode.
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
 
   // basis input registers
   logic         basis_enable;
@@ -100,7 +109,8 @@ module kva_store
       .bist_addr(bist_addr),
       .bist_data(bist_data),
       .bist_clear(bist_clear),
-      .bist_fail(bist_fail[m])
+      .bist_fail(bist_fail[m]),
+      .test_enable(test_enable)
     );
   end
 
@@ -173,7 +183,8 @@ module kva_store
     .bist_addr(bist_addr),
     .bist_data(bist_data),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail[2])
+    .bist_fail(bist_fail[2]),
+    .test_enable(test_enable)
   );
 
   // word kind along the query pipeline
@@ -256,7 +267,8 @@ module kva_store
       .bist_addr(bist_addr),
       .bist_data(bist_data),
       .bist_clear(bist_clear),
-      .bist_fail(bist_fail[3 + m])
+      .bist_fail(bist_fail[3 + m]),
+      .test_enable(test_enable)
     );
   end
 

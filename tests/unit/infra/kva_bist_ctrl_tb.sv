@@ -183,7 +183,8 @@ module kva_bist_ctrl_tb;
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
     .bist_clear   (bist_clear),
-    .bist_fail    (basis_fail)
+    .bist_fail    (basis_fail),
+    .test_enable  (1'b0)
   );
 
   kva_sram_word u_word (
@@ -199,7 +200,8 @@ module kva_bist_ctrl_tb;
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
     .bist_clear   (bist_clear),
-    .bist_fail    (word_fail)
+    .bist_fail    (word_fail),
+    .test_enable  (1'b0)
   );
 
   // the crossing's side of the start handshake: a level until the answer

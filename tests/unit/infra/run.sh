@@ -41,7 +41,7 @@ build kva_ring_cdc_tb rtl/kva_sync.sv rtl/kva_reset_sync.sv rtl/kva_cdc_handshak
   tests/unit/infra/kva_ring_cdc_tb.sv && run kva_ring_cdc_tb pass +verilator+seed+1 && run kva_ring_cdc_tb pass +verilator+seed+2 || status=1
 
 build kva_bist_ctrl_tb models/*.sv rtl/kva_clock_gate.sv rtl/kva_sram_coef.sv rtl/kva_sram_code.sv rtl/kva_sram_acc.sv \
-  rtl/kva_sram_basis.sv rtl/kva_sram_word.sv rtl/kva_bist_ctrl.sv tests/unit/infra/kva_bist_ctrl_tb.sv -v "$stdcells" && {
+  rtl/kva_collar_mux.sv rtl/kva_sram_basis.sv rtl/kva_sram_word.sv rtl/kva_bist_ctrl.sv tests/unit/infra/kva_bist_ctrl_tb.sv -v "$stdcells" && {
   run kva_bist_ctrl_tb pass
   run kva_bist_ctrl_tb pass +sram_fault=u_code.u_macro +expect_fail=1
   run kva_bist_ctrl_tb pass +sram_fault=u_acc.u_macro2 +expect_fail=7

@@ -20,12 +20,13 @@ stdcells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5
 status=0
 
 # The RTL froze at this commit. Every module changed since then is taken from it again with
-# _frozen added to its name and to every instance of a changed module, one module a file.
+# _frozen added to its name and to every instance of a changed module, one module a file. A module
+# added since then is used only by the changed RTL, so it has no frozen copy.
 frozen_commit=5637301
 src=$out/src
 rm -rf "$src"
 mkdir -p "$src/frozen"
-changed=$(git diff --name-only "$frozen_commit" -- rtl/ | sed -n 's|^rtl/\(.*\)\.sv$|\1|p' | tr '\n' ' ')
+changed=$(git diff --name-only --diff-filter=M "$frozen_commit" -- rtl/ | sed -n 's|^rtl/\(.*\)\.sv$|\1|p' | tr '\n' ' ')
 if [ -z "$changed" ]; then
   echo "MISS no module has changed since $frozen_commit, so there is nothing to compare"
   exit 1
@@ -140,7 +141,8 @@ attn_runs() {
 if [ "${1:-}" = "--self-test" ]; then
   # Each planted fault goes into a copy of rtl/: the code memories' capture registers clocked in
   # the read cycle rather than the one after, the coefficient memory's gate left closed through
-  # BIST, and the accumulators' write clocks opened by the read enable.
+  # BIST, the accumulators' write clocks opened by the read enable, and at the top the basis
+  # memories' gates left closed through BIST and the word memories' gates opened by writes alone.
   plant() {
     name=$1
     file=$2
@@ -196,6 +198,18 @@ if [ "${1:-}" = "--self-test" ]; then
     python3 tests/unit/attn/gen_attn.py --tokens 2 --out "$out/selftest/write/cases" > /dev/null 2>&1
     run selftest_write "lockstep:" "$out/selftest/write/b2/kva_attn_tb" +verilator+seed+1 \
       +cases="$out/selftest/write/cases" +test=mixed +period_ns=0.851
+  fi
+
+  if plant basis kva_sram_basis.sv '\.test_enable(test_enable | bist_en)' '.test_enable(test_enable)' \
+    && planted_build basis build_engine "$out/selftest/basis/engine"; then
+    run selftest_basis "lockstep:" "$out/selftest/basis/engine/kva_tb" +verilator+seed+1 +test=bist \
+      +no_collisions +period_ns=0.851
+  fi
+
+  if plant word kva_sram_word.sv '\.enable(enable)' '.enable(write_enable)' \
+    && planted_build word build_engine "$out/selftest/word/engine"; then
+    run selftest_word "lockstep:" "$out/selftest/word/engine/kva_tb" +verilator+seed+1 +test=workload \
+      +no_collisions +period_ns=0.851
   fi
   exit $status
 fi
