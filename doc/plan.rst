@@ -421,7 +421,7 @@ Clocks
 and branches to the four partition clock pins at their inner corners and to the top's
 registers. We balance the top's tree to the partitions' own insertion delay, read from their
 timing views, so that a boundary path sees the same clock arrival at both ends. The SRAM clock
-pins (the partition's each behind its own clock gate) hang on the register tree rather than on
+pins (each behind its own clock gate) hang on the register tree rather than on
 a separate macro tree, because a macro tree clocks the SRAMs well ahead of the registers they talk to and costs
 hold buffers on every macro input.
 
@@ -440,8 +440,9 @@ energy of its clock pin at every edge, whether or not it is read or written, and
 bank with a load condition still clocks every flop in the cycles where it holds. We therefore
 gate the clock of every memory of the partition and of its register banks that load in a small
 share of the cycles. The gates are ``kva_clock_gate``, the kit's integrated clock gate. The top's
-five memories and its register banks are not gated in this build, since the top's gated branches
-were not yet balanced against its trunk and tree (run 020).
+five memories are gated in the same way. Its capture registers and its own register banks keep
+the free-running clock, because in the workload the basis and query memories are accessed in 97%
+of the cycles and the page-table capture registers, which mostly hold, are only 64 flops (run 027).
 
 A gate latches its enable while the clock is low and passes the next rising edge only if the
 latched enable is high. The enable that opens an edge is therefore the one that the gated macro
@@ -498,6 +499,18 @@ stays the one gate between the caller's registers and the data and control pins.
      - readout data register
      - 1
      - a readout answer
+   * - top
+     - basis memories 0 and 1
+     - 2
+     - ``bist_en`` or the basis enable register
+   * - top
+     - query memory
+     - 1
+     - ``bist_en`` or the query enable register
+   * - top
+     - page-table memories 0 and 1
+     - 2
+     - ``bist_en`` or the enable register of that half of the table
 
 The operand and broadcast input registers load in every cycle of a pass and stay ungated.
 
@@ -505,13 +518,16 @@ A memory's gate sits beside the clock pin that it feeds, with one clock buffer b
 The macro's clock pin is 25 fF, which the gate alone would reach in about 180 ps with a 268 ps
 edge at SS, while into one buffer the gate takes 20 to 35 ps. The clock tree stage takes the
 gate's clock pin off the tree, as it does a memory's pin, moves the gate beside the pin and
-hangs it one level above the nearest leaf buffer of the register tree, on the net that feeds
-that leaf's driver. The gate and its buffer then take the place of the last two buffers, so the
-memory is clocked at about the depth of the registers beside it. A register bank's gate sits at
+feeds it from a buffer of its own, placed beside a buffer two levels above the nearest leaf of
+the register tree and driven from that buffer's input net. The gate and its buffer then take the
+place of the last two buffers, so the memory is clocked at about the depth of the registers
+beside it, and the wire out to the gate loads no net of the balanced register tree. Hung straight
+on that tree, the wires to the eleven gates made the registers below them up to 16 ps late. A register bank's gate sits at
 the root of the bank's subtree, and the tree builder balances through it, as it does for the
 stationary banks and batch buffers. A gated bank gets no skew budget of its own: its clock pins
-stay within the tree's 25 ps bound of the ungated registers. The target check reads these
-figures from each corner's clock report of the routed partition: the gates, the registers
+stay within the tree's 25 ps bound of the ungated registers. At the top, whose five gates clock
+memory pins alone, the memory pins stay within the same 25 ps of its ungated registers. The target
+check reads these figures from each corner's clock report of each routed level: the gates, the registers
 behind them (about a fifth of the partition's), the gate, buffers and distance at each memory
 clock pin, and the arrivals of gated and ungated registers apart. The memories' own arrivals
 are listed there too; the plan gives them no bound beyond the sign-off's timing of every path
@@ -802,6 +818,92 @@ straps under each bump's pad. The
 static IR-drop limit of 3% per rail is split into 0.5% inside a partition and 2.5% at the top,
 because the drops of the two levels add and the top carries the current from the bumps to
 every partition.
+
+Spare cells
+-----------
+
+A functional fix after release must be possible in metal alone, with every base layer as it
+was taped out. Both levels therefore carry spare modules, small groups of kit cells placed
+among the registers with their inputs tied off and their outputs open. A fix takes the inputs
+that it needs off the module's tie nets, connects them to the logic that it changes, and routes
+the outputs. Only wires and vias change, so the placement, the cells and the rows stay as they
+are.
+
+Every module holds the same cells of the 7.5-track kit, placed as LVT. The kit has no mux
+cell, so a 2-input mux is built from the AO22 and one inverter. The select drives one AND
+input directly and the other through the inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2
+     - 2
+     - inversion, the mux select, or a buffer as a pair
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - simple gating and decoding
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - enable and clear terms in one stage
+   * - AO22x1
+     - 1
+     - 2-input mux with an inverter
+   * - XOR2x1
+     - 1
+     - compare and parity
+   * - DFFASRHQNx1
+     - 1
+     - an added register
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the module's tie nets
+
+A module covers 5.454 um of one row, 1.47 um2. Each gate input and the flop's D sit on the
+module's low tie net, and the flop's set and reset inputs on its high tie net. The flop's clock
+is on the level's ``clk`` from placement on, so the tree builder balances it with the other
+registers and a fix that uses it needs no clock wiring. Its set and reset stay tied inactive,
+because the level's registers take their reset through D (``rst`` in the partition, the
+synchronized ``rst_n`` at the top), so a fix does the same with a spare gate, and the reset nets
+and their timing stay as they are. The flop has no scan input and stays off the chains, so a
+register that a fix adds is not scanned. The gates and ties are dont_touch, so repair never
+resizes or removes them. The flop is left free, since the tree builder refuses a dont_touch
+sink, so repair may change its threshold like any other register's.
+
+The modules go in after the scan stitch in placement. The core is cut into square tiles of
+30 um, and every tile that holds registers of the level gets one module, anchored at the
+register nearest the centre of that tile's registers. At the top each partition also gets one
+module at the top registers nearest the middle of its connected functional pins, so a fix at a
+partition's boundary finds one there. Legal placement then moves the cells onto free sites
+beside the anchor. Every register of a level must lie within 40 um, along x plus y, of the
+centre of a module, and the target check counts the modules, their cells and ties and this
+distance. The number of modules follows the tiles that hold registers, so it can move by a tile
+or two from one layout to the next. The check asks for at least 30 in the partition and 50 at
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modules
+     - Cells
+     - Area (um2)
+     - Farthest register (um)
+   * - ``kva_attn``
+     - 33
+     - 429
+     - 48.6
+     - 32.5
+   * - ``kva_engine``
+     - 56, of which 4 at the partitions' ports
+     - 728
+     - 82.5
+     - 31.0
+
+The spares fit the existing floorplans. In the partition they take 0.2% of the core, and
+neither die grows. The figures come from the layout of the release run of 1.1 (run 028).
 
 Sizes and margins
 =================

@@ -118,6 +118,7 @@ foreach entry $memory_clocks {
     }
     set tap [[$best findITerm A] getNet]
     set loads [list $iterm]
+    set feeder ""
     if {![[$inst getMaster] isBlock]} {
         # A gate and its buffer take two stages where the registers have one, so the gate hangs
         # a level higher, on the net that feeds the leaf's own driver where that is a buffer.
@@ -125,9 +126,25 @@ foreach entry $memory_clocks {
         if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             set tap [[[$driver getInst] findITerm A] getNet]
         }
+
+        # The wire from that net to a gate beside its memory, hung on the balanced tree, made
+        # every register below the net up to 16 ps late. The gate takes a buffer of its own
+        # beside that net's driver instead, one level higher again, so the wire stays off the
+        # register tree and the gate keeps its depth.
+        set driver [$tap getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set feeder [$driver getInst]
+            set tap [[$feeder findITerm A] getNet]
+        }
         set loads [memory_pins_of [[$inst findITerm GCLK] getNet]]
     }
     $iterm connect $tap
+    if {$feeder ne ""} {
+        lassign [$feeder getLocation] feeder_x feeder_y
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [expr {$feeder_x / double($dbu)}] [expr {$feeder_y / double($dbu)}]] \
+            -buffer_name memory_gate_feed_$count -net_name memory_gate_feed_net_$count
+    }
     foreach load $loads {
         set box [$load getBBox]
         set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -67,6 +67,17 @@ export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# spare modules
+# Each module holds a 2-input mux (AO22 with an inverter on the select) among its gates. The
+# flop's set and reset are tied off, since the level's registers take their reset through D.
+export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+    NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+    XOR2x1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_CLOCK = clk
+export SPARE_PITCH = 30
+
 # clock tree
 # Clock wires are estimated as M5, where the tree's long wires route. Slew is held under the
 # sign-off's 60 ps at the typical corner with room for the routed wires. LVT buffers give the

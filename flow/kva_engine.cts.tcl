@@ -47,8 +47,22 @@ set_dont_touch [get_cells $trunk]
 puts "cts: clk trunk of $stages buffers over [format %.1f $length] um to the tap at\
     ([format %.2f [expr {$tap_x / double($dbu)}]], [format %.2f [expr {$tap_y / double($dbu)}]])"
 
+# clock gates
+# With its nets listed, the tree builder gives a net behind a clock gate no tree of its own, and
+# a listed one a tree that it does not balance against the rest (run 020). The memories' gates are
+# off the tree by now and hang on it beside their memories once it is built, so a gate still on a
+# clock net here would clock registers from an unbalanced branch.
+set tree_nets [list $net [[$block findBTerm ring_clk] getNet]]
+foreach tree_net $tree_nets {
+    foreach iterm [$tree_net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            error "cts: clock gate [[$iterm getInst] getName] on [$tree_net getName] feeds no memory, and the tree cannot balance its branch"
+        }
+    }
+}
+
 # trees
 # The tree builder counts each partition's clock pin with the insertion delay of the partition's
 # timing view, so the pins are reached early and the top's registers later by that delay.
-clock_tree_synthesis -clk_nets [list [$net getName] [[[$block findBTerm ring_clk] getNet] getName]] \
+clock_tree_synthesis -clk_nets [lmap tree_net $tree_nets { $tree_net getName }] \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -buf_list $::env(CTS_BUFFERS)

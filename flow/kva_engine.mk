@@ -52,12 +52,25 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_LIMIT = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY = 0.60
+# At 0.6 the top's cells crowded round the store memories and the channel's east mouth, with
+# 122 tracks of global-route overflow there and an empty spine north of the basis memories.
+export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = clk 7 ring_clk 1
 export SCAN_PORT_OFFSET = 64
 export SCAN_CHAIN_LIMIT = 1250
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# spare modules
+# Each module holds a 2-input mux (AO22 with an inverter on the select) among its gates. The
+# flop's set and reset are tied off, since the level's registers take their reset through D.
+export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+    NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+    XOR2x1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_CLOCK = clk
+export SPARE_PITCH = 30
 
 # clock tree
 # The trunk's buffers stand 35 um apart, which keeps each stage's edge sharp on M5 and up.

@@ -22,6 +22,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# spare modules, after the stitch so that their flops stay off the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

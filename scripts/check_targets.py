@@ -52,12 +52,27 @@ PASS_THROUGH = ("BUF", "INV", "HB", "CKINVDC")
 CLOCK_PINS = ("clk", "rclk", "wclk")
 TEST_SOURCE = re.compile(r"bist", re.IGNORECASE)
 
-# Clock gates of the partition, from the plan's Clock gates section: its table gives 22 + 8 B
-# gates (B = 2), which clock about a fifth of the partition's registers and every memory clock
-# pin, each memory's gate beside its pin with one clock buffer between. A gated bank's clock pins
-# stay within the tree's skew bound (CTS_MAX_SKEW) of the ungated registers.
-PLANNED_GATES = {"kva_attn": 38}
-GATED_SHARE_PCT = 20.0
+# Spare modules, from the plan's Spare cells section: the cells of one module by kit name without
+# the threshold suffix, the fewest modules a level holds, and the farthest any register of the
+# level may stand from the nearest module's centre, measured along x plus y.
+SPARE_PREFIX = "spare_"
+SPARE_MODULE = {"INVx2": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1, "AO22x1": 1, "XOR2x1": 1,
+                "DFFASRHQNx1": 1, "TIELOx1": 1, "TIEHIx1": 1}
+SPARE_TIES = ("TIELOx1", "TIEHIx1")
+PLANNED_SPARES = {"kva_attn": 30, "kva_engine": 50}
+SPARE_REACH_UM = {"kva_attn": 40.0, "kva_engine": 40.0}
+
+# Clock gates of each level, from the plan's Clock gates section. The partition's table gives
+# 22 + 8 B gates (B = 2), which clock about a fifth of its registers and every memory clock pin.
+# The top gates its five memory clock pins alone, so the share of registers is the partition's
+# figure only. Each memory's gate stands beside its pin with one clock buffer between. The gated
+# sinks (GATED_GROUPS, rows of the clock report) stay within the tree's skew bound (CTS_MAX_SKEW)
+# of the ungated registers: the partition's gated registers, and at the top, where every gated
+# sink is a memory clock pin, the memories too.
+PLANNED_GATES = {"kva_attn": 38, "kva_engine": 5}
+GATED_SHARE_PCT = {"kva_attn": 20.0}
+GATED_GROUPS = {"kva_attn": ("gated registers",), "kva_engine": ("gated registers", "memories")}
+REQUIRED_GROUPS = {"kva_attn": ("gated registers", "ungated registers"), "kva_engine": ("memories", "ungated registers")}
 MEMORY_GATE_BUFFERS = 1
 MEMORY_GATE_DISTANCE_UM = 5.0
 CLOCK_CORNERS = ("ss", "tt", "ff")
@@ -507,6 +522,78 @@ def check_test_mux(report, design, directions, clocked, macros, hard):
                 f"after a functional register or no driver, limit {TEST_MUX_GATES}")
 
 
+def kit_name(master):
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
+
+
+def check_spares(report, design, directions, level):
+    """Spare modules against the plan: complete, inputs tied within the module, flop clocked, within reach of every register."""
+    modules = {}
+    for name, component in design["components"].items():
+        found = re.match(rf"{SPARE_PREFIX}(\d+)_", name)
+        if found:
+            modules.setdefault(found.group(1), []).append((name, component))
+    drivers = {}
+    connections = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            connections[(instance, pin)] = net
+            master = design["components"].get(instance, {}).get("master")
+            if master and directions.get(master, {}).get(pin) == "OUTPUT":
+                drivers[net] = instance
+    faults = []
+    centres = []
+    for module, members in sorted(modules.items(), key=lambda item: int(item[0])):
+        counts = {}
+        for _, component in members:
+            counts[kit_name(component["master"])] = counts.get(kit_name(component["master"]), 0) + 1
+        for cell in sorted(set(counts) | set(SPARE_MODULE)):
+            if counts.get(cell, 0) != SPARE_MODULE.get(cell, 0):
+                faults.append(f"{SPARE_PREFIX}{module} has {counts.get(cell, 0)} {cell}, planned {SPARE_MODULE.get(cell, 0)}")
+        for name, component in members:
+            master = component["master"]
+            if kit_name(master) in SPARE_TIES:
+                continue
+            for pin, direction in directions.get(master, {}).items():
+                net = connections.get((name, pin))
+                if direction == "OUTPUT":
+                    if net is not None and len(design["nets"][net]) > 1:
+                        faults.append(f"{name}/{pin} drives {net}")
+                elif net is None:
+                    faults.append(f"{name}/{pin} unconnected")
+                elif pin == "CLK":
+                    driver = drivers.get(net, "")
+                    if net not in design["pins"] and (not driver or driver.startswith(SPARE_PREFIX)):
+                        faults.append(f"{name}/CLK on {net}, which no clock drives")
+                else:
+                    driver = drivers.get(net, "")
+                    if not (driver.startswith(f"{SPARE_PREFIX}{module}_")
+                            and kit_name(design["components"][driver]["master"]) in SPARE_TIES):
+                        faults.append(f"{name}/{pin} on {net}, not on a tie cell of its module")
+        xs = [component["location"][0] for _, component in members]
+        ys = [component["location"][1] for _, component in members]
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    registers = [(name, component["location"]) for name, component in design["components"].items()
+                 if component["master"].startswith(("SDFH", "DFF")) and not name.startswith(SPARE_PREFIX)]
+    worst = (0.0, None)
+    beyond = 0
+    if centres:
+        for name, (x, y) in registers:
+            distance = min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres)
+            if distance > SPARE_REACH_UM[level]:
+                beyond += 1
+            if distance > worst[0]:
+                worst = (distance, name)
+    if beyond:
+        faults.append(f"{beyond} registers beyond {SPARE_REACH_UM[level]:g} um, farthest {worst[1]} at {worst[0]:.1f} um")
+    for fault in faults[:20]:
+        print(f"  miss: {fault}")
+    cells = sum(len(members) for members in modules.values())
+    report.line("spares", len(modules) >= PLANNED_SPARES[level] and bool(registers) and not faults,
+                f"{len(modules)} modules of {cells} cells, at least {PLANNED_SPARES[level]} planned; {len(faults)} faults; "
+                f"farthest of {len(registers)} registers {worst[0]:.1f} um from a module, limit {SPARE_REACH_UM[level]:g} um")
+
+
 def read_drop(folder, rail):
     path = os.path.join(folder, f"{rail}.log")
     if not os.path.isfile(path):
@@ -564,6 +651,7 @@ def check_level(arguments, pending):
     check_pin_sides(report, design, level)
     check_orientations(report, design, settings, sizes, hard, pin_edges)
     check_test_mux(report, design, directions, clocked, set(settings["MACROS"].split()), hard)
+    check_spares(report, design, directions, level)
     return report
 
 
@@ -620,20 +708,22 @@ def check_clocks(arguments, pending):
         corners[corner] = found
     clock = f"clk {level}"
     first = corners[CLOCK_CORNERS[0]]
-    missing = [f"{corner}: {clock} {kind} registers" for corner, found in corners.items()
-               for kind in ("gated", "ungated") if f"{clock} {kind} registers" not in found["rows"]]
+    missing = [f"{corner}: {clock} {group}" for corner, found in corners.items()
+               for group in REQUIRED_GROUPS[level] if f"{clock} {group}" not in found["rows"]]
     if missing:
         report.line("gating", False, "no row for " + ", ".join(missing))
         return report
 
     gates = first["gates"][0]
-    gated = first["rows"][f"{clock} gated registers"][0]
+    gated = first["rows"].get(f"{clock} gated registers", (0,))[0]
     ungated = first["rows"][f"{clock} ungated registers"][0]
     share = 100.0 * gated / max(gated + ungated, 1)
     planned = PLANNED_GATES[level]
-    report.line("gating", gates == planned and share >= GATED_SHARE_PCT,
-                f"{gates} clock gates (plan {planned}), clocking {gated} of {gated + ungated} registers, "
-                f"{share:.1f}%, at least {GATED_SHARE_PCT:g}%")
+    least_share = GATED_SHARE_PCT.get(level)
+    text = f"{gates} clock gates (plan {planned}), clocking {gated} of {gated + ungated} registers, {share:.1f}%"
+    if least_share is not None:
+        text += f", at least {least_share:g}%"
+    report.line("gating", gates == planned and (least_share is None or share >= least_share), text)
 
     design = read_routed_def(arguments.def_file or f"build/{level}/final.def")
     expected = memory_clock_pins(design, set(settings["MACROS"].split()))
@@ -658,7 +748,9 @@ def check_clocks(arguments, pending):
     worst = (0.0, "")
     texts = []
     for corner, found in corners.items():
-        _, gated_least, _, gated_most = found["rows"][f"{clock} gated registers"]
+        rows = [found["rows"][f"{clock} {group}"] for group in GATED_GROUPS[level] if f"{clock} {group}" in found["rows"]]
+        gated_least = min(row[1] for row in rows)
+        gated_most = max(row[3] for row in rows)
         _, free_least, _, free_most = found["rows"][f"{clock} ungated registers"]
         apart = max(gated_most - free_least, free_most - gated_least)
         texts.append(f"{corner} {apart:.1f}")
@@ -669,8 +761,8 @@ def check_clocks(arguments, pending):
         if apart > worst[0]:
             worst = (apart, corner)
     report.line("gated_skew", worst[0] <= bound,
-                f"gated and ungated registers' clock arrivals at most {worst[0]:.1f} ps apart ({', '.join(texts)} ps), "
-                f"limit {bound:g} ps")
+                f"gated sinks ({', '.join(GATED_GROUPS[level])}) and ungated registers' clock arrivals at most "
+                f"{worst[0]:.1f} ps apart ({', '.join(texts)} ps), limit {bound:g} ps")
     return report
 
 
