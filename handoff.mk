@@ -86,10 +86,14 @@ check-abstract-cases:
 	    --liberty ff tests/cases/handoff/kva_engine_bad_ff.lib > build/tests/abstract_bad.txt
 	! python3 scripts/check_abstract.py $(ABSTRACT_CASE) --lef tests/cases/handoff/absent.lef \
 	    >> build/tests/abstract_bad.txt
-	for check in inputs die pins directions buses shapes supplies corners; do \
+	for check in inputs die pins directions buses shapes supplies area corners; do \
 	    grep -q "^FAIL kva_engine-abstract-$$check:" build/tests/abstract_bad.txt \
 	        || { echo "abstract check passed $$check on a bad input"; exit 1; }; \
 	done
+	! python3 scripts/check_abstract.py $(ABSTRACT_CASE) --lef tests/cases/handoff/kva_engine.lef \
+	    --liberty ff tests/cases/handoff/kva_engine_cell_area_ff.lib > build/tests/abstract_area.txt
+	grep -q "^FAIL kva_engine-abstract-area: ff Liberty gives 75,155.57 um2" build/tests/abstract_area.txt \
+	    || { echo "abstract check passed a Liberty with the cell area"; exit 1; }
 	@echo "abstract check: passed the good views and failed every check on the bad ones"
 
 # Picture of the top for the README, from its merged GDS. The memories have no layout, so they are

@@ -356,6 +356,24 @@ def check_supplies(report, lef, design, liberties):
                 f"{expected} in LEF, layout and Liberty")
 
 
+def check_area(report, lef, dbu, liberties):
+    """Chip integration budgets a hard block by its Liberty area, so each view must give the LEF's
+    footprint rather than the area of the cells inside."""
+    size = lef.get("size")
+    footprint = size[0] * size[1] / dbu ** 2 if size else None
+    faults = []
+    for corner, liberty in liberties:
+        area = liberty["area"]
+        if area is None or area != area:
+            faults.append(f"{corner} Liberty gives no area")
+        elif footprint is None or abs(area - footprint) > 0.01:
+            faults.append(f"{corner} Liberty gives {area:,.2f} um2")
+    expected = f"the LEF footprint {footprint:,.2f} um2" if footprint is not None else "the LEF has no SIZE"
+    report.line("area", not faults and footprint is not None,
+                f"{'; '.join(faults)} against {expected}" if faults else
+                f"{len(liberties)} Liberty views give {expected}")
+
+
 def check_corners(report, liberties):
     """A view written with several corners loaded carries the slow corner's clock-to-output, so each
     faster corner must come out faster."""
@@ -404,13 +422,8 @@ def main():
     check_buses(report, lef, design, netlist, liberties)
     check_shapes(report, lef, design)
     check_supplies(report, lef, design, liberties)
+    check_area(report, lef, design["dbu"], liberties)
     check_corners(report, liberties)
-
-    left, bottom, right, top = design["die"]
-    die_area = (right - left) * (top - bottom) / design["dbu"] ** 2
-    for corner, liberty in liberties:
-        if liberty["area"] is not None:
-            print(f"note: the {corner} Liberty gives an area of {liberty['area']:,.1f} um2, the die {die_area:,.1f} um2")
     sys.exit(1 if report.failed else 0)
 
 

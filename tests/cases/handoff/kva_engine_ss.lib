@@ -19,7 +19,7 @@ library (kva_engine_ss) {
   }
 
   cell ("kva_engine") {
-    area : 75155.572;
+    area : 139075.38;
     is_macro_cell : true;
     pg_pin("VDD") {
       pg_type : primary_power;
