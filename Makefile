@@ -34,8 +34,10 @@ clock-report: kva_engine-finish
 # Sign-off: every level rebuilt from nothing to GDS and views; the sign-off command on the
 # partition as soon as its views exist, beside the top's layout; then on the routed top the
 # project's clock report, flat timing, hand-off, equivalence, scan shift and BIST; the sign-off
-# command on the top once the partition's run has ended (its levels check reads that run); and
-# the target check on both. SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+# command on the top once the partition's run has ended (its levels check reads that run); the
+# target check on both; and the worst paths of both runs. SIGNOFF_ARGS passes --record or
+# --release to both sign-off runs. The power and drop of the test modes (make mode-power) run
+# after it, each into a folder of its own.
 # It runs outside CI: a sign-off of either level takes much of the machine's memory. The top's
 # run holds about 11 GB itself and about 5 GB for each timing session, so on this machine's
 # 47 GB it runs at 5 jobs and alone (at 10 jobs, beside other runs, it ran out of memory in the
@@ -65,6 +67,7 @@ signoff:
 	[ "$$(cat $(SIGNOFF_STEPS)/kva_attn.rc 2>/dev/null)" = 0 ] || status=1; \
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	[ $$status = 0 ] && echo "make signoff: every step ended without error" || echo "make signoff: a step failed"; \
 	exit $$status
 
@@ -105,6 +108,35 @@ flat-timing-cases:
 	grep -q "^FAIL flat-func-ss-setup: -" build/tests/flat/tight.log
 	@echo "flat timing: failed on each bad input"
 
+# Worst setup and hold path of each mode in each level's last sign-off run, as a table for its
+# release record. The top's timer sessions take about 5 GB each.
+WORST_PATHS_JOBS ?= 2
+.PHONY: worst-paths worst-paths-cases
+worst-paths:
+	mkdir -p build/worst-paths
+	for level in kva_attn kva_engine; do \
+	    python3 scripts/worst_paths.py build/signoff/$$level --name $$level --work build/worst-paths \
+	        --output build/worst-paths/$$level.rst --jobs $(WORST_PATHS_JOBS) || exit 1; \
+	done
+
+worst-paths-cases:
+	mkdir -p build/tests
+	! python3 scripts/worst_paths.py tests/cases/worst_paths --name kva_attn --work build/tests/worst_paths \
+	    --output build/tests/worst_paths.rst > build/tests/worst_paths.txt
+	grep -q "^FAIL kva_attn-worst-paths: tests/cases/worst_paths/timing/func/SS/setup.rpt has no whole path" \
+	    build/tests/worst_paths.txt
+	python3 scripts/worst_paths.py --name kva_engine --split tests/cases/worst_paths/unclocked_max_delay.rpt \
+	    | grep -q "constraint max_delay launch_edge None start rst_n end res_tvalid slack 98.9$$"
+	! python3 scripts/worst_paths.py --name kva_engine --split tests/cases/worst_paths/unclocked_clock.rpt \
+	    > build/tests/worst_paths_unclocked.txt
+	grep -q "^FAIL kva_engine-worst-paths: tests/cases/worst_paths/unclocked_clock.rpt has no whole path" \
+	    build/tests/worst_paths_unclocked.txt
+	! python3 scripts/worst_paths.py --name kva_engine --split tests/cases/worst_paths/launch_max_delay.rpt \
+	    > build/tests/worst_paths_launch.txt
+	grep -q "^FAIL kva_engine-worst-paths: tests/cases/worst_paths/launch_max_delay.rpt: max_delay outside" \
+	    build/tests/worst_paths_launch.txt
+	@echo "worst paths: failed on a cut-off report, an unclocked start under a clock edge and a max_delay at the launch"
+
 # targets that the sign-off does not measure, on the routed levels, their clock reports and the sign-off's drop reports
 TARGETS_STAGE = final
 SIGNOFF_OUT = build/signoff
@@ -114,7 +146,7 @@ check-targets:
 	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/$(TARGETS_STAGE).def || status=1; \
 	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/$(TARGETS_STAGE).def || status=1; \
 	python3 scripts/check_targets.py clocks kva_attn --def build/kva_attn/$(TARGETS_STAGE).def || status=1; \
-	python3 scripts/check_targets.py clocks kva_engine || status=1; \
+	python3 scripts/check_targets.py clocks kva_engine --def build/kva_engine/$(TARGETS_STAGE).def || status=1; \
 	python3 scripts/check_targets.py ir --partition $(SIGNOFF_OUT)/kva_attn/ir --top $(SIGNOFF_OUT)/kva_engine/ir || status=1; \
 	exit $$status
 
@@ -134,7 +166,7 @@ check-targets-cases:
 	    --top tests/cases/targets/ir_top >> build/tests/targets_bad.txt
 	for check in kva_attn-targets-slvt kva_attn-targets-utilization kva_attn-targets-channels kva_attn-targets-pin_sides \
 	    kva_attn-targets-orientations kva_engine-targets-slvt kva_engine-targets-channels kva_engine-targets-pin_sides \
-	    kva_engine-targets-orientations targets-ir-VDD targets-ir-VSS; do \
+	    kva_engine-targets-orientations kva_attn-targets-spares kva_engine-targets-spares targets-ir-VDD targets-ir-VSS; do \
 	    grep -q "^FAIL $$check:" build/tests/targets_bad.txt || { echo "target check passed $$check on a bad input"; exit 1; }; \
 	done
 	! python3 scripts/check_targets.py --pending /dev/null level kva_attn --def tests/cases/targets/kva_attn_test_mux.def \
@@ -142,6 +174,12 @@ check-targets-cases:
 	grep -q "^FAIL kva_attn-targets-test_mux: 2 of 44 " build/tests/targets_test_mux.txt
 	grep -q "^  miss: u_code/ce_in 2 gates: enable_reg/QN" build/tests/targets_test_mux.txt
 	grep -q "^  miss: u_code/addr_in\[1\] from net floating with no driver" build/tests/targets_test_mux.txt
+	! python3 scripts/check_targets.py --pending /dev/null level kva_attn --def tests/cases/targets/kva_attn_spares.def \
+	    > build/tests/targets_spares.txt
+	grep -q "^FAIL kva_attn-targets-spares: 2 modules of 25 cells" build/tests/targets_spares.txt
+	for miss in "spare_1 has 0 XOR2x1" "spare_1_nand2x1_2/B on near_q" "spare_1_dffasrhqnx1_10/CLK unconnected" "1 registers beyond 40 um"; do \
+	    grep -q "^  miss: $$miss" build/tests/targets_spares.txt || { echo "target check missed: $$miss"; exit 1; }; \
+	done
 	! python3 scripts/check_targets.py --pending /dev/null clocks kva_attn --def tests/cases/targets/kva_attn_clocks.def \
 	    --reports tests/cases/targets/clocks_bad > build/tests/targets_clocks.txt
 	for check in gating memory_gates gated_skew; do \
@@ -153,7 +191,56 @@ check-targets-cases:
 	! python3 scripts/check_targets.py --pending /dev/null clocks kva_attn --def tests/cases/targets/kva_attn_clocks.def \
 	    --reports tests/cases/targets/absent > build/tests/targets_clocks_absent.txt
 	grep -q "^FAIL kva_attn-targets-gating: no clock report" build/tests/targets_clocks_absent.txt
+	! python3 scripts/check_targets.py --pending /dev/null clocks kva_engine --def tests/cases/targets/kva_engine_clocks.def \
+	    --reports tests/cases/targets/clocks_top_bad > build/tests/targets_clocks_top.txt
+	grep -q "^FAIL kva_engine-targets-gated_skew: .* ff 40.4 ps" build/tests/targets_clocks_top.txt
 	@echo "target check: every check failed on its bad input"
+
+# Power and static drop in BIST and shift at both levels, each on its own workload, and the sum
+# of both levels' drops in each mode. The top counts each partition at the partition's power in
+# the same mode. These runs stay out of build/signoff, where the top's levels check looks for the
+# partition's run.
+MODE_POWER_OUT ?= build/mode-power
+MODE_POWER_JOBS ?= 4
+MODE_POWER_MODES = bist shift
+.PHONY: mode-power mode-power-run mode-power-ir mode-power-cases
+mode-power: kva_engine-final
+	$(MAKE) mode-power-run
+
+mode-power-run:
+	mkdir -p $(MODE_POWER_OUT)
+	status=0; \
+	for mode in $(MODE_POWER_MODES); do \
+	    signoff run signoff/kva_attn.$${mode}_power.toml --only power,ir -j $(MODE_POWER_JOBS) \
+	        --out $(MODE_POWER_OUT)/kva_attn-$$mode || status=1; \
+	    python3 scripts/partition_power.py $(MODE_POWER_OUT)/kva_attn-$$mode/report.json \
+	        $(MODE_POWER_OUT)/kva_attn-$$mode.power.toml || { status=1; continue; }; \
+	    signoff run signoff/kva_engine.$${mode}_power.toml -D partition_power=$(MODE_POWER_OUT)/kva_attn-$$mode.power.toml \
+	        --only power,ir -j $(MODE_POWER_JOBS) --out $(MODE_POWER_OUT)/kva_engine-$$mode || status=1; \
+	done; \
+	$(MAKE) mode-power-ir || status=1; \
+	exit $$status
+
+mode-power-ir:
+	status=0; \
+	for mode in $(MODE_POWER_MODES); do \
+	    echo "static drop of both levels in $$mode"; \
+	    python3 scripts/check_targets.py ir --partition $(MODE_POWER_OUT)/kva_attn-$$mode/ir \
+	        --top $(MODE_POWER_OUT)/kva_engine-$$mode/ir || status=1; \
+	done; \
+	exit $$status
+
+# The partition's power must not pass from a run whose power check failed, or from no run.
+mode-power-cases:
+	mkdir -p build/tests/mode_power
+	! python3 scripts/partition_power.py tests/cases/mode_power/kva_attn_no_power.json build/tests/mode_power/failed.toml \
+	    > build/tests/mode_power/failed.txt 2>&1
+	grep -q "^FAIL partition power: .* holds no passing power check of kva_attn" build/tests/mode_power/failed.txt
+	! python3 scripts/partition_power.py tests/cases/mode_power/absent.json build/tests/mode_power/absent.toml \
+	    > build/tests/mode_power/absent.txt 2>&1
+	grep -q "^FAIL partition power: .*No such file" build/tests/mode_power/absent.txt
+	test ! -e build/tests/mode_power/failed.toml
+	@echo "partition power: refused each bad report"
 
 # BIST map of the routed top: each macro's index, instance, cell and outline on the die
 .PHONY: bist-map

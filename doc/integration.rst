@@ -215,14 +215,14 @@ specification's figure added to its Liberty power (the specification, section IR
      - 334.25
      - 71.25
      - 026
-   * - BIST
-     - not measured
-     - not measured
-     -
-   * - scan shift
-     - not measured
-     - not measured
-     -
+   * - BIST, March C- over all 37 macros (the sweep of the bench's BIST run)
+     - 330.33
+     - 70.42
+     - layout of commit cd69887
+   * - scan shift at 100 MHz, every chain shifting
+     - 117.85
+     - 24.90
+     - layout of commit cd69887
    * - idle
      - not measured
      - not measured
@@ -235,6 +235,17 @@ run, a partition's memories draw 25.7 mW, its sequential cells 18.0 mW, its comb
 21.9 mW and its clock tree 5.7 mW; the top's own cells draw 22.2 mW beside its memories and the
 four partitions (run 026). The top's own memories and registers are not gated.
 Leakage is 1.2 mW a partition at the typical corner, and it was not measured at SS or FF.
+
+The BIST and shift figures come from the sign-off's power check on the layout of commit cd69887,
+each in its own mode and on its own workload (``make mode-power``), and the top counts each
+partition at the partition's figure in the same mode. BIST is counted over the March C- sweep
+alone (2,576 cycles), without the steps that the bench runs around it. In BIST every memory of a
+partition is clocked in every cycle, as before the clock gates, so a partition's memories draw
+49.4 mW, against 25.7 mW in the workload, while its logic stands nearly idle.
+Shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` high and a random bit into
+every chain each cycle. The power check adds the specification's figure for each memory in every
+mode (13.5 mW a partition), so that figure makes up more than half of a partition's power in
+shift.
 
 The power mesh is on M8 and M9, 2 um straps every 6.25 um for each rail, fed at bumps on a 50 um
 pitch in x and y for each rail, with VSS half a pitch off VDD in y. Each bump's 16 um pad lands
@@ -261,6 +272,58 @@ bumps with no drop of its own charged to the block.
      - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
      - 0.93% (6.5 mV), run 026
      - 0.35% (2.4 mV), run 026
+
+Each level's worst drop in each mode, and the two levels added together against the 3% of each
+rail, are given below. The functional figures come from run 026, the others from the layout of
+commit cd69887, and the sums from the project's drop check (``make mode-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Rail
+     - ``kva_attn`` (limit 0.5%)
+     - ``kva_engine`` (limit 2.5%)
+     - Together (limit 3%)
+   * - functional
+     - VDD
+     - 0.32%
+     - 0.90%
+     - 1.22%
+   * - functional
+     - VSS
+     - 0.35%
+     - 0.93%
+     - 1.28%
+   * - BIST
+     - VDD
+     - 0.53% (3.7 mV)
+     - 0.91% (6.3 mV)
+     - 1.44%
+   * - BIST
+     - VSS
+     - 0.58% (4.0 mV)
+     - 0.93% (6.5 mV)
+     - 1.51%
+   * - scan shift
+     - VDD
+     - 0.14% (1.0 mV)
+     - 0.35% (2.5 mV)
+     - 0.49%
+   * - scan shift
+     - VSS
+     - 0.16% (1.1 mV)
+     - 0.34% (2.4 mV)
+     - 0.50%
+
+In BIST the partition misses its 0.5% share on both rails. The worst point lies at the
+accumulator register file ``u_value.u_accumulator.u_macro1`` on the partition's outer edge, where
+the three accumulator files sit and each draws 8 mW with both of its clocks running in every
+cycle. Both levels together stay within 3% in every mode, so the tester's supply at the bumps is
+not at risk, but the partition's own budget is not met in BIST. Running March C- on the
+memories in groups, each with one accumulator file, would lower it, and three groups of 2,576
+cycles would still fit the 20,000-cycle budget. That needs an RTL change and has not been made
+or measured.
 
 Signals use M1 to M7 inside the outline, and no chip-level wire may cross the block.
 
@@ -449,8 +512,10 @@ Known limits
   clocked up to 25.4 ps before its latest ungated one at FF, against the tree's 25 ps.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
   their slack, power and drop figures are estimates.
-* Power was measured only in the functional workload at the typical corner, and not in BIST,
-  in shift, idle, or at SS or FF.
+* Power was measured in the functional workload, in BIST and in shift at the typical corner,
+  and not with the engine idle or at SS or FF.
+* In BIST the partition's static drop is 0.53% on VDD and 0.58% on VSS, over its 0.5% share,
+  while both levels together stay within 3% (layout of commit cd69887).
 * The flat timing's least setup slack is +14.5 ps at SS and its least hold slack +2.2 ps at SS
   (+12.6 ps at FF), on the layout of commit 7dca966 (runs 024 and 026).
 * Global routing ends 1 track (partition) and 26 tracks (top) over the capacity it keeps for
