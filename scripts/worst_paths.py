@@ -292,7 +292,9 @@ def main():
             print(" ".join(f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}"
                            for key, value in path.items()))
             return
-        rows = worst_paths(arguments.run, arguments.name, arguments.work, arguments.jobs, arguments.openroad)
+        # The timer runs in the work folder, so no path handed to it may be relative.
+        rows = worst_paths(os.path.abspath(arguments.run), arguments.name, os.path.abspath(arguments.work), arguments.jobs,
+                           arguments.openroad)
     except (Unparsed, OSError) as fault:
         print(f"FAIL {arguments.name}-worst-paths: {fault}")
         sys.exit(1)
