@@ -123,7 +123,7 @@ worst-paths-cases:
 	mkdir -p build/tests
 	! python3 scripts/worst_paths.py tests/cases/worst_paths --name kva_attn --work build/tests/worst_paths \
 	    --output build/tests/worst_paths.rst > build/tests/worst_paths.txt
-	grep -q "^FAIL kva_attn-worst-paths: tests/cases/worst_paths/timing/func/SS/setup.rpt has no whole path" \
+	grep -q "^FAIL kva_attn-worst-paths: .*tests/cases/worst_paths/timing/func/SS/setup.rpt has no whole path" \
 	    build/tests/worst_paths.txt
 	python3 scripts/worst_paths.py --name kva_engine --split tests/cases/worst_paths/unclocked_max_delay.rpt \
 	    | grep -q "constraint max_delay launch_edge None start rst_n end res_tvalid slack 98.9$$"
