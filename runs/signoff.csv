@@ -1,32 +1,32 @@
 name,figure,value
 kva_attn,bench_broadcast_share,0.998
 kva_attn,bench_cycles,98494
-kva_attn,cell_area_um2,12648.9
+kva_attn,cell_area_um2,12664.9
 kva_attn,core_area_um2,23809.9
 kva_attn,die_area_um2,24153.9
 kva_attn,excepted_endpoints,0
 kva_attn,exceptions,4
-kva_attn,hold_slack_ns,0.012536
+kva_attn,hold_slack_ns,0.013196
 kva_attn,period_ns,0.851
-kva_attn,power_mw,71.2522
-kva_attn,setup_slack_ns,0.023084
+kva_attn,power_mw,71.1743
+kva_attn,setup_slack_ns,0.022024
 kva_attn,synth_cells,82035
 kva_attn,timed_endpoints,73891
-kva_attn,wire_length_um,458666
+kva_attn,wire_length_um,456539
 kva_engine,bench_cycles,101084
 kva_engine,bench_partition_tokens,2
 kva_engine,bench_tokens_per_kcycle,60.992
-kva_engine,cell_area_um2,7768.05
+kva_engine,cell_area_um2,7692.32
 kva_engine,core_area_um2,131696
 kva_engine,die_area_um2,138506
-kva_engine,excepted_endpoints,6651
+kva_engine,excepted_endpoints,6655
 kva_engine,exceptions,12
-kva_engine,hold_slack_ns,0.013027
+kva_engine,hold_slack_ns,0.010718
 kva_engine,max_delays_ns,58.255
 kva_engine,period_ns,0.851
-kva_engine,power_mw,334.248
-kva_engine,setup_slack_ns,0.024461
-kva_engine,synth_cells,43674
+kva_engine,power_mw,327.581
+kva_engine,setup_slack_ns,0.020918
+kva_engine,synth_cells,43500
 kva_engine,throughput_ratio,0.975872
-kva_engine,timed_endpoints,59406
-kva_engine,wire_length_um,620313
+kva_engine,timed_endpoints,59431
+kva_engine,wire_length_um,638742
