@@ -37,7 +37,7 @@ foreach library [[ord::get_db] getLibs] {{
 }}
 close $channel
 
-report_checks -path_delay {side} -format full_clock_expanded -fields {{slew cap input_pins}} -digits 4 > {report}
+report_checks -path_delay {side} -sort_by_slack -format full_clock_expanded -fields {{slew cap input_pins}} -digits 4 > {report}
 """
 
 
@@ -68,17 +68,24 @@ def session_inputs(folder):
 
 
 def signoff_path(report):
-    """Start, end and slack of the first path in one of the sign-off's own reports."""
+    """Start, end and slack of the path with the least slack in one of the sign-off's own reports."""
     if not os.path.isfile(report):
         raise Unparsed(f"missing {report}")
     with open(report) as handle:
         text = handle.read()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
-    if not (start and end and slack):
+
+    # The report gives the worst path of each path group, and the first group need not be the worst.
+    paths = []
+    for block in re.split(r"^(?=Startpoint: )", text, flags=re.M)[1:]:
+        start = re.search(r"^Startpoint: (\S+)", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (start and end and slack):
+            raise Unparsed(f"{report} has no whole path")
+        paths.append((start.group(1), end.group(1), float(slack.group(1)) * 1000))
+    if not paths:
         raise Unparsed(f"{report} has no whole path")
-    return start.group(1), end.group(1), float(slack.group(1)) * 1000
+    return min(paths, key=lambda path: path[2])
 
 
 def run_session(work, inputs, side, openroad):
