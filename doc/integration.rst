@@ -212,17 +212,17 @@ specification's figure added to its Liberty power (the specification, section IR
      - Each ``kva_attn`` (mW)
      - Run
    * - functional, sustained workload (three back-to-back steps of L = 2,048)
-     - 334.25
-     - 71.25
-     - 026
+     - 327.58
+     - 71.17
+     - 028
    * - BIST, March C- over all 37 macros (the sweep of the bench's BIST run)
-     - 330.33
-     - 70.42
-     - layout of commit cd69887
+     - 331.12
+     - 70.57
+     - 028
    * - scan shift at 100 MHz, every chain shifting
-     - 117.85
-     - 24.90
-     - layout of commit cd69887
+     - 117.79
+     - 24.89
+     - 028
    * - idle
      - not measured
      - not measured
@@ -233,10 +233,12 @@ The partition's memories and its register banks that hold for most of a step are
 (runs 020, 023 and 024, with the partition's earlier workload). With the workload of the release
 run, a partition's memories draw 25.7 mW, its sequential cells 18.0 mW, its combinational cells
 21.9 mW and its clock tree 5.7 mW; the top's own cells draw 22.2 mW beside its memories and the
-four partitions (run 026). The top's own memories and registers are not gated.
+four partitions (run 026). Version 1.1 gates the top's five memories as well (run 027), which
+took the engine to 327.58 mW with each partition at 71.17 mW (run 028). The top's own register
+banks stay ungated.
 Leakage is 1.2 mW a partition at the typical corner, and it was not measured at SS or FF.
 
-The BIST and shift figures come from the sign-off's power check on the layout of commit cd69887,
+The BIST and shift figures come from the sign-off's power check on the layout of run 028,
 each in its own mode and on its own workload (``make mode-power``), and the top counts each
 partition at the partition's figure in the same mode. BIST is counted over the March C- sweep
 alone (2,576 cycles), without the steps that the bench runs around it. In BIST every memory of a
@@ -265,17 +267,17 @@ bumps with no drop of its own charged to the block.
    * - VDD
      - 55
      - x = 9.1 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
-     - 0.90% (6.3 mV), run 026
-     - 0.32% (2.2 mV), run 026
+     - 0.93% (6.5 mV), run 028
+     - 0.32% (2.2 mV), run 028
    * - VSS
      - 55
      - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
-     - 0.93% (6.5 mV), run 026
-     - 0.35% (2.4 mV), run 026
+     - 0.82% (5.7 mV), run 028
+     - 0.35% (2.4 mV), run 028
 
 Each level's worst drop in each mode, and the two levels added together against the 3% of each
-rail, are given below. The functional figures come from run 026, the others from the layout of
-commit cd69887, and the sums from the project's drop check (``make mode-power``).
+rail, are given below. All come from run 028, the functional ones from the sign-off of each
+level, the others from ``make mode-power``, and the sums from the project's drop check.
 
 .. list-table::
    :header-rows: 1
@@ -288,23 +290,23 @@ commit cd69887, and the sums from the project's drop check (``make mode-power``)
    * - functional
      - VDD
      - 0.32%
-     - 0.90%
-     - 1.22%
+     - 0.93%
+     - 1.25%
    * - functional
      - VSS
      - 0.35%
-     - 0.93%
-     - 1.28%
+     - 0.82%
+     - 1.17%
    * - BIST
      - VDD
      - 0.53% (3.7 mV)
-     - 0.91% (6.3 mV)
+     - 0.91% (6.4 mV)
      - 1.44%
    * - BIST
      - VSS
      - 0.58% (4.0 mV)
-     - 0.93% (6.5 mV)
-     - 1.51%
+     - 0.89% (6.3 mV)
+     - 1.47%
    * - scan shift
      - VDD
      - 0.14% (1.0 mV)
@@ -322,8 +324,9 @@ the three accumulator files sit and each draws 8 mW with both of its clocks runn
 cycle. Both levels together stay within 3% in every mode, so the tester's supply at the bumps is
 not at risk, but the partition's own budget is not met in BIST. Running March C- on the
 memories in groups, each with one accumulator file, would lower it, and three groups of 2,576
-cycles would still fit the 20,000-cycle budget. That needs an RTL change and has not been made
-or measured.
+cycles would still fit the 20,000-cycle budget. That needs an RTL change, and BIST would end
+later, so ``bist_done`` would rise at the port some 5,000 cycles after it does now. Version 1.1
+keeps the function at every port as in 1.0, so the change has not been made or measured.
 
 Signals use M1 to M7 inside the outline, and no chip-level wire may cross the block.
 
@@ -337,7 +340,9 @@ lists every file with the build it came from. It holds these views of ``kva_engi
 * GDS, with the top's four partition instances (``u_attn0`` NW R0, ``u_attn1`` SW MX,
   ``u_attn2`` NE MY, ``u_attn3`` SE R180);
 * LEF abstract;
-* Liberty timing views at SS, TT and FF, each written in a session with one corner loaded;
+* Liberty timing views at SS, TT and FF, each written in a session with one corner loaded, each
+  giving the block's footprint from the LEF as its area (138,506.4 um2 at the top, 24,153.9 um2
+  for the partition);
 * netlist of the routed level;
 * SPEF at SS, TT and FF;
 * SDC for each mode (``func``, ``bist``, ``shift``);
@@ -505,20 +510,19 @@ fit together. A partition that spent its whole 65% on the broadcast inputs would
 Known limits
 ------------
 
-* Both levels are signed off in the release run (run 026): SIGNOFF PASS at ``kva_attn`` and
-  ``kva_engine``. The targets that stay open are listed in the README and in
-  ``signoff/pending``: global-route overflow of 1 and 26 tracks with detailed routing clean, the
-  top memories' enables two gates after their registers, and the partition's gated registers
-  clocked up to 25.4 ps before its latest ungated one at FF, against the tree's 25 ps.
+* Both levels are signed off in the release run of 1.1 (run 028): SIGNOFF PASS at
+  ``kva_attn`` and ``kva_engine``. The targets that stay open are listed in the README and in
+  ``signoff/pending``: global-route overflow of 4 and 1 tracks with detailed routing clean, and
+  the partition's static drop in BIST.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
   their slack, power and drop figures are estimates.
 * Power was measured in the functional workload, in BIST and in shift at the typical corner,
   and not with the engine idle or at SS or FF.
 * In BIST the partition's static drop is 0.53% on VDD and 0.58% on VSS, over its 0.5% share,
-  while both levels together stay within 3% (layout of commit cd69887).
-* The flat timing's least setup slack is +14.5 ps at SS and its least hold slack +2.2 ps at SS
-  (+12.6 ps at FF), on the layout of commit 7dca966 (runs 024 and 026).
-* Global routing ends 1 track (partition) and 26 tracks (top) over the capacity it keeps for
-  detailed routing, which ends with no violation (runs 020 and 022).
-* The enable pin (``ce_in``) of each of the top's five memories sits two gates after its
-  register, where the specification allows one (the routed target check, CI).
+  while both levels together stay within 3% (run 028).
+* The flat timing's least setup slack is +15.1 ps at SS and its least hold slack +11.2 ps at FF
+  (+31.0 ps at SS), on the layout of run 028.
+* Global routing ends 4 tracks (partition) and 1 track (top) over the capacity it keeps for
+  detailed routing, which ends with no violation (run 028).
+* Each level carries spare modules for metal-only fixes (the specification, Spare cells). A
+  register added by such a fix is not on a scan chain.

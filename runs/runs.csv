@@ -29,3 +29,6 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 024-engine-checks,2026-12-22,7dca966,kva_engine,signoff,24.5,-,13.0,-,-,7768.0,82.31
 026-release-attn,2026-12-22,efa17d8,kva_attn,signoff,23.1,-,12.5,-,0,12648.9,-
 026-release-engine,2026-12-22,efa17d8,kva_engine,signoff,24.5,-,13.0,-,0,7768.0,-
+027-top-gates,2026-12-22,99c07c7,kva_engine,final,20.0,0.0,11.2,1,0,7692.3,82.25
+028-release-attn,2026-12-22,99c07c7,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
+028-release-engine,2026-12-22,99c07c7,kva_engine,signoff,20.9,-,10.7,1,0,7692.3,-
