@@ -56,7 +56,7 @@ Top-level ports
      - out
      - 4, 3
      - clk
-     - from the ``AXI_ATTR`` register
+     - from the ``AXI_ATTR`` register. ``axi_arprot[1]`` is 1 (non-secure) on every read
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1
@@ -319,6 +319,11 @@ whose first byte arrives within ``RING_RESET_QUIET`` (16) ring cycles after ``ri
 (the first rising edge of ``ring_clk`` with ``ring_rst_n`` high counts as cycle 1) is dropped
 whole. A frame starting in cycle 17 or later is taken.
 
+A frame carries no security state, so the engine cannot tell whether the software that wrote
+``AXI_ATTR`` may make secure accesses. Every read is therefore non-secure: ARPROT[1] is fixed
+at 1 in both domains, through either reset and while ``AXI_ATTR`` crosses, and no ring writer
+can make the engine read secure memory.
+
 Registers
 ~~~~~~~~~
 
@@ -333,8 +338,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4B564101
-     - identity
+     - 0x4B564102
+     - identity. [7:0] is the design's revision (0x02), [31:8] is 0x4B5641
    * - 0x01
      - ``CONTROL``
      - W1S
@@ -344,8 +349,9 @@ Registers
    * - 0x02
      - ``AXI_ATTR``
      - RW
-     - 0x03
-     - [3:0] ARCACHE, [6:4] ARPROT driven on every read
+     - 0x23
+     - [3:0] ARCACHE, [6:4] ARPROT driven on every read. Bit 5 (ARPROT[1], non-secure) reads 1
+       and ignores writes
    * - 0x03
      - ``STATUS``
      - RO
@@ -388,7 +394,7 @@ replayed or lost:
   the release the main side takes ``AXI_ATTR`` again before it issues a read.
 * ``ring_rst_n`` alone returns every register to its reset value. The main side keeps running;
   a BIST that runs goes on, and its result and current status are sent again after the
-  release. Error events that were in flight are lost. ``AXI_ATTR`` returns to 0x03 in the
+  release. Error events that were in flight are lost. ``AXI_ATTR`` returns to 0x23 in the
   main domain too.
 
 Memory BIST

@@ -566,11 +566,11 @@ A reset of one domain alone does what the table says.
        the BIST controller, the main end of every crossing, and ``CONTROL.bist_start``,
        ``STATUS`` and the BIST fail bits in the ring registers
      - the contents of every memory, and ``AXI_ATTR``, ``ERRORS`` and ``SCRATCH``, which the
-       main side takes again before its first read
+       main side takes again before its first read (its copy holds 0x23 until then)
      - ``axi_arvalid``, ``axi_rready``, ``cmd_tready`` and ``res_tvalid`` are low from the
        asynchronously asserted synchronizer output until the logic behind them leaves reset
    * - ``ring_rst_n`` alone
-     - every ring register (``AXI_ATTR`` returns to 0x03 in the main domain too), the ring end
+     - every ring register (``AXI_ATTR`` returns to 0x23 in the main domain too), the ring end
        of every crossing and the error events in flight
      - the whole main domain, which goes on with its steps, and a running BIST, whose result
        and the current status are sent again after the release
@@ -601,7 +601,8 @@ built on ``kva_sync``.
    * - Direction
      - Content
    * - ring to main
-     - ``AXI_ATTR`` (7 bits), the BIST start request (a level, answered by an acknowledge)
+     - ``AXI_ATTR`` (7 bits, of which ARPROT[1] is a constant 1 at both ends), the BIST start
+       request (a level, answered by an acknowledge)
    * - main to ring
      - ``STATUS`` (busy, BIST running, done and pass), the 37 BIST fail bits, the error events
        (RRESP error, illegal command, BIST refused) and the answer to a BIST request
