@@ -33,12 +33,7 @@ package kva_pkg;
   parameter logic [6:0] REG_BIST_FAIL_LO = 7'h05;
   parameter logic [6:0] REG_BIST_FAIL_HI = 7'h06;
   parameter logic [6:0] REG_SCRATCH = 7'h07;
-  // The low byte of ID is the design's revision.
-  parameter logic [31:0] ID_VALUE = 32'h4B56_4102;
-
-  // AXI_ATTR: reset value, and ARPROT[1] (non-secure) fixed at 1
-  parameter logic [6:0] AXI_ATTR_RESET = 7'h23;
-  parameter int AXI_ATTR_NONSECURE = 5;
+  parameter logic [31:0] ID_VALUE = 32'h4B56_4101;
   parameter int RING_LATENCY = 3;
   parameter int RING_RESET_QUIET = 16;
 

@@ -6,9 +6,7 @@
 // the start request as a level whose acknowledge brings back the answer. Either reset puts both
 // ends of every handshake in reset; the main end leaves reset only after the ring end has, so
 // neither end ever sees a handshake level left over from before the reset.
-module kva_ring_cdc
-  import kva_pkg::*;
-(
+module kva_ring_cdc (
   input  logic        clk,
   input  logic        main_reset,
   input  logic        ring_clk,
@@ -42,6 +40,8 @@ module kva_ring_cdc
   input  logic        axi_rresp_error,
   input  logic        illegal_command
 );
+
+  localparam logic [6:0] AXI_ATTR_RESET = 7'h03;
 
   logic        both_resets_n;
   logic        ring_end_reset;
@@ -115,16 +115,11 @@ module kva_ring_cdc
     .held_data     (config_data)
   );
 
-  // ARPROT[1] is 1 on every read, whatever reset or crossing is under way
-  assign axi_attr[AXI_ATTR_NONSECURE] = 1'b1;
-
   always_ff @(posedge clk) begin
     if (main_end_reset) begin
-      axi_attr[6] <= AXI_ATTR_RESET[6];
-      axi_attr[4:0] <= AXI_ATTR_RESET[4:0];
+      axi_attr <= AXI_ATTR_RESET;
     end else if (config_valid) begin
-      axi_attr[6] <= config_data[6];
-      axi_attr[4:0] <= config_data[4:0];
+      axi_attr <= config_data;
     end
   end
 

@@ -34,6 +34,8 @@ module kva_ring_node
   input  logic [1:0]  report_errors
 );
 
+  localparam logic [6:0] AXI_ATTR_RESET = 7'h03;
+
   // ring_reset comes from kva_reset_sync, whose domain reset holds through the third edge with
   // ring_rst_n high, so the node's first working edge is cycle 4 of the quiet window.
   localparam logic [4:0] FIRST_CYCLE = 5'd3;
@@ -202,19 +204,13 @@ module kva_ring_node
   end
 
   // AXI_ATTR and SCRATCH
-  // Reads are always non-secure, since a ring frame carries no security state: ARPROT[1] is
-  // no register and reads 1.
-  assign axi_attr[AXI_ATTR_NONSECURE] = 1'b1;
-
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      axi_attr[6] <= AXI_ATTR_RESET[6];
-      axi_attr[4:0] <= AXI_ATTR_RESET[4:0];
+      axi_attr <= AXI_ATTR_RESET;
       scratch <= 32'b0;
     end else begin
       if (axi_attr_write) begin
-        axi_attr[6] <= write_value[6];
-        axi_attr[4:0] <= write_value[4:0];
+        axi_attr <= write_value[6:0];
       end
       if (write_strobe && frame_address == REG_SCRATCH) begin
         scratch <= write_value;
