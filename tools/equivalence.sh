@@ -1,5 +1,7 @@
 #!/bin/bash
-# Proof by eqcheck that a level's last netlist equals its RTL, on a reference that gatesyn writes
+# Proof by eqcheck that a level's last netlist equals its RTL, on a reference that gatesyn writes.
+# With --reference NETLIST the reference is that netlist instead, and with --expect FILE the
+# proof must end not equivalent at exactly the compare points that FILE lists.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,6 +10,9 @@ netlist=
 sources=.
 stages=
 out=
+design=
+reference=
+expect=
 while [ $# -gt 1 ]; do
   case "$1" in
     --self-test) self_test=1; shift ;;
@@ -15,11 +20,15 @@ while [ $# -gt 1 ]; do
     --sources) sources=$2; shift 2 ;;
     --stages) stages=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --reference) reference=$2; shift 2 ;;
+    --expect) expect=$2; shift 2 ;;
     *) echo "equivalence: unknown option $1"; exit 2 ;;
   esac
 done
 level=${1:?usage: tools/equivalence.sh [--self-test] [--netlist FILE] [--sources DIR] [--stages DIR] [--out DIR] LEVEL}
 netlist=${netlist:-build/$level/final/final.v}
+design=${design:-designs/$level.json}
 
 # The self-test runs without the synthesis stages by default, since hints that lead the search
 # towards a proof took the partition's difference from 48 s to 249 s.
@@ -32,7 +41,7 @@ else
 fi
 wall_seconds=${EQUIVALENCE_WALL_S:-1800}
 
-for file in designs/$level.json "$netlist"; do
+for file in "$design" "$netlist" $reference $expect; do
   [ -s "$file" ] || { echo "equivalence $level: FAIL, missing input $file"; exit 1; }
 done
 
@@ -45,10 +54,10 @@ mkdir -p "$out/in"
 
 # sources, boxes, clocks and resets from the design description
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-python3 - "$level" "$sources" "$platform" "$out" <<'PY' || { echo "equivalence $level: FAIL, design description"; exit 1; }
+python3 - "$level" "$sources" "$platform" "$out" "$design" <<'PY' || { echo "equivalence $level: FAIL, design description"; exit 1; }
 import json, os, sys
-level, sources, platform, out = sys.argv[1:]
-design = json.load(open(f"designs/{level}.json"))
+level, sources, platform, out, design_file = sys.argv[1:]
+design = json.load(open(design_file))
 libraries = []
 for vt in ("LVT", "RVT", "SLVT"):
     for group, date in (("INVBUF", "220122"), ("SIMPLE", "211120"), ("AO", "211120"), ("OA", "211120")):
@@ -89,7 +98,8 @@ fi
 # decaps), which have no logic, are dropped. With --self-test the first buffer that drives an
 # output port becomes an inverter, and the run must then end "not equivalent" (exit 1) at that
 # port.
-python3 - "$netlist" "$out/in/net.v" "$self_test" <<'PY' || { echo "equivalence $level: FAIL, netlist copy"; exit 1; }
+copy_netlist() {
+python3 - "$1" "$2" "$3" <<'PY' || { echo "equivalence $level: FAIL, netlist copy of $1"; exit 1; }
 import re, sys
 source, target, self_test = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
 text = open(source).read()
@@ -124,6 +134,11 @@ if self_test:
     print("self-test: " + " ".join(inverter.split()))
 open(target, "w").write(header + body)
 PY
+}
+copy_netlist "$netlist" "$out/in/net.v" "$self_test"
+if [ -n "$reference" ]; then
+  copy_netlist "$reference" "$out/in/ref.v" 0
+fi
 
 # Synthesis stages, where synthesis wrote them, only guide the search.
 if [ "$stages" != none ] && [ -d "$stages" ]; then
@@ -173,11 +188,25 @@ read -r verdict seconds memory differences < <(python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))
 points = [difference['candidate'] for difference in report['comparison']['differences']]
+# eqcheck stops at the first difference; its diagnosis then lists every point that differs.
+diagnosis = report.get('diagnosis') or {}
+if diagnosis.get('failing') and diagnosis.get('undecided') == 0:
+    points = [failing['candidate'] for failing in diagnosis['failing']]
 print(report['verdict'], round(report['resources']['wall_s']), report['resources']['peak_rss_mb'], ','.join(points) or '-')
 " "$out/report.json" 2>/dev/null)
 echo "time: ${seconds:-unknown} s, peak memory: ${memory:-unknown} MB"
 
-if [ $self_test -eq 1 ]; then
+if [ -n "$expect" ]; then
+  wanted=$(grep -v '^#' "$expect" | sort | paste -sd, -)
+  found=$(echo "${differences:-}" | tr ',' '\n' | sort | paste -sd, -)
+  echo "differences: ${found:-none}"
+  if [ "$verdict" = "NOT-EQUIVALENT" ] && [ "$found" = "$wanted" ]; then
+    echo "equivalence $level against $reference: PASS, it differs at exactly the listed points ($wanted)"
+  else
+    echo "equivalence $level against $reference: FAIL, verdict '$verdict', differences '${found:-none}' against the listed '$wanted'"
+    exit 1
+  fi
+elif [ $self_test -eq 1 ]; then
   changed=$(cat "$out/in/net.v.changed")
   if [ $code -eq 1 ] && [ "$verdict" = "NOT-EQUIVALENT" ] && [[ ",$differences," == *",$changed,"* ]]; then
     echo "equivalence $level self-test: PASS, the changed netlist differs at $changed (exit 1)"

@@ -10,8 +10,8 @@ mkdir -p "$out"
 
 # the same sources as the sign-off bench: macro models, RTL, then the bench
 python3 - > "$out/files.f" <<'PY'
-import json, re
-design = json.load(open("designs/kva_engine.json"))
+import json, os, re
+design = json.load(open(os.environ.get("KVA_ENGINE_DESIGN", "designs/kva_engine.json")))
 models = re.findall(r'^model\s*=\s*\[(.*?)\]', open("signoff/kva_engine.toml").read(), re.M)
 paths = [path for group in models for path in re.findall(r'"([^"]+)"', group)]
 print("\n".join(paths + design["files"] + design["bench"]["files"]))

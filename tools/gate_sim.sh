@@ -59,9 +59,9 @@ file_list() {
   local level=$1 harness=$2
   shift 2
   python3 - "$level" "$harness" "$@" <<'EOF'
-import json, re, sys
+import json, os, re, sys
 level, harness, netlists = sys.argv[1], sys.argv[2], sys.argv[3:]
-design = json.load(open("designs/kva_engine.json"))
+design = json.load(open(os.environ.get("KVA_ENGINE_DESIGN", "designs/kva_engine.json")))
 models = re.findall(r'^model\s*=\s*\[(.*?)\]', open("signoff/kva_engine.toml").read(), re.M)
 paths = [path for group in models for path in re.findall(r'"([^"]+)"', group)]
 defined = set()
@@ -137,7 +137,7 @@ bench_list() {
 
 # the bench's own entries for a test, from the design description
 bench_entry() {
-  python3 -c 'import json, sys; print(next(entry for entry in json.load(open("designs/kva_engine.json"))["bench"]["plusargs"] if entry.split()[0] == "+test=" + sys.argv[1]))' "$1"
+  python3 -c 'import json, os, sys; print(next(entry for entry in json.load(open(os.environ.get("KVA_ENGINE_DESIGN", "designs/kva_engine.json")))["bench"]["plusargs"] if entry.split()[0] == "+test=" + sys.argv[1]))' "$1"
 }
 
 failed=0
