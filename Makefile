@@ -15,8 +15,34 @@ all: kva_engine-final
 $(addprefix kva_attn-,$(STAGES)): kva_attn-%:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn $*
 
+# Sources of release 1.2: a copy of the frozen RTL, bench and design description with the
+# patches in eco/ applied, and the copy's design description pointing at the copy.
+ECO_SOURCES = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+export KVA_ENGINE_DESIGN = $(ECO_SOURCES)/designs/kva_engine.json
+.PHONY: eco-sources
+eco-sources: $(KVA_ENGINE_DESIGN)
+
+$(KVA_ENGINE_DESIGN): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv designs/*.json)
+	rm -rf $(ECO_SOURCES).new
+	mkdir -p $(ECO_SOURCES).new
+	cp -r rtl tb designs $(ECO_SOURCES).new/
+	for patch in $(ECO_PATCHES); do \
+	    patch --quiet --no-backup-if-mismatch -d $(ECO_SOURCES).new -p1 < $$patch || exit 1; \
+	done
+	sed -i 's#"rtl/#"$(ECO_SOURCES)/rtl/#; s#"tb/#"$(ECO_SOURCES)/tb/#' $(ECO_SOURCES).new/designs/*.json
+	rm -rf $(ECO_SOURCES)
+	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+
+# Frozen 1.1 layout of the top, the base of the change, from rtl/ as it stands
+KVA_ENGINE_BASE = build/kva_engine-base
+BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_BASE= DESIGN_JSON=
+.PHONY: kva_engine-base-final
+kva_engine-base-final: kva_attn-final
+	$(BASE_FLOW) final
+
 # top; its layout stages read the routed partition's views, and its GDS holds the partition's
-kva_engine-synth:
+kva_engine-synth: eco-sources
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine synth
 
 $(addprefix kva_engine-,$(filter-out synth gds final,$(STAGES))): kva_engine-%: kva_attn-abstract kva_engine-synth
@@ -153,7 +179,7 @@ check-targets:
 # routed levels of CI's flow against the same targets
 check-targets-routed:
 	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/route.def
-	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/route.def
+	python3 scripts/check_targets.py level kva_engine --def $(KVA_ENGINE_BASE)/route.def
 
 # The target check must fail every check on its bad inputs.
 check-targets-cases:
@@ -251,7 +277,7 @@ bist-map: kva_engine-finish
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan:
 	python3 scripts/check_floorplan.py flow/kva_attn.mk build/kva_attn/place.def
-	python3 scripts/check_floorplan.py flow/kva_engine.mk build/kva_engine/place.def
+	python3 scripts/check_floorplan.py flow/kva_engine.mk $(KVA_ENGINE_BASE)/place.def
 
 # The check must fail every rule on its bad input.
 check-floorplan-cases:

@@ -11,14 +11,14 @@ test: ci
 
 # The function runs at the two levels need no layout, so they go side by side with the flow and
 # the checks on its netlists, which run one after another.
-ci:
+ci: eco-sources
 	$(MAKE) -j 3 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-layout
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-layout:
 	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
 	    kva_engine-route check-slack check-slack-cases check-floorplan check-floorplan-cases \
-	    check-targets-routed check-targets-cases check-equivalence check-equivalence-cases \
+	    check-targets-routed check-targets-cases check-equivalence check-equivalence-base check-equivalence-cases \
 	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review
 
 ci-function-kva_attn:
@@ -43,17 +43,17 @@ check-four-state-cases:
 
 # the review benches of the top's memory clock gates, and their planted faults
 .PHONY: review
-review:
+review: eco-sources
 	REVIEW_OUT=$(CI_OUT)/review sh tests/unit/review/run.sh
 	REVIEW_OUT=$(CI_OUT)/review-cases sh tests/unit/review/run.sh --self-test
 
 # the top-level bench alone, outside the sign-off
-bench:
+bench: eco-sources
 	bash tests/run_bench.sh
 
 # the bench failing on bad case files and on a reset released an edge early
 .PHONY: bench-cases
-bench-cases:
+bench-cases: eco-sources
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --self-test
 
 # lock, design description, bench, mutants and coverage at both levels
@@ -62,16 +62,17 @@ function: ci-function-kva_attn ci-function-kva_engine
 # constraints and taps of each placed level
 early:
 	signoff run signoff/kva_attn.toml -j $(EARLY_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
-	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
+	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early $(KVA_ENGINE_BASE)/place.def --out $(CI_OUT)/kva_engine-early
 
 # placed and routed slack, and router violations, against signoff/pending
 check-slack:
 	python3 scripts/check_slack.py kva_attn place build/kva_attn/reports/place.figures
-	python3 scripts/check_slack.py kva_engine place build/kva_engine/reports/place.figures
+	python3 scripts/check_slack.py kva_engine place $(KVA_ENGINE_BASE)/reports/place.figures
 	python3 scripts/check_slack.py kva_attn grt build/kva_attn/reports/grt.figures
-	python3 scripts/check_slack.py kva_engine grt build/kva_engine/reports/grt.figures
+	python3 scripts/check_slack.py kva_engine grt $(KVA_ENGINE_BASE)/reports/grt.figures
 	python3 scripts/check_slack.py kva_attn route build/kva_attn/reports/route.figures
-	python3 scripts/check_slack.py kva_engine route build/kva_engine/reports/route.figures
+	python3 scripts/check_slack.py kva_engine route $(KVA_ENGINE_BASE)/reports/route.figures
+	python3 scripts/check_slack.py kva_engine eco build/kva_engine/reports/final.figures
 
 # The slack check must fail on a negative slack and on a missing figure.
 check-slack-cases:
@@ -86,11 +87,18 @@ check-slack-cases:
 	grep -q "^FAIL kva_engine-grt-overflow: 45 tracks" build/tests/slack_bad_grt.txt
 	@echo "slack check: failed on its bad input"
 
-# the last netlist of each level proved equal to its RTL, and the proof seen to fail on a changed gate
-.PHONY: check-equivalence check-equivalence-cases
+# the last netlist of each level proved equal to its RTL (the top's to release 1.2's patched
+# copy), and the proof seen to fail on a changed gate
+.PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
-	bash tools/equivalence.sh kva_engine
+	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) kva_engine
+
+# The top's metal change against the 1.1 netlist: not equivalent at exactly the compare points
+# that the change names.
+check-equivalence-base: kva_engine-finish
+	bash tools/equivalence.sh --reference $(KVA_ENGINE_BASE)/final/final.v --expect eco/kva_engine.differs \
+	    --stages none --out build/kva_engine/equivalence-base kva_engine
 
 check-equivalence-cases: kva_attn-finish
 	bash tools/equivalence.sh --self-test kva_attn

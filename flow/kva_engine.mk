@@ -1,6 +1,12 @@
 # kva_engine layout settings, by stage
 
 export DESIGN_NAME = kva_engine
+
+# Release 1.2 is a metal-only change of the frozen 1.1 layout: the base is built from rtl/ as it
+# stands, and the released top from the patched copy that make eco-sources writes.
+ECO_BASE ?= $(BUILD_DIR)/kva_engine-base
+DESIGN_JSON ?= $(BUILD_DIR)/eco/src/designs/kva_engine.json
+export ECO_TOP_LAYER = M4
 export MACROS = fakeram_256x128 fakeram7_256x32
 export BLOCKS = kva_attn
 export BLOCK_LEFS = $(BUILD_DIR)/kva_attn/views/kva_attn.lef

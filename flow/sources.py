@@ -7,7 +7,7 @@ import os
 import sys
 
 level, output = sys.argv[1], sys.argv[2]
-design = f"designs/{level}.json"
+design = sys.argv[3] if len(sys.argv) > 3 and sys.argv[3] else f"designs/{level}.json"
 if os.path.isfile(design):
     with open(design) as handle:
         files = json.load(handle)["files"]

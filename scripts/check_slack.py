@@ -64,8 +64,8 @@ def main():
         else:
             print(f"FAIL {key}: {tracks} tracks over capacity, not listed in {arguments.pending}")
             failed += 1
-    if arguments.stage == "route":
-        key = f"{arguments.level}-route-drc"
+    if arguments.stage in ("route", "eco"):
+        key = f"{arguments.level}-{arguments.stage}-drc"
         count = figures.get("drc")
         if count is None or not count.isdigit():
             print(f"FAIL {key}: no router violation count in {arguments.figures}")

@@ -543,7 +543,26 @@ def check_spares(report, design, directions, level):
                 drivers[net] = instance
     faults = []
     centres = []
+    used = []
+    tied_out = []
     for module, members in sorted(modules.items(), key=lambda item: int(item[0])):
+        # A module whose gates a metal change has taken is used, and no longer counts as free.
+        taken = []
+        for name, component in members:
+            if kit_name(component["master"]) in SPARE_TIES:
+                for pin, direction in directions.get(component["master"], {}).items():
+                    net = connections.get((name, pin))
+                    if direction == "OUTPUT" and net and any(not instance.startswith(f"{SPARE_PREFIX}{module}_")
+                                                             for instance, _ in design["nets"][net]):
+                        tied_out.append(f"{net} ({len(design['nets'][net])} pins)")
+                continue
+            for pin, direction in directions.get(component["master"], {}).items():
+                net = connections.get((name, pin))
+                if direction == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                    taken.append(name)
+        if taken:
+            used.append(f"{SPARE_PREFIX}{module} ({', '.join(taken)})")
+            continue
         counts = {}
         for _, component in members:
             counts[kit_name(component["master"])] = counts.get(kit_name(component["master"]), 0) + 1
@@ -588,10 +607,16 @@ def check_spares(report, design, directions, level):
         faults.append(f"{beyond} registers beyond {SPARE_REACH_UM[level]:g} um, farthest {worst[1]} at {worst[0]:.1f} um")
     for fault in faults[:20]:
         print(f"  miss: {fault}")
+    for module in used:
+        print(f"  used: {module}")
+    for net in tied_out:
+        print(f"  tie in use: {net}")
     cells = sum(len(members) for members in modules.values())
-    report.line("spares", len(modules) >= PLANNED_SPARES[level] and bool(registers) and not faults,
-                f"{len(modules)} modules of {cells} cells, at least {PLANNED_SPARES[level]} planned; {len(faults)} faults; "
-                f"farthest of {len(registers)} registers {worst[0]:.1f} um from a module, limit {SPARE_REACH_UM[level]:g} um")
+    free = len(modules) - len(used)
+    report.line("spares", free >= PLANNED_SPARES[level] and bool(registers) and not faults,
+                f"{len(modules)} modules of {cells} cells, {len(used)} used by a change, {free} free, at least "
+                f"{PLANNED_SPARES[level]} planned; {len(faults)} faults; farthest of {len(registers)} registers "
+                f"{worst[0]:.1f} um from a free module, limit {SPARE_REACH_UM[level]:g} um")
 
 
 def read_drop(folder, rail):

@@ -1,12 +1,23 @@
 # kva_engine: the top level, with four kva_attn partitions and the shared logic and memories
 include = "signoff/kva_engine.limits.toml"
-design = "designs/kva_engine.json"
+# Release 1.2 is a metal-only change of the frozen 1.1 layout; its sources are rtl/, tb/ and
+# designs/ with the patches in eco/ applied (make eco-sources).
+design = "build/eco/src/designs/kva_engine.json"
 patience = 4
 
 [files]
 synth = "build/kva_engine/synth/netlist.v"
 def = "build/kva_engine/final.def"
 gds = "build/kva_engine/final.gds"
+
+# The change is made with spare cells and ties on the routed 1.1 layout, built again from rtl/ in
+# build/kva_engine-base. Its wires and vias reach M1 to M5 and V1 to V4, which are the masks made
+# again (build/kva_engine/eco/layers.txt). The check holds every layer above them unchanged.
+[frozen]
+start = "build/kva_engine-base/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 changes the function in metal alone: every read non-secure and revision 2 in ID"
 
 # Drop analysis sources: three points on each of the rail's M9 straps under each bump's 16 um pad, with each
 # rail's bumps 50 um apart along x and y and VSS half a pitch off VDD in y. The lists are written
@@ -413,6 +424,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["axi_arsize", "axi_arburst"]
 reason = "the read port issues only INCR bursts of 64-byte beats (ARSIZE 6, ARBURST 1), as the interface fixes them"
+
+# ARPROT[1] is tied high in the metal change of release 1.2.
+[[allow]]
+what = "constant_output"
+names = ["axi_arprot[1]"]
+reason = "every read is non-secure, since a ring frame carries no security state (the interface, Ring)"
 
 # Crossings between clk and ring_clk
 [[crossing]]

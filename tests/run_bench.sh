@@ -1,13 +1,13 @@
 #!/bin/bash
 # Builds the top-level bench with Verilator and runs its entries, for quick iteration outside sign-off.
 #
-#   tests/run_bench.sh                 build, then run every entry of designs/kva_engine.json
+#   tests/run_bench.sh                 build, then run every entry of the design description
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
 #   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files and short resets
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
 #   BENCH_OUT=DIR tests/run_bench.sh   build and log in DIR instead of build/bench
 #
-# Files and plusargs come from designs/kva_engine.json and the macro models from the sign-off
+# Files and plusargs come from KVA_ENGINE_DESIGN (designs/kva_engine.json unless set) and the macro models from the sign-off
 # configuration, as the sign-off run takes them. Each run gets +period_ns=0.851 last, and passes
 # when its last line is BENCH PASS with no BENCH FAIL, %Error or non-zero exit.
 set -u
@@ -18,8 +18,8 @@ mkdir -p "$out/logs"
 
 read_json() {
   python3 - "$1" <<'EOF'
-import json, re, sys
-design = json.load(open("designs/kva_engine.json"))
+import json, os, re, sys
+design = json.load(open(os.environ.get("KVA_ENGINE_DESIGN", "designs/kva_engine.json")))
 if sys.argv[1] == "files":
     models = re.findall(r'^model\s*=\s*\[(.*?)\]', open("signoff/kva_engine.toml").read(), re.M)
     paths = [p for group in models for p in re.findall(r'"([^"]+)"', group)]

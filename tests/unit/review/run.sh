@@ -1,7 +1,7 @@
 #!/bin/sh
-# Runs the review benches of the top's memory clock gates and exits 1 on any miss. The store
-# bench runs the gated kva_store beside the frozen one; with --self-test it also plants faults in
-# copies of the wrappers and shows the bench failing on each.
+# Runs the review benches of the top's memory clock gates and of AXI_ATTR through each reset, and
+# exits 1 on any miss. The store bench runs the gated kva_store beside the frozen one; with
+# --self-test it also plants faults in copies of the RTL and shows the benches failing on each.
 #
 #   REVIEW_OUT=DIR      build and log in DIR instead of build/review
 #   REVIEW_CYCLES=N     clock edges of each store run (default 200000)
@@ -64,6 +64,36 @@ store_sources() {
     "$out/frozen/kva_store_frozen.sv" models/fakeram_256x128.sv models/fakeram7_256x32.sv "$here/kva_store_review_tb.sv"
 }
 
+# listed NAME TEXT BINARY PLUSARGS: a known fault, listed in the design review as open. The run
+# must still fail with TEXT; once it passes, the listing is out of date and that is a miss.
+listed() {
+  name=$1
+  expect=$2
+  binary=$3
+  shift 3
+  log=$out/logs/$name.$(echo "$*" | tr -c 'a-zA-Z0-9\n' '_').log
+  timeout 1200 "$binary" "$@" < /dev/null > "$log" 2>&1
+  if grep -q "BENCH FAIL.*$expect" "$log"; then
+    echo "listed miss $name $* (open fault: $(grep -m 1 "BENCH FAIL.*$expect" "$log"))"
+  else
+    echo "MISS $name $* no longer fails with '$expect': take it off the listed misses (see $log)"
+    status=1
+  fi
+}
+
+# The AXI_ATTR benches read release 1.2's sources, a patched copy of rtl/ (make eco-sources).
+eco_rtl=${ECO_SOURCES:-build/eco/src}/rtl
+if [ ! -f "$eco_rtl/kva_ring_node.sv" ]; then
+  echo "MISS no patched sources in $eco_rtl (run make eco-sources)"
+  exit 1
+fi
+
+# attr_sources RTL_DIR: the ring node, the crossing and the walker from RTL_DIR
+attr_sources() {
+  echo "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
+    "$1/kva_ring_cdc.sv" "$1/kva_walker.sv" "$here/kva_attr_review_tb.sv"
+}
+
 if [ "${1:-}" = "--self-test" ]; then
   # Each fault goes into a copy of rtl/: the collar mux with its functional value and BIST term swapped, the word memories'
   # gate closed through BIST, the basis memories' gate closed in shift and test mode, and the word
@@ -73,12 +103,13 @@ if [ "${1:-}" = "--self-test" ]; then
     file=$2
     from=$3
     to=$4
+    source=${5:-rtl}
     dir=$out/selftest/$name
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
-    cp rtl/*.sv "$dir/rtl/"
+    cp "$source"/*.sv "$dir/rtl/"
     sed -i "s/$from/$to/" "$dir/rtl/$file"
-    if cmp -s "rtl/$file" "$dir/rtl/$file"; then
+    if cmp -s "$source/$file" "$dir/rtl/$file"; then
       echo "MISS self-test $name: the fault could not be planted in $file"
       status=1
       return 1
@@ -105,6 +136,28 @@ if [ "${1:-}" = "--self-test" ]; then
     && build "$out/selftest/write/store" kva_store_review_tb $(store_sources "$out/selftest/write/rtl"); then
     run selftest_write "outputs differ" "$out/selftest/write/store/kva_store_review_tb" +verilator+seed+1 +cycles=50000
   fi
+
+  # AXI_ATTR faults: bit 5 of the ring register following writes, the main copy's bit 5 taken
+  # from the crossing and reset to 0 (0x03 as in 1.1), the main copy kept through the end
+  # resets, and reads allowed before the main side has taken AXI_ATTR after rst_n.
+  if plant bit5 kva_ring_node.sv "assign axi_attr\[AXI_ATTR_NONSECURE\] = 1'b1;" \
+      "always_ff @(posedge ring_clk) axi_attr[AXI_ATTR_NONSECURE] <= ring_reset | (axi_attr_write ? write_value[5] : axi_attr[AXI_ATTR_NONSECURE]);" "$eco_rtl" \
+    && build "$out/selftest/bit5/attr" kva_attr_review_tb $(attr_sources "$out/selftest/bit5/rtl"); then
+    run selftest_bit5 "ring reads 02 as" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
+  fi
+  if plant main03 kva_ring_cdc.sv "assign axi_attr\[AXI_ATTR_NONSECURE\] = 1'b1;" \
+      "always_ff @(posedge clk) axi_attr[AXI_ATTR_NONSECURE] <= ~main_end_reset \\& (config_valid ? config_data[AXI_ATTR_NONSECURE] : axi_attr[AXI_ATTR_NONSECURE]);" "$eco_rtl" \
+    && build "$out/selftest/main03/attr" kva_attr_review_tb $(attr_sources "$out/selftest/main03/rtl"); then
+    run selftest_main03 "ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
+  fi
+  if plant kept kva_ring_cdc.sv 'axi_attr\[4:0\] <= AXI_ATTR_RESET\[4:0\];' 'axi_attr[4:0] <= axi_attr[4:0];' "$eco_rtl" \
+    && build "$out/selftest/kept/attr" kva_attr_review_tb $(attr_sources "$out/selftest/kept/rtl"); then
+    run selftest_kept "main copy" "$out/selftest/kept/attr/kva_attr_review_tb" +verilator+seed+1
+  fi
+  if plant early kva_ring_cdc.sv 'axi_attr_valid <= 1.b0;' "axi_attr_valid <= 1'b1;" "$eco_rtl" \
+    && build "$out/selftest/early/attr" kva_attr_review_tb $(attr_sources "$out/selftest/early/rtl"); then
+    run selftest_early "first read after rst_n" "$out/selftest/early/attr/kva_attr_review_tb" +verilator+seed+1
+  fi
   exit $status
 fi
 
@@ -115,6 +168,15 @@ if build "$out/store" kva_store_review_tb $(store_sources rtl); then
   run store pass "$out/store/kva_store_review_tb" +verilator+seed+1 +cycles="$cycles"
   run store pass "$out/store/kva_store_review_tb" +verilator+seed+2 +cycles="$cycles"
   run store pass "$out/store/kva_store_review_tb" +verilator+seed+3 +cycles="$cycles"
+fi
+
+# AXI_ATTR through each reset alone, and with +hold the attributes of a read that waits for ARREADY
+# The attributes move under a waiting read in 1.1 as in 1.2 (design review, open): listed.
+if build "$out/attr" kva_attr_review_tb $(attr_sources "$eco_rtl"); then
+  run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+1
+  run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+2
+  run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+3
+  listed attr_hold "while ARVALID waited for ARREADY" "$out/attr/kva_attr_review_tb" +verilator+seed+1 +hold
 fi
 
 exit $status
