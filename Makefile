@@ -37,9 +37,23 @@ $(KVA_ENGINE_DESIGN): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv designs/*.json)
 # Frozen 1.1 layout of the top, the base of the change, from rtl/ as it stands
 KVA_ENGINE_BASE = build/kva_engine-base
 BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_BASE= DESIGN_JSON=
-.PHONY: kva_engine-base-final
+.PHONY: kva_engine-base-final base-hashes base-hashes-cases
 kva_engine-base-final: kva_attn-final
 	$(BASE_FLOW) final
+
+# The rebuilt base and the partition must give the hashes of the v1.1 build, and the comparison
+# must fail on a record with one hash changed.
+BASE_RECORD = runs/029-base-1.1.sha256
+base-hashes: kva_engine-base-final
+	python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn --record $(BASE_RECORD)
+
+base-hashes-cases: kva_engine-base-final
+	mkdir -p build/tests
+	sed '0,/  top\/final.odb$$/s/^5/6/' $(BASE_RECORD) > build/tests/base_bad.sha256
+	! python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn \
+	    --record build/tests/base_bad.sha256 > build/tests/base_bad.txt
+	grep -q "^FAIL base-hashes top/final.odb" build/tests/base_bad.txt
+	@echo "base hashes: failed on a record with one hash changed"
 
 # top; its layout stages read the routed partition's views, and its GDS holds the partition's
 kva_engine-synth: eco-sources
@@ -57,7 +71,8 @@ clock-report: kva_engine-finish
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
-# Sign-off: every level rebuilt from nothing to GDS and views; the sign-off command on the
+# Sign-off: every level rebuilt from nothing to GDS and views (the top as the 1.1 base, its hashes
+# compared with the v1.1 build's, and release 1.2's metal change on it); the sign-off command on the
 # partition as soon as its views exist, beside the top's layout; then on the routed top the
 # project's clock report, flat timing, hand-off, equivalence, scan shift and BIST; the sign-off
 # command on the top once the partition's run has ended (its levels check reads that run); the
@@ -74,16 +89,17 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build/signoff-steps
 .PHONY: signoff
 signoff:
-	rm -rf build/kva_attn build/kva_engine $(SIGNOFF_STEPS)
+	rm -rf build/kva_attn build/kva_engine $(KVA_ENGINE_BASE) build/eco $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
-	$(MAKE) kva_attn-final
+	$(MAKE) kva_attn-final eco-sources
 	status=0; \
 	( signoff run signoff/kva_attn.toml -j $(SIGNOFF_BLOCK_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_STEPS)/kva_attn.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STEPS)/kva_attn.rc ) & \
-	if $(MAKE) kva_engine-final clock-report; then \
+	if $(MAKE) kva_engine-base-final kva_engine-final clock-report; then \
+	    $(MAKE) base-hashes || status=1; \
 	    $(MAKE) flat-timing-run flat-timing-cases || status=1; \
 	    $(MAKE) handoff-run || status=1; \
-	    $(MAKE) check-equivalence || status=1; \
+	    $(MAKE) check-equivalence check-equivalence-base || status=1; \
 	    $(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases || status=1; \
 	else \
 	    status=1; \

@@ -19,7 +19,7 @@ ci-layout:
 	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
 	    kva_engine-route check-slack check-slack-cases check-floorplan check-floorplan-cases \
 	    check-targets-routed check-targets-cases check-equivalence check-equivalence-base check-equivalence-cases \
-	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review
+	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review base-hashes base-hashes-cases
 
 ci-function-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function

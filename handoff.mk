@@ -40,7 +40,8 @@ handoff-run:
 	changed=$$(find $(foreach source,$(HANDOFF_TOP) $(HANDOFF_BLOCK),$(source)/final.* $(source)/final $(source)/views) \
 	    -newer $(HANDOFF_OUT)/logs/started); \
 	    [ -z "$$changed" ] || { echo "handoff: the layout changed during the run: $$changed"; exit 1; }
-	python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --source $(HANDOFF_TOP) --source $(HANDOFF_BLOCK)
+	python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --source $(HANDOFF_TOP) --source $(HANDOFF_BLOCK) \
+	    --previous runs/028-handoff.manifest --previous-gds $(BASE_RECORD)
 
 # Each level's constraints, one file a mode, written by the timer from the committed SDC on the
 # routed database. Files written so stand alone, which the committed ones, sourcing the sign-off's

@@ -331,3 +331,57 @@ too, clears it (run 027).
 Not run: a layout or the routed target check of the present tree, timing of the ICGs' enable
 and test-enable paths in each mode, equivalence, and the partition's lockstep runs, since the
 partition did not change.
+
+Review of the non-secure change
+-------------------------------
+
+Release 1.2 fixes ARPROT[1] at 1 in both domains, resets ``AXI_ATTR`` to 0x23 and reads ``ID`` as
+0x4B564102. Since the change touches both resets and the crossing of ``AXI_ATTR``, it was
+reviewed against the statement of work and the changed interface and plan by a reviewer who had
+no part in it. The review bench (``tests/unit/review/kva_attr_review_tb.sv``) runs the real ring
+node, crossing, handshake, reset synchronizers and walker, wired as the top wires them, with the
+expected values typed in as literals. Each run works through 93 scenarios: power-up, each reset
+alone with a frame or a crossing in flight, a write while ``rst_n`` is low, a write in the first
+ring cycle after ``rst_n`` and in cycle 17 after ``ring_rst_n``, reads in mid-traffic across
+``ring_rst_n``, and the first read after each reset ends.
+
+Several cases held. ARPROT[1] is 1 at every clock edge from time 0 through both resets. The main
+copy reads 0x23 while either reset is low, keeps 0x23 after ``rst_n`` alone until it takes the
+ring's value, and the first read after ``rst_n`` carries the ring's value, never 0x23 when the
+ring holds another. No write was lost or replayed when a reset cut a frame or a crossing (14
+crossings cut in seed 1). Seeds 1 to 3 run in CI, and a sweep of seeds 1 to 1,000 passed the
+register checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A read waits with ARVALID high and ARREADY held low. An ``AXI_ATTR`` write crosses, or
+       ``ring_rst_n`` pulses, and ARCACHE and ARPROT change under the waiting read (seed 1: 20
+       becomes 7f, 25 becomes 23; 34 changes in the run). AXI4 asks the source to hold them until
+       the handshake. The main copy drives the port directly, and the walker registers ARADDR,
+       ARLEN and ARID at issue but not the attributes. ARPROT[1] never moves. The same bench
+       counts the same 34 changes on the 1.1 RTL.
+     - medium
+     - Open. Registering the attributes at issue needs six more flops with hold muxes in the
+       top's read path, which this release, a change of ``AXI_ATTR`` in metal alone, does not
+       take. The top bench's AXI slave checks ARADDR, ARLEN and ARID for stability but not the
+       attributes, and its runs never have a read waiting while ``AXI_ATTR`` changes.
+     - ``attr_hold`` in ``tests/unit/review/run.sh``, kept as a listed miss that must still fail
+
+Four planted faults make the bench fail as they must: bit 5 of the ring register following
+writes, the main copy's bit 5 taken from the crossing and reset to 0, the main copy kept through
+the end resets, and reads issued after ``rst_n`` before the main side has taken ``AXI_ATTR``.
+
+Notes that no failing case showed: in both modules bit 5 of ``axi_attr`` is a continuous
+assignment beside the ``always_ff`` that writes the other six bits, which synthesis, both
+equivalence proofs and the simulators accepted. The header of ``kva_ring_cdc`` says that the
+main end leaves reset after the ring end, which holds for the asynchronous chains but not for
+the domain resets (in a traced ``rst_n`` release the main end left 5.3 ns first), with no
+effect since the ring end's request stays low until it leaves reset.

@@ -37,11 +37,16 @@ def gds_hash(path):
     return digest.hexdigest()
 
 
-status = 0
-for path in sys.argv[1:]:
-    try:
-        print(f"{gds_hash(path)}  {path}")
-    except (OSError, ValueError) as error:
-        print(f"FAIL gds-hash: {error}")
-        status = 1
-sys.exit(status if sys.argv[1:] else 1)
+def main():
+    status = 0
+    for path in sys.argv[1:]:
+        try:
+            print(f"{gds_hash(path)}  {path}")
+        except (OSError, ValueError) as error:
+            print(f"FAIL gds-hash: {error}")
+            status = 1
+    return status if sys.argv[1:] else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -6,6 +6,9 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_hash import gds_hash  # noqa: E402
+
 TOP = "kva_engine"
 LEVELS = ("kva_engine", "kva_attn")
 CORNERS = ("ss", "tt", "ff")
@@ -47,7 +50,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="the hand-off folder")
     parser.add_argument("--source", action="append", default=[], help="a routed level's build folder, named in the header")
+    parser.add_argument("--previous", help="an earlier release's MANIFEST, to mark the views that differ from it")
+    parser.add_argument("--previous-gds", help="that release's GDS hashes with the dates set to zero (top/, partition/)")
     arguments = parser.parse_args()
+
+    previous = {}
+    if arguments.previous:
+        with open(arguments.previous) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not line.startswith("#") and words[0] != "file":
+                    previous[words[0]] = next(word for word in words if len(word) == 64)
+        with open(arguments.previous_gds) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2 and words[1].endswith("final.gds"):
+                    level = TOP if words[1].startswith("top/") else "kva_attn"
+                    previous[f"{level}/{level}.gds"] = "gds:" + words[0]
+        if not previous:
+            sys.exit(f"handoff_manifest: nothing read from {arguments.previous}")
 
     views = expected_views()
     missing = [path for path, *_ in views if not os.path.isfile(os.path.join(arguments.folder, path))
@@ -67,9 +88,20 @@ def main():
 
     built_from = commit()
     rows = [("file", "level", "view", "corner/mode", "bytes", "sha256", "commit")]
+    if previous:
+        rows[0] += ("as_before",)
     for path, level, view, setting in views:
         full = os.path.join(arguments.folder, path)
-        rows.append((path, level, view, setting, str(os.path.getsize(full)), checksum(full), built_from))
+        row = (path, level, view, setting, str(os.path.getsize(full)), checksum(full), built_from)
+        if previous:
+            if path not in previous:
+                same = "new"
+            elif previous[path].startswith("gds:"):
+                same = "yes" if gds_hash(full) == previous[path][4:] else "no"
+            else:
+                same = "yes" if row[5] == previous[path] else "no"
+            row += (same,)
+        rows.append(row)
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     with open(os.path.join(arguments.folder, "MANIFEST"), "w") as handle:
         handle.write(f"# hand-off of {TOP}, written by scripts/handoff_manifest.py")
@@ -81,6 +113,9 @@ def main():
             if len(sums) == 1:
                 handle.write(f"# The SPEF files of {level} are alike at every corner, since the kit has one set of "
                              "extraction rules.\n")
+        if previous:
+            handle.write(f"# as_before: the view equals the one in {arguments.previous} (GDS compared with the dates set to "
+                         "zero); new, where that release had no such view.\n")
         for row in rows:
             handle.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
     print(f"handoff_manifest: {len(views)} files at {built_from}, in {os.path.join(arguments.folder, 'MANIFEST')}")
