@@ -17,7 +17,7 @@ ci: eco-sources
 
 ci-layout:
 	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
-	    kva_engine-route check-slack check-slack-cases check-floorplan check-floorplan-cases \
+	    kva_engine-finish check-slack check-slack-cases check-floorplan check-floorplan-cases \
 	    check-targets-routed check-targets-cases check-equivalence check-equivalence-base check-equivalence-cases \
 	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review base-hashes base-hashes-cases
 

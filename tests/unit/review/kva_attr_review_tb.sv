@@ -2,6 +2,7 @@
 
 module kva_attr_review_tb;
   import kva_pkg::PARTS;
+  import kva_pkg::AXI_ATTR_NONSECURE;
 
   // values from the interface's register table, typed in so that the package can't hide a fault
   localparam logic [6:0] ATTR_RESET = 7'h23;
@@ -181,8 +182,8 @@ module kva_attr_review_tb;
     .burst_page(burst_page)
   );
 
-  assign axi_arcache = attr[3:0];
-  assign axi_arprot = attr[6:4];
+  // the engine's own port lines, taken from kva_engine.sv by run.sh
+  `include "kva_engine_ports.svh"
   assign axi_arvalid = arvalid && !rst_async;
 
   // failures

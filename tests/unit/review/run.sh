@@ -90,7 +90,11 @@ fi
 
 # attr_sources RTL_DIR: the ring node, the crossing and the walker from RTL_DIR
 attr_sources() {
-  echo "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
+  ports=$out/ports/$(echo "$1" | tr '/' '_')
+  mkdir -p "$ports"
+  grep -E '^ *assign axi_(arcache|arprot) = ' "$1/kva_engine.sv" > "$ports/kva_engine_ports.svh"
+  [ "$(wc -l < "$ports/kva_engine_ports.svh")" -eq 2 ] || echo "no port lines in $1/kva_engine.sv" >&2
+  echo "+incdir+$ports" "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
     "$1/kva_ring_cdc.sv" "$1/kva_walker.sv" "$here/kva_attr_review_tb.sv"
 }
 
@@ -137,20 +141,18 @@ if [ "${1:-}" = "--self-test" ]; then
     run selftest_write "outputs differ" "$out/selftest/write/store/kva_store_review_tb" +verilator+seed+1 +cycles=50000
   fi
 
-  # AXI_ATTR faults: bit 5 of the ring register following writes, the main copy's bit 5 taken
-  # from the crossing and reset to 0 (0x03 as in 1.1), the main copy kept through the end
-  # resets, and reads allowed before the main side has taken AXI_ATTR after rst_n.
-  if plant bit5 kva_ring_node.sv "assign axi_attr\[AXI_ATTR_NONSECURE\] = 1'b1;" \
-      "always_ff @(posedge ring_clk) axi_attr[AXI_ATTR_NONSECURE] <= ring_reset | (axi_attr_write ? write_value[5] : axi_attr[AXI_ATTR_NONSECURE]);" "$eco_rtl" \
+  # AXI_ATTR faults: the ring's read of bit 5 following writes, ARPROT[1] taken from the main
+  # copy (reset to 0, as in 1.1), the main copy kept through the end resets, and reads allowed
+  # before the main side has taken AXI_ATTR after rst_n.
+  if plant bit5 kva_ring_node.sv 'axi_attr | AXI_ATTR_NONSECURE}' 'axi_attr}' "$eco_rtl" \
     && build "$out/selftest/bit5/attr" kva_attr_review_tb $(attr_sources "$out/selftest/bit5/rtl"); then
     run selftest_bit5 "ring reads 02 as" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant main03 kva_ring_cdc.sv "assign axi_attr\[AXI_ATTR_NONSECURE\] = 1'b1;" \
-      "always_ff @(posedge clk) axi_attr[AXI_ATTR_NONSECURE] <= ~main_end_reset \\& (config_valid ? config_data[AXI_ATTR_NONSECURE] : axi_attr[AXI_ATTR_NONSECURE]);" "$eco_rtl" \
+  if plant main03 kva_engine.sv 'attr\[6:4\] | AXI_ATTR_NONSECURE\[6:4\]' 'attr[6:4]' "$eco_rtl" \
     && build "$out/selftest/main03/attr" kva_attr_review_tb $(attr_sources "$out/selftest/main03/rtl"); then
     run selftest_main03 "ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant kept kva_ring_cdc.sv 'axi_attr\[4:0\] <= AXI_ATTR_RESET\[4:0\];' 'axi_attr[4:0] <= axi_attr[4:0];' "$eco_rtl" \
+  if plant kept kva_ring_cdc.sv 'axi_attr <= AXI_ATTR_RESET;' 'axi_attr <= axi_attr;' "$eco_rtl" \
     && build "$out/selftest/kept/attr" kva_attr_review_tb $(attr_sources "$out/selftest/kept/rtl"); then
     run selftest_kept "main copy" "$out/selftest/kept/attr/kva_attr_review_tb" +verilator+seed+1
   fi
