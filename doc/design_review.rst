@@ -379,9 +379,11 @@ Four planted faults make the bench fail as they must: bit 5 of the ring register
 writes, the main copy's bit 5 taken from the crossing and reset to 0, the main copy kept through
 the end resets, and reads issued after ``rst_n`` before the main side has taken ``AXI_ATTR``.
 
-Notes that no failing case showed: in both modules bit 5 of ``axi_attr`` is a continuous
-assignment beside the ``always_ff`` that writes the other six bits, which synthesis, both
-equivalence proofs and the simulators accepted. The header of ``kva_ring_cdc`` says that the
+Notes that no failing case in the bench showed: the first version of the change drove bit 5 of
+``axi_attr`` by a continuous assignment beside the ``always_ff`` that writes the other six bits.
+The sign-off's register check later read that bit as a register holding its value (run 029), so
+the change now keeps the registers of 1.1 and forces the bit where it is read. The header of
+``kva_ring_cdc`` says that the
 main end leaves reset after the ring end, which holds for the asynchronous chains but not for
 the domain resets (in a traced ``rst_n`` release the main end left 5.3 ns first), with no
 effect since the ring end's request stays low until it leaves reset.
