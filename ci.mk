@@ -88,13 +88,11 @@ check-slack-cases:
 	@echo "slack check: failed on its bad input"
 
 # the last netlist of each level proved equal to its RTL (the top's to release 1.2's patched
-# copy), and the proof seen to fail on a changed gate. The top's netlist is the 1.1 layout's with
-# the metal change, not a descendant of the 1.2 synthesis, whose stages then misled the search
-# (no verdict after 8 minutes, against 64 s without them).
+# copy), and the proof seen to fail on a changed gate
 .PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
-	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) --stages none kva_engine
+	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) kva_engine
 
 # The top's metal change against the 1.1 netlist: not equivalent at exactly the compare points
 # that the change names.

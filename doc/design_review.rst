@@ -345,7 +345,8 @@ alone with a frame or a crossing in flight, a write while ``rst_n`` is low, a wr
 ring cycle after ``rst_n`` and in cycle 17 after ``ring_rst_n``, reads in mid-traffic across
 ``ring_rst_n``, and the first read after each reset ends.
 
-Several cases held. ARPROT[1] is 1 at every clock edge from time 0 through both resets. The main
+Several cases held. ARPROT[1] is 1 at every clock edge from the power-up reset on, through both
+resets. The main
 copy reads 0x23 while either reset is low, keeps 0x23 after ``rst_n`` alone until it takes the
 ring's value, and the first read after ``rst_n`` carries the ring's value, never 0x23 when the
 ring holds another. No write was lost or replayed when a reset cut a frame or a crossing (14
@@ -380,10 +381,12 @@ writes, the main copy's bit 5 taken from the crossing and reset to 0, the main c
 the end resets, and reads issued after ``rst_n`` before the main side has taken ``AXI_ATTR``.
 
 Notes that no failing case in the bench showed: the first version of the change drove bit 5 of
-``axi_attr`` by a continuous assignment beside the ``always_ff`` that writes the other six bits.
-The sign-off's register check later read that bit as a register holding its value (run 029), so
-the change now keeps the registers of 1.1 and forces the bit where it is read. The header of
-``kva_ring_cdc`` says that the
-main end leaves reset after the ring end, which holds for the asynchronous chains but not for
-the domain resets (in a traced ``rst_n`` release the main end left 5.3 ns first), with no
-effect since the ring end's request stays low until it leaves reset.
+``axi_attr`` by a continuous assignment beside the ``always_ff`` that writes the other six bits,
+and the sign-off's register check later read that bit as a register holding its value (run 029).
+In the change as built, bit 5 stays a register in both domains, which resets to 1 and which a
+write leaves at 1. ARPROT[1] is then a register output, unknown until the first reset has
+reached the main copy, so the bench checks it from the sixth clock edge of the power-up reset
+on, where it checked it from time 0 against the first version. The header of ``kva_ring_cdc``
+says that the main end leaves reset after the ring end, which holds for the asynchronous chains
+but not for the domain resets (in a traced ``rst_n`` release the main end left 5.3 ns first),
+with no effect since the ring end's request stays low until it leaves reset.

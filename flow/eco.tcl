@@ -122,6 +122,7 @@ foreach line [split [read $channel] "\n"] {
         set masters [lrange $line 4 end]
         lassign [nearest_module $target $masters] module distance
         set spares [free_cells $module $masters]
+        # The other net goes to the first two-input spare, and each spare takes the one before.
         set driven $old
         set extra $other
         foreach spare $spares {
@@ -132,7 +133,10 @@ foreach line [split [read $channel] "\n"] {
             }
             set inputs [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $inputs]
             attach [lindex $inputs 0] $driven
-            if {[llength $inputs] > 1} { attach [lindex $inputs 1] $extra }
+            if {[llength $inputs] > 1 && $extra ne {}} {
+                attach [lindex $inputs 1] $extra
+                set extra {}
+            }
             set output [odb::dbNet_create $block eco_[$spare getName]]
             foreach spare_iterm [$spare getITerms] {
                 if {[$spare_iterm isOutputSignal]} { attach $spare_iterm $output }

@@ -26,6 +26,9 @@ WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 
 # slices of the random values: ones with probability 1/2, 1/4, 3/4, 1/8, 7/8, 1/16, 15/16, 1/32
+# points with at most this many inputs are checked on every assignment
+EXHAUSTIVE_LIMIT = 26
+
 BIASES = [(1, False), (1, False), (2, False), (2, True), (3, False), (3, True), (4, False), (4, True),
           (5, False), (5, True), (1, False), (2, False), (3, False), (4, False), (5, True), (1, True)]
 
@@ -363,15 +366,16 @@ class Design:
         values, value = self.simulate(randoms, edits)
         self.base_values = values
         self.base_value = value
-        return self.collect(value, None)
+        return self.collect(value, None, edits or {})
 
-    def collect(self, value, changed):
+    def collect(self, value, changed, edits=None):
         result = {}
+        edits = edits or {}
         for key, name in self.registers.items():
             cell, pins = self.cells[name]
             if changed is not None and not ({pins["D"], pins.get("SE"), pins.get("SI")} & changed):
                 continue
-            data = value(pins["D"])
+            data = edits[(name, "D")](value) if (name, "D") in edits else value(pins["D"])
             if "SE" in pins:
                 enable = value(pins["SE"])
                 data = (enable & value(pins["SI"])) | (~enable & data)
@@ -384,6 +388,42 @@ class Design:
 
     def prepare(self):
         self.position = {name: index for index, name in enumerate(self.order)}
+        self.cone_cache = {}
+
+    def cone_values(self, nets, randoms, edits):
+        """Values of some nets from their combinational fan-in alone."""
+        key = tuple(nets)
+        if key not in self.cone_cache:
+            gates = set()
+            for net in nets:
+                gates |= fanin(self, net, limit=200)[0]
+            self.cone_cache[key] = sorted(gates, key=self.position.get)
+        gates = self.cone_cache[key]
+        values = {}
+
+        def value(net):
+            if net in values:
+                return values[net]
+            result = self.source_value(net, values, randoms)
+            if result is None:
+                source = self.driver.get(net)
+                result = value(source[1]) if source and source[0] == "<assign>" else 0
+            values[net] = result
+            return result
+
+        for name in gates:
+            cell, pins = self.cells[name]
+            info = self.liberty[cell]
+            inputs = {}
+            for pin, net in pins.items():
+                if info["pins"].get(pin, ("input",))[0] != "output":
+                    edit = edits.get((name, pin))
+                    inputs[pin] = edit(value) if edit else value(net)
+            for pin, net in pins.items():
+                direction, function = info["pins"].get(pin, ("input", None))
+                if direction == "output" and function:
+                    values[net] = info["compiled"][pin](inputs)
+        return value
 
     def resimulate(self, edits):
         """Compare points that an edit changes, from the last full simulation."""
@@ -427,7 +467,7 @@ class Design:
                     overlay[net] = info["compiled"][pin](inputs)
                     changed.add(net)
         self.last_overlay = overlay
-        points = self.collect(value, changed)
+        points = self.collect(value, changed, edits)
         # a register's own data pin as the edited pin
         for (name, pin), edit in edits.items():
             if name in self.position:
@@ -573,6 +613,17 @@ def main():
         values = dict(zip(sorted(inputs), [a, b] if b is not None else [a]))
         return info["compiled"][output](values)
 
+    def chain(cells, old_value, other_value):
+        """Output of spare cells in a row: the other net into the first two-input cell."""
+        result, other_used = old_value, False
+        for cell in cells:
+            if len(spare_inputs(cell)) > 1 and not other_used:
+                result = spare_eval(cell, result, other_value)
+                other_used = True
+            else:
+                result = spare_eval(cell, result)
+        return result
+
     def spare_inputs(cell):
         info = spare_functions[cell]
         return sorted(pin for pin, (direction, _) in info["pins"].items() if direction != "output")
@@ -630,11 +681,90 @@ def main():
         others = [load for load in base.loads.get(net, []) if load != (name, pin_name)]
         return 0 if others else 1
 
+    new.prepare()
+
+    def point_value(design, value, point, edits):
+        kind, name = point.split(":", 1)
+        if kind == "O":
+            return value(name)
+        instance = design.registers[name]
+        if (instance, "D") in edits:
+            return edits[(instance, "D")](value) & MASK
+        return value(design.cells[instance][1]["D"])
+
+    def point_nets(design, point, edits):
+        nets = list(point_net(design, point))
+        for (instance, pin), edit in edits.items():
+            nets += list(getattr(edit, "nets", ()))
+        return nets
+
+    def exact(edits, points):
+        """Every assignment of each point's inputs, where there are few enough of them."""
+        verdicts = [exact_one(edits, point) for point in points]
+        if False in verdicts:
+            return False
+        return None if None in verdicts else True
+
+    def exact_one(edits, point):
+        points = [point]
+        names = set()
+
+        def probe(name):
+            names.add(name)
+            return 0
+        for point in points:
+            for design, design_edits in ((base, edits), (new, {})):
+                value = design.cone_values(point_nets(design, point, design_edits), probe, design_edits)
+                point_value(design, value, point, design_edits)
+        names = sorted(names)
+        if len(names) > EXHAUSTIVE_LIMIT:
+            return None
+        low_bits = WIDTH.bit_length() - 1
+        patterns = []
+        for index in range(min(len(names), low_bits)):
+            period = 1 << index
+            word = 0
+            for bit in range(WIDTH):
+                if (bit >> index) & 1:
+                    word |= 1 << bit
+            patterns.append(word)
+        for chunk in range(max(1, 1 << max(0, len(names) - low_bits))):
+            table = {}
+            for index, name in enumerate(names):
+                if index < low_bits:
+                    table[name] = patterns[index]
+                else:
+                    table[name] = MASK if (chunk >> (index - low_bits)) & 1 else 0
+            lookup = lambda name: table.get(name, 0)
+            for point in points:
+                base_value = base.cone_values(point_nets(base, point, edits), lookup, edits)
+                new_value = new.cone_values(point_nets(new, point, {}), lookup, {})
+                if point_value(base, base_value, point, edits) != point_value(new, new_value, point, {}):
+                    return False
+        return True
+
+    def pick(candidates):
+        """The cheapest candidate that also holds on every input assignment, where that can be run."""
+        for key, _, edit, trial in sorted(candidates, key=lambda item: item[:2]):
+            changed = [point for point in base.resimulate(trial) if point in new_points]
+            verdict = exact(trial, sorted(set(changed)))
+            if verdict is False:
+                continue
+            if verdict:
+                exhaustive_notes.append(f"{edit['instance']}/{edit['pin']}: {', '.join(sorted(set(changed)))} equal on every "
+                                        "assignment of their inputs")
+            if verdict is None:
+                exhaustive_notes.append(f"{edit['instance']}/{edit['pin']}: more than {EXHAUSTIVE_LIMIT} inputs, "
+                                        "checked on random values alone")
+            return key, edit, trial
+        return None
+
+    exhaustive_notes = []
     chosen = []
     edits = {}
     remaining = list(differing)
     while remaining:
-        best = None
+        candidates = []
         for pin in pins:
             if pin in edits:
                 continue
@@ -645,10 +775,11 @@ def main():
                 if broken or mended <= len(differing) - len(remaining):
                     continue
                 key = (-mended, 0, orphans(pin), distance(pin))
-                if best is None or key < best[0]:
-                    best = (key, {"kind": "tie", "instance": pin[0], "pin": pin[1],
-                                  "net": base.cells[pin[0]][1][pin[1]], "value": level}, trial)
+                candidates.append((key, len(candidates), {"kind": "tie", "instance": pin[0], "pin": pin[1],
+                                   "net": base.cells[pin[0]][1][pin[1]], "value": level}, trial))
+        best = pick(candidates)
         if best is None:
+            candidates = []
             # one spare gate between a pin and its net, its other input on an existing net
             left_gates, left_nets = set(), set()
             for point in remaining:
@@ -658,7 +789,9 @@ def main():
                     left_nets |= nets
             left_pins = [pin for pin in pins if pin[0] in left_gates or pin[1] == "D"]
             recipes = []
-            for recipe in (("NAND2",), ("NOR2",), ("XOR2",), ("NAND2", "INV"), ("NOR2", "INV")):
+            # The other net goes to the first two-input cell, and each cell takes the one before.
+            for recipe in (("NAND2",), ("NOR2",), ("XOR2",), ("NAND2", "INV"), ("NOR2", "INV"), ("INV", "NAND2"),
+                           ("INV", "NOR2")):
                 cells = [next((c for c in arguments.spare_gates if c.startswith(kind + "x") or c.startswith(kind + "_")), None)
                          for kind in recipe]
                 if None not in cells:
@@ -675,14 +808,14 @@ def main():
                     trial[pin] = (lambda constant: lambda value: constant)(level)
                     changed = base.resimulate(trial)
                     outcomes.append({point: changed.get(point, base_points[point]) for point in remaining})
+                # points that this pin alone can mend, and what it needs for them
                 care, need, possible = 0, 0, True
                 for point in remaining:
                     target = new_points[point]
                     low, high = outcomes[0][point], outcomes[1][point]
                     decided = low ^ high
                     if (~decided & MASK) & (low ^ target):
-                        possible = False
-                        break
+                        continue
                     wanted = ~(high ^ target) & decided & MASK
                     if (care & decided) & (need ^ wanted):
                         possible = False
@@ -698,29 +831,25 @@ def main():
                         continue
                     other_value = base_value_with(edits, other)
                     for cells in recipes:
-                        result = spare_eval(cells[0], old_value, other_value)
-                        for cell in cells[1:]:
-                            result = spare_eval(cell, result)
-                        if (result ^ need) & care:
+                        if (chain(cells, old_value, other_value) ^ need) & care:
                             continue
 
                         def build(old_net=old_net, other=other, cells=cells):
-                            def function(value):
-                                result = spare_eval(cells[0], value(old_net), value(other))
-                                for cell in cells[1:]:
-                                    result = spare_eval(cell, result)
-                                return result
+                            function = lambda value: chain(cells, value(old_net), value(other))
+                            function.nets = (old_net, other)
                             return function
                         trial = dict(edits)
                         trial[pin] = build()
                         mended, broken = score(trial)
                         if broken or mended <= len(differing) - len(remaining):
                             continue
-                        key = (-mended, len(cells), orphans(pin), distance(pin))
-                        if best is None or key < best[0]:
-                            best = (key, {"kind": "gate", "instance": pin[0], "pin": pin[1], "net": old_net,
-                                          "other": other, "cells": list(cells),
-                                          "inputs": [spare_inputs(cell) for cell in cells]}, trial)
+                        # An XOR mends by cancelling, which random values check least well: last.
+                        cost = len(cells) + (2 if any(cell.startswith("XOR") for cell in cells) else 0)
+                        key = (-mended, cost, orphans(pin), distance(pin))
+                        candidates.append((key, len(candidates), {"kind": "gate", "instance": pin[0], "pin": pin[1],
+                                           "net": old_net, "other": other, "cells": list(cells),
+                                           "inputs": [spare_inputs(cell) for cell in cells]}, trial))
+            best = pick(candidates)
         if best is None:
             report.append("no edit of one tie or one spare gate mends the points left:")
             report += [f"  left: {point}" for point in remaining]
@@ -746,12 +875,7 @@ def main():
             final_edits[pin] = (lambda constant: lambda value: constant)(MASK if edit["value"] else 0)
         else:
             def build(edit=edit):
-                def function(value):
-                    result = spare_eval(edit["cells"][0], value(edit["net"]), value(edit["other"]))
-                    for cell in edit["cells"][1:]:
-                        result = spare_eval(cell, result)
-                    return result
-                return function
+                return lambda value: chain(edit["cells"], value(edit["net"]), value(edit["other"]))
             final_edits[pin] = build()
     patched = base.points(randoms, final_edits)
     misses = [point for point in new_check if patched[point] != new_check[point]]
@@ -759,6 +883,7 @@ def main():
         fail(f"the patch misses {misses[:10]} on fresh values")
 
     report.append(f"patch: {len(chosen)} edits, every compare point equal on {2 * WIDTH} random states")
+    report += [f"  exhaustive: {note}" for note in exhaustive_notes]
     for edit in chosen:
         if edit["kind"] == "tie":
             report.append(f"  tie {edit['instance']}/{edit['pin']} (on {edit['net']}) to {edit['value']}: mends {', '.join(edit['mends'])}")

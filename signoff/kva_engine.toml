@@ -425,12 +425,6 @@ what = "constant_output"
 names = ["axi_arsize", "axi_arburst"]
 reason = "the read port issues only INCR bursts of 64-byte beats (ARSIZE 6, ARBURST 1), as the interface fixes them"
 
-# ARPROT[1] is tied high in the metal change of release 1.2.
-[[allow]]
-what = "constant_output"
-names = ["axi_arprot[1]"]
-reason = "every read is non-secure, since a ring frame carries no security state (the interface, Ring)"
-
 # Crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"

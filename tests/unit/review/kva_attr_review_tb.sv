@@ -310,6 +310,7 @@ module kva_attr_review_tb;
   int         first_reads = 0;
   logic [6:0] port_attr;
   logic       held = 1'b0;
+  int         power_up_edges = 0;
   int         main_low_edges = 0;
   int         ring_low_edges = 0;
   logic [56:0] held_payload;
@@ -331,8 +332,10 @@ module kva_attr_review_tb;
     bit      match;
     now = $realtime;
 
-    // ARPROT[1] from time 0, through both resets
-    if (axi_arprot[1] !== 1'b1) fail($sformatf("ARPROT[1] is %b (ARPROT %b, ARVALID %b)", axi_arprot[1], axi_arprot, axi_arvalid));
+    // ARPROT[1] from the power-up reset on, through both resets. Before the first reset reaches
+    // the main copy, which takes up to six clk edges, the register is unknown.
+    if (power_up_edges < 6 && !rst_n) power_up_edges++;
+    if (power_up_edges >= 6 && axi_arprot[1] !== 1'b1) fail($sformatf("ARPROT[1] is %b (ARPROT %b, ARVALID %b)", axi_arprot[1], axi_arprot, axi_arvalid));
 
     if (checking) begin
       edges_checked++;

@@ -141,20 +141,20 @@ if [ "${1:-}" = "--self-test" ]; then
     run selftest_write "outputs differ" "$out/selftest/write/store/kva_store_review_tb" +verilator+seed+1 +cycles=50000
   fi
 
-  # AXI_ATTR faults: the ring's read of bit 5 following writes, ARPROT[1] taken from the main
-  # copy (reset to 0, as in 1.1), the main copy kept through the end resets, and reads allowed
-  # before the main side has taken AXI_ATTR after rst_n.
-  if plant bit5 kva_ring_node.sv 'axi_attr | AXI_ATTR_NONSECURE}' 'axi_attr}' "$eco_rtl" \
+  # AXI_ATTR faults: bit 5 of the ring register following writes, the main copy resetting to
+  # 0x03 as in 1.1, the main copy kept through the end resets, and reads allowed before the main
+  # side has taken AXI_ATTR after rst_n.
+  if plant bit5 kva_ring_node.sv 'write_value\[6:0\] | AXI_ATTR_NONSECURE;' 'write_value[6:0];' "$eco_rtl" \
     && build "$out/selftest/bit5/attr" kva_attr_review_tb $(attr_sources "$out/selftest/bit5/rtl"); then
-    run selftest_bit5 "ring reads 02 as" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
+    run selftest_bit5 "ring reads 02 as\|ARPROT.1. is 0" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant main03 kva_engine.sv 'attr\[6:4\] | AXI_ATTR_NONSECURE\[6:4\]' 'attr[6:4]' "$eco_rtl" \
+  if plant main03 kva_ring_cdc.sv "AXI_ATTR_RESET = 7'h23" "AXI_ATTR_RESET = 7'h03" "$eco_rtl" \
     && build "$out/selftest/main03/attr" kva_attr_review_tb $(attr_sources "$out/selftest/main03/rtl"); then
     run selftest_main03 "ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
   fi
   if plant kept kva_ring_cdc.sv 'axi_attr <= AXI_ATTR_RESET;' 'axi_attr <= axi_attr;' "$eco_rtl" \
     && build "$out/selftest/kept/attr" kva_attr_review_tb $(attr_sources "$out/selftest/kept/rtl"); then
-    run selftest_kept "main copy" "$out/selftest/kept/attr/kva_attr_review_tb" +verilator+seed+1
+    run selftest_kept "main copy\|ARPROT.1. is 0" "$out/selftest/kept/attr/kva_attr_review_tb" +verilator+seed+1
   fi
   if plant early kva_ring_cdc.sv 'axi_attr_valid <= 1.b0;' "axi_attr_valid <= 1'b1;" "$eco_rtl" \
     && build "$out/selftest/early/attr" kva_attr_review_tb $(attr_sources "$out/selftest/early/rtl"); then
