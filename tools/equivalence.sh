@@ -188,12 +188,13 @@ read -r verdict seconds memory differences < <(python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))
 points = [difference['candidate'] for difference in report['comparison']['differences']]
-# eqcheck stops at the first difference; its diagnosis then lists every point that differs.
+# eqcheck stops at the first difference; its diagnosis then lists every point that differs,
+# which the run against a reference netlist compares with its list.
 diagnosis = report.get('diagnosis') or {}
-if diagnosis.get('failing') and diagnosis.get('undecided') == 0:
+if sys.argv[2] == 'diagnosis' and diagnosis.get('failing') and diagnosis.get('undecided') == 0:
     points = [failing['candidate'] for failing in diagnosis['failing']]
 print(report['verdict'], round(report['resources']['wall_s']), report['resources']['peak_rss_mb'], ','.join(points) or '-')
-" "$out/report.json" 2>/dev/null)
+" "$out/report.json" "$([ -n "$expect" ] && echo diagnosis || echo first)" 2>/dev/null)
 echo "time: ${seconds:-unknown} s, peak memory: ${memory:-unknown} MB"
 
 if [ -n "$expect" ]; then

@@ -9,7 +9,7 @@ levels="kva_attn kva_engine"
 attn_netlist=build/kva_attn/final/final.v
 engine_netlist=build/kva_engine/final/final.v
 attn_log=build/kva_attn/logs/place.log
-engine_log=build/kva_engine/logs/place.log
+engine_log=${KVA_ENGINE_PLACE_LOG:-build/kva_engine/logs/place.log}
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || { echo "gate_sim: $1 needs a value"; exit 2; }
   case $1 in
