@@ -36,6 +36,7 @@ $(KVA_ENGINE_DESIGN): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv designs/*.json)
 
 # Frozen 1.1 layout of the top, the base of the change, from rtl/ as it stands
 KVA_ENGINE_BASE = build/kva_engine-base
+export KVA_ENGINE_PLACE_LOG = $(KVA_ENGINE_BASE)/logs/place.log
 BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_BASE= DESIGN_JSON=
 .PHONY: kva_engine-base-final base-hashes base-hashes-cases
 kva_engine-base-final: kva_attn-final
