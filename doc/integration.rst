@@ -155,8 +155,11 @@ The KV base has bits 11:0 zero and every entry is below 2^28, so a page lies in 
 4 KB frame and no burst crosses a 4 KB boundary. ARID is the index of the partition that owns
 the page (0 to 3). The slave must return the data of one ID in order and may interleave the
 beats of different IDs. Each partition has at most two coefficient bursts and two value bursts
-outstanding. ARCACHE and ARPROT come from the ``AXI_ATTR`` register (ARCACHE 3 and ARPROT 0
-after reset). ``axi_rready`` may fall for up to 4 cycles while a partition drains a beat, and
+outstanding. ARCACHE and ARPROT come from the ``AXI_ATTR`` register (ARCACHE 3 and ARPROT 2
+after reset). From version 1.2 every read is non-secure: ARPROT[1] is 1 on every read whatever
+is written, since a ring frame carries no security state. ARCACHE and ARPROT can change while a
+read waits for ARREADY, when an ``AXI_ATTR`` write crosses or the ring is reset (an open review
+finding), so the interconnect should not rely on their holding still before the handshake. ``axi_rready`` may fall for up to 4 cycles while a partition drains a beat, and
 it never depends on ``axi_rid`` in the same cycle. A beat with an RRESP other than OKAY sets a
 sticky error bit, and its data is used as returned.
 
@@ -347,6 +350,11 @@ lists every file with the build it came from. It holds these views of ``kva_engi
 * SPEF at SS, TT and FF;
 * SDC for each mode (``func``, ``bist``, ``shift``);
 * the BIST map, from macro index to instance, cell and placed location of all 37 macros.
+
+Version 1.2 changes the top in metal alone. The MANIFEST's ``as_before`` column says which views
+equal 1.1's (GDS compared with their dates set to zero). The partition's views are 1.1's. The
+top's GDS, netlist and SPEF carry the change; its LEF abstract and SDC are the same in ports
+and pins, and its Liberty views differ only where the change touches a timing arc.
 
 Partition port budgets
 ----------------------
