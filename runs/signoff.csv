@@ -25,8 +25,8 @@ kva_engine,hold_slack_ns,0.010718
 kva_engine,max_delays_ns,58.255
 kva_engine,period_ns,0.851
 kva_engine,power_mw,327.581
-kva_engine,setup_slack_ns,0.020918
-kva_engine,synth_cells,43500
+kva_engine,setup_slack_ns,0.020914
+kva_engine,synth_cells,44230
 kva_engine,throughput_ratio,0.975872
 kva_engine,timed_endpoints,59431
-kva_engine,wire_length_um,638742
+kva_engine,wire_length_um,638839
