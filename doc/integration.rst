@@ -353,8 +353,9 @@ lists every file with the build it came from. It holds these views of ``kva_engi
 
 Version 1.2 changes the top in metal alone. The MANIFEST's ``as_before`` column says which views
 equal 1.1's (GDS compared with their dates set to zero). The partition's views are 1.1's. The
-top's GDS, netlist and SPEF carry the change; its LEF abstract and SDC are the same in ports
-and pins, and its Liberty views differ only where the change touches a timing arc.
+top's GDS, netlist and SPEF carry the change, and its LEF abstract is 1.1's. Its Liberty views
+differ by at most 1.03 ps in any table value at SS, and its SDC files name another register of
+the clock tree as the reference pin of the port budgets (run 030).
 
 Partition port budgets
 ----------------------

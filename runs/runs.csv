@@ -33,3 +33,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 028-release-attn,2026-12-22,99c07c7,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
 028-release-engine,2026-12-22,99c07c7,kva_engine,signoff,20.9,-,10.7,1,0,7692.3,-
 029-eco,2026-12-23,a714e0d,kva_engine,final,20.0,0.0,11.2,-,0,7692.3,82.25
+030-release-attn,2026-12-23,a714e0d,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
+030-release-engine,2026-12-23,a714e0d,kva_engine,signoff,20.9,-,10.7,1,0,7692.3,-
