@@ -15,24 +15,22 @@ all: kva_engine-final
 $(addprefix kva_attn-,$(STAGES)): kva_attn-%:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn $*
 
-# Sources of release 1.2: a copy of the frozen RTL, bench and design description with the
-# patches in eco/ applied, and the copy's design description pointing at the copy.
+# Sources of releases 1.2 and 1.3: copies of the frozen RTL, bench and design description, each
+# with the patches of its release and of those before it applied (eco/1.2, then eco/1.3).
+ECO_PATCHES_12 = $(sort $(wildcard eco/1.2/*.patch))
+ECO_PATCHES_13 = $(ECO_PATCHES_12) $(sort $(wildcard eco/1.3/*.patch))
+ECO_SOURCES_12 = build/eco/1.2/src
 ECO_SOURCES = build/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+export KVA_ENGINE_DESIGN_12 = $(ECO_SOURCES_12)/designs/kva_engine.json
 export KVA_ENGINE_DESIGN = $(ECO_SOURCES)/designs/kva_engine.json
 .PHONY: eco-sources
-eco-sources: $(KVA_ENGINE_DESIGN)
+eco-sources: $(KVA_ENGINE_DESIGN) $(KVA_ENGINE_DESIGN_12)
 
-$(KVA_ENGINE_DESIGN): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv designs/*.json)
-	rm -rf $(ECO_SOURCES).new
-	mkdir -p $(ECO_SOURCES).new
-	cp -r rtl tb designs $(ECO_SOURCES).new/
-	for patch in $(ECO_PATCHES); do \
-	    patch --quiet --no-backup-if-mismatch -d $(ECO_SOURCES).new -p1 < $$patch || exit 1; \
-	done
-	sed -i 's#"rtl/#"$(ECO_SOURCES)/rtl/#; s#"tb/#"$(ECO_SOURCES)/tb/#' $(ECO_SOURCES).new/designs/*.json
-	rm -rf $(ECO_SOURCES)
-	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+$(KVA_ENGINE_DESIGN_12): $(ECO_PATCHES_12) scripts/eco_sources.sh $(wildcard rtl/*.sv tb/*.sv designs/*.json)
+	sh scripts/eco_sources.sh $(ECO_SOURCES_12) $(ECO_PATCHES_12)
+
+$(KVA_ENGINE_DESIGN): $(ECO_PATCHES_13) scripts/eco_sources.sh $(wildcard rtl/*.sv tb/*.sv designs/*.json)
+	sh scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_PATCHES_13)
 
 # Frozen 1.1 layout of the top, the base of the change, from rtl/ as it stands
 KVA_ENGINE_BASE = build/kva_engine-base

@@ -97,7 +97,7 @@ check-equivalence: kva_engine-finish
 # The top's metal change against the 1.1 netlist: not equivalent at exactly the compare points
 # that the change names.
 check-equivalence-base: kva_engine-finish
-	bash tools/equivalence.sh --reference $(KVA_ENGINE_BASE)/final/final.v --expect eco/kva_engine.differs \
+	bash tools/equivalence.sh --reference $(KVA_ENGINE_BASE)/final/final.v --expect eco/1.2/kva_engine.differs \
 	    --stages none --out build/kva_engine/equivalence-base kva_engine
 
 check-equivalence-cases: kva_attn-finish

@@ -56,7 +56,8 @@ Top-level ports
      - out
      - 4, 3
      - clk
-     - from the ``AXI_ATTR`` register. ``axi_arprot[1]`` is 1 (non-secure) on every read
+     - ``AXI_ATTR`` as the read's address is taken (see Steps), held until the handshake.
+       ``axi_arprot[1]`` is 1 (non-secure) on every read
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1
@@ -257,6 +258,16 @@ one ID arrives in order, and beats of different IDs may interleave. ``axi_rready
 depend on ``axi_rid`` in the same cycle. A beat with ``axi_rresp`` other than OKAY sets the
 sticky ``ERRORS.axi_rresp`` bit, and its data is used as returned.
 
+A read's ``axi_arcache`` and ``axi_arprot`` are taken together with its address. They are the
+main domain's copy of ``AXI_ATTR`` in the cycle before ``axi_arvalid`` rises, and they hold from
+then until the handshake, whatever crosses or resets in between. The main copy changes at one
+``clk`` edge when a write crosses (see Ring). A read whose ``axi_arvalid`` rises at that edge or
+earlier carries the old value, and every read whose ``axi_arvalid`` rises one cycle or more after
+it carries the new one. For example, a write that reaches the main copy at edge n while a read
+waits goes out with the next read, which at the earliest raises ``axi_arvalid`` at edge n + 1.
+Between reads the two ports keep the last read's value, and after ``rst_n`` they read ARCACHE 3
+and ARPROT 2 until the first read.
+
 Loads while steps run
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -338,8 +349,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4B564102
-     - identity. [7:0] is the design's revision (0x02), [31:8] is 0x4B5641
+     - 0x4B564103
+     - identity. [7:0] is the design's revision (0x03), [31:8] is 0x4B5641
    * - 0x01
      - ``CONTROL``
      - W1S
@@ -350,8 +361,8 @@ Registers
      - ``AXI_ATTR``
      - RW
      - 0x23
-     - [3:0] ARCACHE, [6:4] ARPROT driven on every read. Bit 5 (ARPROT[1], non-secure) reads 1
-       and ignores writes
+     - [3:0] ARCACHE, [6:4] ARPROT of the following reads (see Steps). Bit 5 (ARPROT[1],
+       non-secure) reads 1 and ignores writes
    * - 0x03
      - ``STATUS``
      - RO
@@ -396,6 +407,12 @@ replayed or lost:
   a BIST that runs goes on, and its result and current status are sent again after the
   release. Error events that were in flight are lost. ``AXI_ATTR`` returns to 0x23 in the
   main domain too.
+
+A read that waits for ``axi_arready`` when ``ring_rst_n`` is asserted keeps its address and
+attributes until its handshake, and the next reads carry 0x23 until a write crosses. When
+``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped (see Clocks and
+resets). Its ``axi_arcache`` and ``axi_arprot`` hold until the second ``clk`` edge with ``rst_n``
+low, and then read 3 and 2.
 
 Memory BIST
 -----------

@@ -131,7 +131,8 @@ the partitions.
      - basis and query memories at the centre, page tables at the south end
    * - Walker (``kva_walker``)
      - walks the pages of the running and accepted steps, looks up each page's entry, and
-       issues its coefficient and value bursts when the partition has a free slot of that kind
+       issues its coefficient and value bursts when the partition has a free slot of that kind,
+       with ARCACHE and ARPROT taken from ``AXI_ATTR`` together with the address
      - south end, beside the AXI pins
    * - Fetch (``kva_fetch``)
      - steers each R beat by RID into one of four 512-bit holding registers and sends each
