@@ -32,19 +32,28 @@ $(KVA_ENGINE_DESIGN_12): $(ECO_PATCHES_12) scripts/eco_sources.sh $(wildcard rtl
 $(KVA_ENGINE_DESIGN): $(ECO_PATCHES_13) scripts/eco_sources.sh $(wildcard rtl/*.sv tb/*.sv designs/*.json)
 	sh scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_PATCHES_13)
 
-# Frozen 1.1 layout of the top, the base of the change, from rtl/ as it stands
+# Frozen 1.1 layout of the top, from rtl/ as it stands, and the 1.2 layout, its metal change and
+# the base of release 1.3
 KVA_ENGINE_BASE = build/kva_engine-base
+KVA_ENGINE_12 = build/kva_engine-1.2
 export KVA_ENGINE_PLACE_LOG = $(KVA_ENGINE_BASE)/logs/place.log
-BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_BASE= DESIGN_JSON=
-.PHONY: kva_engine-base-final base-hashes base-hashes-cases
+BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_RELEASE=1.1
+.PHONY: kva_engine-base-final kva_engine-1.2-gds base-hashes base-hashes-cases
 kva_engine-base-final: kva_attn-final
 	$(BASE_FLOW) final
 
-# The rebuilt base and the partition must give the hashes of the v1.1 build, and the comparison
-# must fail on a record with one hash changed.
+kva_engine-1.2-gds: kva_attn-final eco-sources
+	$(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_12) ECO_RELEASE=1.2 gds
+
+# The rebuilt bases and the partition must give the hashes of the v1.1 build and of the v1.2
+# release build, and the comparison must fail on a record with one hash changed.
 BASE_RECORD = runs/029-base-1.1.sha256
-base-hashes: kva_engine-base-final
-	python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn --record $(BASE_RECORD)
+BASE_RECORD_12 = runs/031-base-1.2.sha256
+base-hashes: kva_engine-base-final kva_engine-1.2-gds
+	status=0; \
+	python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn --record $(BASE_RECORD) || status=1; \
+	python3 scripts/base_hashes.py --top $(KVA_ENGINE_12) --record $(BASE_RECORD_12) || status=1; \
+	exit $$status
 
 base-hashes-cases: kva_engine-base-final
 	mkdir -p build/tests
@@ -88,7 +97,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build/signoff-steps
 .PHONY: signoff
 signoff:
-	rm -rf build/kva_attn build/kva_engine $(KVA_ENGINE_BASE) build/eco $(SIGNOFF_STEPS)
+	rm -rf build/kva_attn build/kva_engine $(KVA_ENGINE_BASE) $(KVA_ENGINE_12) build/eco $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
 	$(MAKE) kva_attn-final eco-sources
 	status=0; \

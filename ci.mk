@@ -87,17 +87,17 @@ check-slack-cases:
 	grep -q "^FAIL kva_engine-grt-overflow: 45 tracks" build/tests/slack_bad_grt.txt
 	@echo "slack check: failed on its bad input"
 
-# the last netlist of each level proved equal to its RTL (the top's to release 1.2's patched
+# the last netlist of each level proved equal to its RTL (the top's to release 1.3's patched
 # copy), and the proof seen to fail on a changed gate
 .PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
 	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) kva_engine
 
-# The top's metal change against the 1.1 netlist: not equivalent at exactly the compare points
+# The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
 # that the change names.
 check-equivalence-base: kva_engine-finish
-	bash tools/equivalence.sh --reference $(KVA_ENGINE_BASE)/final/final.v --expect eco/1.2/kva_engine.differs \
+	bash tools/equivalence.sh --reference $(KVA_ENGINE_12)/final/final.v --expect eco/1.3/kva_engine.differs \
 	    --stages none --out build/kva_engine/equivalence-base kva_engine
 
 check-equivalence-cases: kva_attn-finish

@@ -260,13 +260,13 @@ sticky ``ERRORS.axi_rresp`` bit, and its data is used as returned.
 
 A read's ``axi_arcache`` and ``axi_arprot`` are taken together with its address. They are the
 main domain's copy of ``AXI_ATTR`` in the cycle before ``axi_arvalid`` rises, and they hold from
-then until the handshake, whatever crosses or resets in between. The main copy changes at one
-``clk`` edge when a write crosses (see Ring). A read whose ``axi_arvalid`` rises at that edge or
-earlier carries the old value, and every read whose ``axi_arvalid`` rises one cycle or more after
-it carries the new one. For example, a write that reaches the main copy at edge n while a read
-waits goes out with the next read, which at the earliest raises ``axi_arvalid`` at edge n + 1.
-Between reads the two ports keep the last read's value, and after ``rst_n`` they read ARCACHE 3
-and ARPROT 2 until the first read.
+then until the handshake, when a write crosses and through a ring reset alike. The main copy
+changes at one ``clk`` edge n when a write crosses or the ring is reset (see Ring). A read whose
+``axi_arvalid`` rises at edge n or earlier carries the old value, and a read whose
+``axi_arvalid`` rises at edge n + 1 or later carries the new one. A read that waits across edge
+n therefore keeps the old value, and the new one goes out with the next read. Between reads the
+two ports keep the last read's value, and after ``rst_n`` they read ARCACHE 3 and ARPROT 2 until
+the first read.
 
 Loads while steps run
 ~~~~~~~~~~~~~~~~~~~~~
@@ -408,11 +408,15 @@ replayed or lost:
   release. Error events that were in flight are lost. ``AXI_ATTR`` returns to 0x23 in the
   main domain too.
 
-A read that waits for ``axi_arready`` when ``ring_rst_n`` is asserted keeps its address and
-attributes until its handshake, and the next reads carry 0x23 until a write crosses. When
-``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped (see Clocks and
-resets). Its ``axi_arcache`` and ``axi_arprot`` hold until the second ``clk`` edge with ``rst_n``
-low, and then read 3 and 2.
+When no earlier write is crossing, the main copy takes a write of ``AXI_ATTR`` at the third
+``clk`` edge after the first ``ring_clk`` edge that follows the register's write, or at the
+fourth when the synchronizer's first stage resolves late. When ``ring_rst_n`` falls, the main
+copy returns to 0x23 at the second ``clk`` edge. A read that waits for ``axi_arready`` then keeps
+its address and attributes until its handshake, and the next reads carry 0x23 until a write
+crosses. When ``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped (see
+Clocks and resets). Its ``axi_arcache`` and ``axi_arprot`` hold until the second ``clk`` edge with
+``rst_n`` low, and then read 3 and 2. In test mode, where the reset synchronizers are bypassed,
+both changes come at the first edge.
 
 Memory BIST
 -----------

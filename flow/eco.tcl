@@ -94,6 +94,36 @@ proc attach {iterm net} {
     foreach {object guard} $guards { $object setDoNotTouch $guard }
 }
 
+# a net named new:NAME is made as eco_NAME on its first use
+proc edit_net {name} {
+    if {[string match new:* $name]} {
+        set name eco_[string range $name 4 end]
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+        return $net
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+}
+
+# distance from a spare cell to the nearest other cell on the nets of its edited pins
+proc joined_distance {spare nets} {
+    lassign [$spare getLocation] x y
+    set best {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $spare || [string match spare_* [$other getName]]} continue
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq {} || $distance < $best} { set best $distance }
+        }
+    }
+    if {$best eq {}} { return "-" }
+    return [format %.3f [expr {double($best) / $::dbu}]]
+}
+
 # global routing data of the base, kept for the nets that the edits leave alone
 global_route -start_incremental
 
@@ -104,12 +134,39 @@ set channel [open $::env(ECO_EDITS)]
 foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue
     set kind [lindex $line 0]
+    if {$kind eq "spare"} {
+        # a free cell of the module whose name carries the role, its pins onto the nets given
+        lassign $line kind module role
+        set spare {}
+        foreach inst [dict get $modules $module] {
+            if {[string match ${module}_${role}_* [$inst getName]] && [output_free $inst]} {
+                set spare $inst
+                break
+            }
+        }
+        if {$spare eq {}} { error "eco: no free $role in $module" }
+        set nets {}
+        foreach assignment [lrange $line 3 end] {
+            lassign [split $assignment =] pin name
+            set iterm [$spare findITerm $pin]
+            if {$iterm eq "NULL"} { error "eco: no pin [$spare getName]/$pin" }
+            set net [edit_net $name]
+            attach $iterm $net
+            lappend nets $net
+        }
+        lappend changes [list spare [$spare getName] [lrange $line 3 end] $module [joined_distance $spare $nets]]
+        continue
+    }
     set target [$block findInst [lindex $line 1]]
     if {$target eq "NULL"} { error "eco: no instance [lindex $line 1]" }
     set iterm [$target findITerm [lindex $line 2]]
     if {$iterm eq "NULL"} { error "eco: no pin [lindex $line 1]/[lindex $line 2]" }
     set old [$iterm getNet]
-    if {$kind eq "tie"} {
+    if {$kind eq "connect"} {
+        set net [edit_net [lindex $line 3]]
+        attach $iterm $net
+        lappend changes [list connect [$target getName]/[lindex $line 2] [$old getName] [$net getName] - -]
+    } elseif {$kind eq "tie"} {
         set side [expr {[lindex $line 3] ? "high" : "low"}]
         lassign [nearest_module $target {}] module distance
         set tie [$block findNet ${module}_tie_$side]
@@ -172,7 +229,7 @@ puts "eco: $drc router violations, $antenna_violations antenna nets"
 
 # change list
 set channel [open $build/eco/changes.txt w]
-puts $channel "# edit pin old_net spare_module spares_or_tie distance_um"
+puts $channel "# tie or gate: pin old_net spare_module spares_or_tie distance_um; connect: pin old_net new_net; spare: cell pins module distance_um"
 foreach change $changes { puts $channel $change }
 puts $channel "# touched nets"
 foreach name [lsort $touched] { puts $channel "net $name" }
@@ -205,3 +262,27 @@ set extra_figures [dict create drc $drc antennas $antenna_violations]
 source [file join [file dirname [info script]] report.tcl]
 report_clock_skew > $reports/final.skew.txt
 report_clock_latency >> $reports/final.skew.txt
+
+# paths into and out of the spare flops that the edits use, at each corner
+set edited_flops {}
+foreach change $changes {
+    if {[lindex $change 0] eq "spare" && [string match *dff* [lindex $change 1]]} { lappend edited_flops [lindex $change 1] }
+}
+if {[llength $edited_flops]} {
+    set flop_inputs [get_pins -of_objects [get_cells $edited_flops] -filter "direction == input"]
+    set flop_clocks [get_pins -of_objects [get_cells $edited_flops] -filter "name == CLK"]
+    file delete -force $reports/eco.paths.txt
+    foreach corner $corners {
+        foreach delay {max min} {
+            set channel [open $reports/eco.paths.txt a]
+            puts $channel "== corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}]: into and out of $edited_flops"
+            close $channel
+            report_checks -corner $corner -path_delay $delay -to $flop_inputs -group_path_count 20 -endpoint_path_count 1 \
+                -format end -digits 1 >> $reports/eco.paths.txt
+            report_checks -corner $corner -path_delay $delay -from $flop_clocks -group_path_count 20 -endpoint_path_count 1 \
+                -format end -digits 1 >> $reports/eco.paths.txt
+            report_checks -corner $corner -path_delay $delay -to $flop_inputs -digits 1 >> $reports/eco.paths.txt
+            report_checks -corner $corner -path_delay $delay -from $flop_clocks -digits 1 >> $reports/eco.paths.txt
+        }
+    }
+}

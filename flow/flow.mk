@@ -119,28 +119,35 @@ finish: fill
 	        $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef) \
 	    -- $(PNR) flow/finish.tcl
 else
-# A level released as a metal-only change of a frozen layout: ECO_BASE holds the frozen sources'
-# own layout, and this stage patches its final database with spare cells and ties, against the
-# synthesis of the changed sources. The earlier stages of such a level are the base's.
+# A level released as a metal-only change of a frozen layout: ECO_BASE holds the layout of the
+# release before, and this stage patches its final database with spare cells and ties. The edits
+# are listed in ECO_EDITS_FILE, or else found against the synthesis of the changed sources. The
+# earlier stages of such a level are the base's.
 ECO_LIBERTY = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,INVBUF_$(vt)_TT_nldm_220122 SIMPLE_$(vt)_TT_nldm_211120 \
     AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 export ECO_BASE
-export ECO_EDITS = $(RESULTS_DIR)/eco/edits.txt
+export ECO_EDITS = $(if $(ECO_EDITS_FILE),$(ECO_EDITS_FILE),$(RESULTS_DIR)/eco/edits.txt)
+ifeq ($(ECO_EDITS_FILE),)
+ECO_FIND = $(STAGE) --stage $(LEVEL).eco_find --stamp $(RESULTS_DIR)/eco/find.stamp --log $(LOG_DIR)/eco_find.log \
+    --variables SPARE_CELLS ASAP7_USE_VT \
+    --inputs $(ECO_BASE)/final/final.v $(NETLIST) flow/eco_find.py $(ECO_LIBERTY) \
+    --outputs $(ECO_EDITS) $(RESULTS_DIR)/eco/find.txt \
+    -- python3 flow/eco_find.py --base $(ECO_BASE)/final/final.v --new $(NETLIST) --top $(DESIGN_NAME) \
+        --liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 --ignore "scan_out*" \
+        --spare-gates $(filter-out DFF%,$(SPARE_CELLS)) \
+        --out $(RESULTS_DIR)/eco/find.json --report $(RESULTS_DIR)/eco/find.txt --edits $(ECO_EDITS)
+else
+ECO_FIND = echo "$(LEVEL).eco_find: edits listed in $(ECO_EDITS_FILE)"
+endif
+BASE_MAKE = $(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) RESULTS_DIR=$(ECO_BASE) ECO_RELEASE=$(ECO_BASE_RELEASE)
 floorplan pdn place cts grt route fill:
-	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) RESULTS_DIR=$(ECO_BASE) ECO_BASE= DESIGN_JSON= $@
+	$(BASE_MAKE) $@
 
 finish: synth
-	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) RESULTS_DIR=$(ECO_BASE) ECO_BASE= DESIGN_JSON= finish
+	$(BASE_MAKE) finish
 	mkdir -p $(RESULTS_DIR)/eco
-	$(STAGE) --stage $(LEVEL).eco_find --stamp $(RESULTS_DIR)/eco/find.stamp --log $(LOG_DIR)/eco_find.log \
-	    --variables SPARE_CELLS ASAP7_USE_VT \
-	    --inputs $(ECO_BASE)/final/final.v $(NETLIST) flow/eco_find.py $(ECO_LIBERTY) \
-	    --outputs $(ECO_EDITS) $(RESULTS_DIR)/eco/find.txt \
-	    -- python3 flow/eco_find.py --base $(ECO_BASE)/final/final.v --new $(NETLIST) --top $(DESIGN_NAME) \
-	        --liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 --ignore "scan_out*" \
-	        --spare-gates $(filter-out DFF%,$(SPARE_CELLS)) \
-	        --out $(RESULTS_DIR)/eco/find.json --report $(RESULTS_DIR)/eco/find.txt --edits $(ECO_EDITS)
+	$(ECO_FIND)
 	$(STAGE) --stage $(LEVEL).eco --stamp $(RESULTS_DIR)/eco/eco.stamp --log $(LOG_DIR)/eco.log \
 	    --variables $(FINAL_VARIABLES) ECO_TOP_LAYER \
 	    --inputs $(CONSTRAINTS) $(ECO_BASE)/final.odb $(ECO_EDITS) flow/eco.tcl $(LIBRARIES) flow/report.tcl \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hashes of the 1.1 base layout: written once from a build of v1.1, then compared with each rebuild.
+"""Hashes of a base layout: written once from a release's build, then compared with each rebuild.
 
-    base_hashes.py --top DIR --partition DIR --record FILE [--write]
+    base_hashes.py --top DIR [--partition DIR] --record FILE [--write]
 
 GDS files are hashed with their dates set to zero (scripts/gds_hash.py), since KLayout writes the
 time of writing into them.
@@ -35,7 +35,7 @@ def file_hash(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--partition", required=True)
+    parser.add_argument("--partition")
     parser.add_argument("--record", required=True)
     parser.add_argument("--write", action="store_true")
     arguments = parser.parse_args()
@@ -43,6 +43,8 @@ def main():
 
     found = {}
     for level, names in FILES.items():
+        if folders[level] is None:
+            continue
         for name in names:
             path = os.path.join(folders[level], name)
             try:
@@ -53,7 +55,7 @@ def main():
 
     if arguments.write:
         with open(arguments.record, "w") as handle:
-            handle.write("# SHA-256 of the 1.1 layout (GDS with dates set to zero), written by scripts/base_hashes.py\n")
+            handle.write("# SHA-256 of the base layout (GDS with dates set to zero), written by scripts/base_hashes.py\n")
             for key, value in found.items():
                 handle.write(f"{value}  {key}\n")
         print(f"wrote {len(found)} hashes to {arguments.record}")
