@@ -121,6 +121,13 @@ signoff:
 	[ $$status = 0 ] && echo "make signoff: every step ended without error" || echo "make signoff: a step failed"; \
 	exit $$status
 
+# Release 1.3's RTL in lockstep with 1.2's under every run of the top bench, and its planted
+# faults. It runs outside CI and is recorded by hand.
+.PHONY: lockstep-release
+lockstep-release: eco-sources
+	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh
+	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh --self-test
+
 # setup and hold across both levels flat, each mode and corner in a session of its own
 FLAT_MODES = func bist shift
 FLAT_CORNERS = ss ff

@@ -414,9 +414,12 @@ fourth when the synchronizer's first stage resolves late. When ``ring_rst_n`` fa
 copy returns to 0x23 at the second ``clk`` edge. A read that waits for ``axi_arready`` then keeps
 its address and attributes until its handshake, and the next reads carry 0x23 until a write
 crosses. When ``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped (see
-Clocks and resets). Its ``axi_arcache`` and ``axi_arprot`` hold until the second ``clk`` edge with
-``rst_n`` low, and then read 3 and 2. In test mode, where the reset synchronizers are bypassed,
-both changes come at the first edge.
+Clocks and resets). From the second ``clk`` edge with ``rst_n`` low, ``axi_arcache`` and
+``axi_arprot`` read 3 and 2. Until then they keep the dropped read's values, except that the
+walker's own reset arrives one edge after ``rst_n`` falls, so the walker can still take another
+read's address at the first edge. That read never shows ``axi_arvalid``, but its attributes are
+on the ports for one cycle. In test mode, where the reset synchronizers are bypassed, both
+changes come at the first edge.
 
 Memory BIST
 -----------

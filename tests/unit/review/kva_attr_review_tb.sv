@@ -6,7 +6,7 @@ module kva_attr_review_tb;
 
   // values from the interface's register table, typed in so that the package can't hide a fault
   localparam logic [6:0] ATTR_RESET = 7'h23;
-  localparam logic [31:0] ID_EXPECTED = 32'h4B56_4102;
+  localparam logic [31:0] ID_EXPECTED = 32'h4B56_4103;
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_ATTR = 7'h02;
 
@@ -169,6 +169,7 @@ module kva_attr_review_tb;
     .table_valid(table_valid),
     .table_data(table_data),
     .attr_valid(attr_valid),
+`include "kva_walker_ports.svh"
     .axi_arvalid(arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
@@ -182,7 +183,8 @@ module kva_attr_review_tb;
     .burst_page(burst_page)
   );
 
-  // the engine's own port lines, taken from kva_engine.sv by run.sh
+  // The engine's own attribute wiring is taken from its kva_engine.sv by run.sh: the walker's
+  // attribute ports where the walker registers them, or the port assignments from the main copy.
   `include "kva_engine_ports.svh"
   assign axi_arvalid = arvalid && !rst_async;
 
@@ -299,12 +301,13 @@ module kva_attr_review_tb;
     if (u_ring_cdc.u_config.request && !u_ring_cdc.u_config.acknowledge) crossings_cut++;
   end
 
-  // main copy at the port, every clk edge
+  // main copy and read-address port, every clk edge
   bit         checking = 1'b0;
   int         reads = 0;
   int         reads_in_ring_reset = 0;
   int         edges_checked = 0;
   bit         first_read_pending = 1'b0;
+  realtime    first_read_time = 0.0;
   string      first_read_after = "";
   logic [6:0] first_read_values[$];
   int         first_reads = 0;
@@ -316,6 +319,22 @@ module kva_attr_review_tb;
   logic [56:0] held_payload;
 
   assign port_attr = {axi_arprot, axi_arcache};
+
+  // Port model from the interface, Steps: the main copy of the cycle before ARVALID rises, held
+  // through the handshake and until the next read, and 0x23 from the domain reset on. Each
+  // variable holds its value of the cycle before the one being checked.
+  logic [6:0] port_model;
+  bit         port_known = 1'b0;
+  logic [6:0] attr_before;
+  logic       arvalid_before = 1'b0;
+  logic       handshake_before = 1'b0;
+  logic       rst_before = 1'b0;
+  logic       reset_edge_before = 1'b0;
+  realtime    edge_before = 0.0;
+  realtime    read_rise_time = 0.0;
+  int         port_edges = 0;
+  int         reads_before_release = 0;
+  int         issued_into_reset = 0;
 
   function automatic bit allowed(logic [6:0] value);
     realtime now = $realtime;
@@ -342,20 +361,51 @@ module kva_attr_review_tb;
       main_low_edges = rst_n ? 0 : main_low_edges + 1;
       ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
       if (main_low_edges > 5) begin
-        if (port_attr !== ATTR_RESET) fail($sformatf("main copy %h while rst_n is low, not 0x23", port_attr));
+        if (attr !== ATTR_RESET) fail($sformatf("main copy %h while rst_n is low, not 0x23", attr));
       end else if (ring_low_edges > 5) begin
-        if (port_attr !== ATTR_RESET) fail($sformatf("main copy %h while ring_rst_n is low, not 0x23", port_attr));
+        if (attr !== ATTR_RESET) fail($sformatf("main copy %h while ring_rst_n is low, not 0x23", attr));
       end else if (now - reset_time > SETTLE && now - model_time > SETTLE) begin
-        if (port_attr !== ring_model) fail($sformatf("main copy %h settled, while the ring holds %h", port_attr, ring_model));
-      end else if (!allowed(port_attr)) begin
-        fail($sformatf("main copy %h, which the ring did not hold (ring %h)", port_attr, ring_model));
+        if (attr !== ring_model) fail($sformatf("main copy %h settled, while the ring holds %h", attr, ring_model));
+      end else if (!allowed(attr)) begin
+        fail($sformatf("main copy %h, which the ring did not hold (ring %h)", attr, ring_model));
       end
+    end
 
-      // reads
+    // port against its model
+    if (rst_before) begin
+      port_model = ATTR_RESET;
+      port_known = 1'b1;
+    end else if (axi_arvalid && (!arvalid_before || handshake_before)) begin
+      port_model = attr_before;
+      read_rise_time = edge_before;
+    end else if (reset_edge_before && port_known && port_attr !== port_model && port_attr === attr_before) begin
+      // The walker leaves reset one edge after ARVALID is forced low, so a read that it issues
+      // at the first edge with rst_n low takes the main copy there, though the port never shows it.
+      port_model = attr_before;
+      issued_into_reset++;
+    end
+    if (port_known) begin
+      port_edges++;
+      if (port_attr !== port_model) begin
+        fail($sformatf("ARPROT/ARCACHE %h with ARVALID %b, where the read's or the last read's attributes are %h", port_attr, axi_arvalid,
+                       port_model));
+      end
+    end
+    attr_before = attr;
+    arvalid_before = axi_arvalid;
+    handshake_before = axi_arvalid && axi_arready;
+    rst_before = rst;
+    reset_edge_before = rst_async && !rst;
+    edge_before = now;
+
+    if (checking) begin
+      // reads. A read that rose before the reset ended carries the attributes it took then, so
+      // the first read after a reset is the first that rises after it.
       if (axi_arvalid && axi_arready) begin
         reads++;
         if (!ring_rst_n) reads_in_ring_reset++;
-        if (first_read_pending) begin
+        if (first_read_pending && read_rise_time < first_read_time) reads_before_release++;
+        if (first_read_pending && read_rise_time >= first_read_time) begin
           match = 1'b0;
           foreach (first_read_values[i]) match |= port_attr === first_read_values[i];
           if (!match) fail($sformatf("first read after %s carries ARPROT/ARCACHE %h, expected %p", first_read_after, port_attr,
@@ -446,6 +496,7 @@ module kva_attr_review_tb;
 
   // first read after a reset, against the values it may carry
   task automatic expect_first_read(input string label, input logic [6:0] value);
+    first_read_time = $realtime;
     first_read_after = label;
     first_read_values.delete();
     first_read_values.push_back(value);
@@ -718,12 +769,16 @@ module kva_attr_review_tb;
     settle();
 
     foreach (scenarios[name]) $display("- %s: %0d", name, scenarios[name]);
-    $display("- review: %0d scenarios, %0d reads (%0d in ring_rst_n), %0d first reads after a reset, %0d crossings cut by a reset, %0d ring reads, %0d clk edges, %0d held-read changes (%0s)",
-             rounds + 3, reads, reads_in_ring_reset, first_reads, crossings_cut, ring_reads, edges_checked, held_changes,
-             hold_judged ? "judged" : "judged in the +hold run");
+    $display("- review: %0d scenarios, %0d reads (%0d in ring_rst_n, %0d risen before a release), %0d first reads after a reset, %0d crossings cut by a reset, %0d ring reads, %0d clk edges (%0d with the port judged, %0d reads issued into rst_n), %0d held-read changes (%0s)",
+             rounds + 3, reads, reads_in_ring_reset, reads_before_release, first_reads, crossings_cut, ring_reads, edges_checked,
+             port_edges, issued_into_reset, held_changes, hold_judged ? "judged" : "judged in the +hold run");
     if (reads_in_ring_reset == 0) fail("no read was issued while ring_rst_n was low");
     if (crossings_cut == 0) fail("no reset cut a crossing of AXI_ATTR");
     if (hold_judged && scenarios["write while a read waits"] == 0) fail("no read waited through a write");
+    if (hold_judged && held_changes > 0) begin
+      failures++;
+      $display("BENCH FAIL review: %0d held-read changes while ARVALID waited for ARREADY", held_changes);
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

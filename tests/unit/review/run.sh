@@ -5,6 +5,8 @@
 #
 #   REVIEW_OUT=DIR      build and log in DIR instead of build/review
 #   REVIEW_CYCLES=N     clock edges of each store run (default 200000)
+#   ECO_SOURCES=DIR     release 1.3's sources (default build/eco/src)
+#   ECO_SOURCES_12=DIR  release 1.2's sources (default build/eco/1.2/src)
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root" || exit 1
@@ -64,36 +66,32 @@ store_sources() {
     "$out/frozen/kva_store_frozen.sv" models/fakeram_256x128.sv models/fakeram7_256x32.sv "$here/kva_store_review_tb.sv"
 }
 
-# listed NAME TEXT BINARY PLUSARGS: a known fault, listed in the design review as open. The run
-# must still fail with TEXT; once it passes, the listing is out of date and that is a miss.
-listed() {
-  name=$1
-  expect=$2
-  binary=$3
-  shift 3
-  log=$out/logs/$name.$(echo "$*" | tr -c 'a-zA-Z0-9\n' '_').log
-  timeout 1200 "$binary" "$@" < /dev/null > "$log" 2>&1
-  if grep -q "BENCH FAIL.*$expect" "$log"; then
-    echo "listed miss $name $* (open fault: $(grep -m 1 "BENCH FAIL.*$expect" "$log"))"
-  else
-    echo "MISS $name $* no longer fails with '$expect': take it off the listed misses (see $log)"
-    status=1
-  fi
-}
-
-# The AXI_ATTR benches read release 1.2's sources, a patched copy of rtl/ (make eco-sources).
+# The AXI_ATTR benches read release 1.3's sources, a patched copy of rtl/ (make eco-sources), and
+# release 1.2's as the bad input of the held attributes.
 eco_rtl=${ECO_SOURCES:-build/eco/src}/rtl
-if [ ! -f "$eco_rtl/kva_ring_node.sv" ]; then
-  echo "MISS no patched sources in $eco_rtl (run make eco-sources)"
-  exit 1
-fi
+eco_rtl_12=${ECO_SOURCES_12:-build/eco/1.2/src}/rtl
+for dir in "$eco_rtl" "$eco_rtl_12"; do
+  if [ ! -f "$dir/kva_ring_node.sv" ]; then
+    echo "MISS no patched sources in $dir (run make eco-sources)"
+    exit 1
+  fi
+done
 
-# attr_sources RTL_DIR: the ring node, the crossing and the walker from RTL_DIR
+# attr_sources RTL_DIR: the ring node, the crossing and the walker from RTL_DIR. The attributes
+# reach the ports either through the walker's attribute ports (1.3) or by assignments from the
+# main copy (1.2), whichever kva_engine.sv has; with neither or both the build is made to fail.
 attr_sources() {
   ports=$out/ports/$(echo "$1" | tr '/' '_')
   mkdir -p "$ports"
   grep -E '^ *assign axi_(arcache|arprot) = ' "$1/kva_engine.sv" > "$ports/kva_engine_ports.svh"
-  [ "$(wc -l < "$ports/kva_engine_ports.svh")" -eq 2 ] || echo "no port lines in $1/kva_engine.sv" >&2
+  sed -n '/^ *kva_walker u_walker (/,/^ *);/p' "$1/kva_engine.sv" \
+    | grep -E '^ *\.(attr|axi_arcache|axi_arprot)\(' > "$ports/kva_walker_ports.svh"
+  assigned=$(wc -l < "$ports/kva_engine_ports.svh")
+  walker=$(grep -c -E '\.axi_(arcache|arprot)\(' "$ports/kva_walker_ports.svh")
+  if [ "$assigned" -ne 0 ] && [ "$walker" -ne 0 ] || [ $((assigned + walker)) -ne 2 ]; then
+    echo "no single source of the port lines in $1/kva_engine.sv ($assigned assignments, $walker walker ports)" >&2
+    echo '`error "no single source of the attribute ports"' > "$ports/kva_engine_ports.svh"
+  fi
   echo "+incdir+$ports" "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
     "$1/kva_ring_cdc.sv" "$1/kva_walker.sv" "$here/kva_attr_review_tb.sv"
 }
@@ -142,15 +140,15 @@ if [ "${1:-}" = "--self-test" ]; then
   fi
 
   # AXI_ATTR faults: bit 5 of the ring register following writes, the main copy resetting to
-  # 0x03 as in 1.1, the main copy kept through the end resets, and reads allowed before the main
-  # side has taken AXI_ATTR after rst_n.
+  # 0x03 as in 1.1, the main copy kept through the end resets, reads allowed before the main
+  # side has taken AXI_ATTR after rst_n, and ARCACHE driven by the main copy as in 1.2.
   if plant bit5 kva_ring_node.sv 'write_value\[6:0\] | AXI_ATTR_NONSECURE;' 'write_value[6:0];' "$eco_rtl" \
     && build "$out/selftest/bit5/attr" kva_attr_review_tb $(attr_sources "$out/selftest/bit5/rtl"); then
     run selftest_bit5 "ring reads 02 as\|ARPROT.1. is 0" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
   fi
   if plant main03 kva_ring_cdc.sv "AXI_ATTR_RESET = 7'h23" "AXI_ATTR_RESET = 7'h03" "$eco_rtl" \
     && build "$out/selftest/main03/attr" kva_attr_review_tb $(attr_sources "$out/selftest/main03/rtl"); then
-    run selftest_main03 "ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
+    run selftest_main03 "main copy 03\|ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
   fi
   if plant kept kva_ring_cdc.sv 'axi_attr <= AXI_ATTR_RESET;' 'axi_attr <= axi_attr;' "$eco_rtl" \
     && build "$out/selftest/kept/attr" kva_attr_review_tb $(attr_sources "$out/selftest/kept/rtl"); then
@@ -159,6 +157,10 @@ if [ "${1:-}" = "--self-test" ]; then
   if plant early kva_ring_cdc.sv 'axi_attr_valid <= 1.b0;' "axi_attr_valid <= 1'b1;" "$eco_rtl" \
     && build "$out/selftest/early/attr" kva_attr_review_tb $(attr_sources "$out/selftest/early/rtl"); then
     run selftest_early "first read after rst_n" "$out/selftest/early/attr/kva_attr_review_tb" +verilator+seed+1
+  fi
+  if plant direct kva_walker.sv 'assign axi_arcache = read_attr\[3:0\];' 'assign axi_arcache = attr[3:0];' "$eco_rtl" \
+    && build "$out/selftest/direct/attr" kva_attr_review_tb $(attr_sources "$out/selftest/direct/rtl"); then
+    run selftest_direct "the read's or the last read's attributes" "$out/selftest/direct/attr/kva_attr_review_tb" +verilator+seed+1
   fi
   exit $status
 fi
@@ -172,13 +174,36 @@ if build "$out/store" kva_store_review_tb $(store_sources rtl); then
   run store pass "$out/store/kva_store_review_tb" +verilator+seed+3 +cycles="$cycles"
 fi
 
-# AXI_ATTR through each reset alone, and with +hold the attributes of a read that waits for ARREADY
-# The attributes move under a waiting read in 1.1 as in 1.2 (design review, open): listed.
+# AXI_ATTR through each reset alone, and with +hold the attributes of a read that waits for ARREADY.
+# In 1.2 the main copy drives the ports, so they move under a waiting read (design review N1).
 if build "$out/attr" kva_attr_review_tb $(attr_sources "$eco_rtl"); then
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+1
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+2
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+3
-  listed attr_hold "while ARVALID waited for ARREADY" "$out/attr/kva_attr_review_tb" +verilator+seed+1 +hold
+  run attr_hold pass "$out/attr/kva_attr_review_tb" +verilator+seed+1 +hold
+fi
+if build "$out/attr_12" kva_attr_review_tb $(attr_sources "$eco_rtl_12"); then
+  run attr_hold_12 "review: 34 held-read changes while ARVALID waited for ARREADY" "$out/attr_12/kva_attr_review_tb" \
+    +verilator+seed+1 +hold
+fi
+
+# Read attributes of release 1.3 at every clk edge: a write crossing a cycle either side of the
+# handshake, each reset alone while a read waits, back-to-back reads and the first read after
+# each reset. With ATTR_FROM_MAIN_COPY the ports are wired as in 1.2, which must fail each group.
+read_attr_sources() {
+  echo "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
+    "$1/kva_ring_cdc.sv" "$1/kva_walker.sv" "$here/kva_read_attr_review_tb.sv"
+}
+if build "$out/read_attr" kva_read_attr_review_tb $(read_attr_sources "$eco_rtl"); then
+  run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+1
+  run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+2
+  run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+3
+fi
+if build "$out/read_attr_12" kva_read_attr_review_tb +define+ATTR_FROM_MAIN_COPY $(read_attr_sources "$eco_rtl_12"); then
+  run read_attr_12 "completed with" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=write
+  run read_attr_12 "a read waiting with" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=ring
+  run read_attr_12 "before the first read" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=main
+  run read_attr_12 "not the old value" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=stream
 fi
 
 exit $status
