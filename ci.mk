@@ -41,6 +41,14 @@ check-four-state:
 check-four-state-cases:
 	bash tools/four_state.sh --self-test
 
+# the same on the routed netlists of both levels
+.PHONY: check-four-state-gate check-four-state-gate-cases
+check-four-state-gate: kva_engine-finish
+	bash tools/four_state.sh --gate
+
+check-four-state-gate-cases: kva_engine-finish
+	bash tools/four_state.sh --gate --self-test
+
 # the review benches of the top's memory clock gates, and their planted faults
 .PHONY: review
 review: eco-sources

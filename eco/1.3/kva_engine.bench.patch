@@ -324,6 +324,29 @@ diff -u a/tb/kva_tb.sv b/tb/kva_tb.sv
    endtask
  
    logic [31:0] scratch_patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0123_4567};
+@@ -1749,16 +2042,17 @@
+   endtask
+ 
+   // Control outputs must be known from the third edge of reset on; only a four-state simulator
+-  // can tell, so this run is not among the sign-off's.
++  // can tell, so this run is not among the sign-off's. axi_arcache and axi_arprot count among them
++  // whatever axi_arvalid is, because they hold 0x23 or the last read's value between reads.
+   bit control_checking = 0;
+ 
+   always @(posedge clk) begin
+     if (control_checking && (reset_edges >= 2 || rst_n)) begin
+-      if ($isunknown({axi_arvalid, axi_rready, cmd_tready, res_tvalid}))
+-        fail($sformatf("unknown control output: arvalid %b rready %b cmd_tready %b res_tvalid %b", axi_arvalid,
+-                       axi_rready, cmd_tready, res_tvalid));
++      if ($isunknown({axi_arvalid, axi_rready, cmd_tready, res_tvalid, axi_arcache, axi_arprot}))
++        fail($sformatf("unknown control output: arvalid %b rready %b cmd_tready %b res_tvalid %b arcache %b arprot %b",
++                       axi_arvalid, axi_rready, cmd_tready, res_tvalid, axi_arcache, axi_arprot));
+       if (res_tvalid && $isunknown(res_tlast)) fail("unknown res_tlast with res_tvalid high");
+-      if (axi_arvalid && $isunknown({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid, axi_arcache, axi_arprot}))
++      if (axi_arvalid && $isunknown({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid}))
+         fail("unknown read address fields with axi_arvalid high");
+     end
+   end
 diff -u a/tb/kva_tb_axi_slave.sv b/tb/kva_tb_axi_slave.sv
 --- a/tb/kva_tb_axi_slave.sv
 +++ b/tb/kva_tb_axi_slave.sv
