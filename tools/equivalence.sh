@@ -1,7 +1,10 @@
 #!/bin/bash
 # Proof by eqcheck that a level's last netlist equals its RTL, on a reference that gatesyn writes.
 # With --reference NETLIST the reference is that netlist instead, and with --expect FILE the
-# proof must end not equivalent at exactly the compare points that FILE lists.
+# proof must end not equivalent at exactly the compare points that FILE lists. With --names FILE
+# (lines 'INSTANCE NAME') a copy of the netlist with those registers renamed joins the synthesis
+# stages as the last middle netlist, which guides eqcheck to a register that a metal change
+# made from a spare flop.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,6 +16,7 @@ out=
 design=
 reference=
 expect=
+names=
 while [ $# -gt 1 ]; do
   case "$1" in
     --self-test) self_test=1; shift ;;
@@ -23,6 +27,7 @@ while [ $# -gt 1 ]; do
     --design) design=$2; shift 2 ;;
     --reference) reference=$2; shift 2 ;;
     --expect) expect=$2; shift 2 ;;
+    --names) names=$2; shift 2 ;;
     *) echo "equivalence: unknown option $1"; exit 2 ;;
   esac
 done
@@ -41,7 +46,7 @@ else
 fi
 wall_seconds=${EQUIVALENCE_WALL_S:-1800}
 
-for file in "$design" "$netlist" $reference $expect; do
+for file in "$design" "$netlist" $reference $expect $names; do
   [ -s "$file" ] || { echo "equivalence $level: FAIL, missing input $file"; exit 1; }
 done
 
@@ -144,7 +149,33 @@ fi
 if [ "$stages" != none ] && [ -d "$stages" ]; then
   cp -r "$stages" "$out/in/stages"
   hints="hints: ['in/stages']"
+  if [ -n "$names" ]; then
+    python3 - "$out/in/net.v" "$names" "$out/in/stages" "$level" <<'PY' || { echo "equivalence $level: FAIL, renamed netlist from $names"; exit 1; }
+import re, sys
+netlist, names, stages, level = sys.argv[1:]
+text = open(netlist).read()
+for line in open(names):
+    if line.startswith("#") or not line.strip():
+        continue
+    instance, name = line.split()
+    text, count = re.subn(r"(\s)" + re.escape(instance) + r"(\s+\()", lambda match: f"{match.group(1)}\\{name} {match.group(2)}", text)
+    if count != 1:
+        sys.exit(f"{names}: {instance} found {count} times in {netlist}")
+    print(f"hint: {instance} renamed {name}")
+open(f"{stages}/renamed.v", "w").write(text)
+hints = open(f"{stages}/hints.lec").read()
+guide = re.search(r"^guide .*$", hints, flags=re.M)
+if not guide:
+    sys.exit(f"{stages}/hints.lec has no guide line")
+hints = hints[:guide.start()] + f"middle renamed renamed.v {level}\n" + guide.group(0) + " renamed" + hints[guide.end():]
+open(f"{stages}/hints.lec", "w").write(hints)
+PY
+  fi
 else
+  if [ -n "$names" ]; then
+    echo "equivalence $level: FAIL, --names needs the synthesis stages, and there are none ($stages)"
+    exit 1
+  fi
   echo "no synthesis stages ($stages), so the search runs without hints"
   hints=
 fi
