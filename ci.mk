@@ -100,7 +100,7 @@ check-slack-cases:
 .PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
-	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) kva_engine
+	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) --names eco/1.3/kva_engine.registers kva_engine
 
 # The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
 # that the change names.

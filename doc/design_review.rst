@@ -370,11 +370,13 @@ register checks.
        ARLEN and ARID at issue but not the attributes. ARPROT[1] never moves. The same bench
        counts the same 34 changes on the 1.1 RTL.
      - medium
-     - Open. Registering the attributes at issue needs six more flops with hold muxes in the
-       top's read path, which this release, a change of ``AXI_ATTR`` in metal alone, does not
-       take. The top bench's AXI slave checks ARADDR, ARLEN and ARID for stability but not the
-       attributes, and its runs never have a read waiting while ``AXI_ATTR`` changes.
-     - ``attr_hold`` in ``tests/unit/review/run.sh``, kept as a listed miss that must still fail
+     - Fixed in release 1.3, whose walker registers the attributes with the read's address (see
+       Review of the attribute registers below). Release 1.2 left it open, since registering
+       the attributes needs seven flops with hold muxes, which its change of ``AXI_ATTR`` in
+       metal alone did not take.
+     - ``attr_hold`` in ``tests/unit/review/run.sh`` passes on the 1.3 sources and must fail on
+       1.2's with the 34 changes of seed 1, and the top bench's ``reset_ring`` run holds a read
+       across a crossing and across ``ring_rst_n``
 
 Four planted faults make the bench fail as they must: bit 5 of the ring register following
 writes, the main copy's bit 5 taken from the crossing and reset to 0, the main copy kept through
@@ -390,3 +392,66 @@ on, where it checked it from time 0 against the first version. The header of ``k
 says that the main end leaves reset after the ring end, which holds for the asynchronous chains
 but not for the domain resets (in a traced ``rst_n`` release the main end left 5.3 ns first),
 with no effect since the ring end's request stays low until it leaves reset.
+
+Review of the attribute registers
+---------------------------------
+
+Release 1.3 takes ARCACHE and ARPROT into seven registers of the walker together with the
+read's address, resets them to 0x23 with the main domain, and reads ``ID`` as 0x4B564103. The
+change touches a port's protocol, both resets and a crossing, so a reviewer who had no part in
+it worked through it against the statement of work and the changed interface and plan. The
+review bench (``tests/unit/review/kva_read_attr_review_tb.sv``) runs the real ring node,
+crossing, handshake, reset synchronizers and walker, wired as the top wires them, and judges the
+ports at every ``clk`` edge against the interface. It steers ARREADY so that the handshake of a
+waiting read falls one edge before, on, one edge after and two edges after the edge where the
+main copy changes.
+
+Every case held on the 1.3 sources over seeds 1 to 40 (190,887 reads). A write crossing under a
+waiting read leaves that read's attributes alone, and the next read carries the new value. A
+waiting read keeps its attributes through ``ring_rst_n`` alone, and the next reads carry 0x23.
+Under ``rst_n`` alone ARVALID falls about 5 ps after the reset, no read completes while it is
+low, and the ports read 0x23 from the second edge until the first read, 21 to 26 edges after
+the release, which carries the ring's value. With ARREADY held high the walker raises ARVALID
+four edges after a handshake at the earliest, so reads are never back to back without a gap.
+ARPROT[1] is 1 from the sixth edge of the power-up reset on, and ARADDR, ARLEN and ARID hold
+under every waiting read. The same bench wired as 1.2 fails each group of cases, and six faults
+planted in copies of the 1.3 RTL (the attributes loaded at the lookup, at the handshake or in
+every waiting cycle, following the main copy between reads, without a reset and reset to 0x03)
+each fail it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The top bench as first patched for 1.3 still expected ``ID`` 0x4B564102, so
+       ``+test=reset_ring`` and ``+test=reset_main`` failed on the 1.3 RTL at cycle 156 (reads
+       4b564103).
+     - medium
+     - The 1.3 bench patch expects 0x4B564103.
+     - every top bench run reads ``ID``
+   * - B2
+     - The interface did not say at which edge a crossed write or a ring reset reaches the main
+       copy, so the first read that carries a new value could not be told from the ports. The
+       bench measured 5.7 to 6.6 ns from the ring register's write to the main copy.
+     - low
+     - The interface gives both edges (Steps and Ring). The top bench bounds the crossing from
+       the ports, and the review bench judges the exact edge.
+     - ``read_attr`` in ``tests/unit/review/run.sh``
+   * - B3
+     - When ``rst_n`` falls, the walker's registered reset arrives one edge later, so it can still
+       take a read's address at the first edge. That read never shows ARVALID, but its
+       attributes are on the ports for one cycle, where the interface said that they hold (78 of
+       400 seeds of ``attr_hold``).
+     - low
+     - The interface now says so. AXI4 does not look at the attributes while ARVALID is low.
+     - ``attr`` in ``tests/unit/review/run.sh``, which counts such reads
+
+The review did not look at the layout. Each of the top's 56 spare modules holds two inverters,
+two NAND2, two NOR2, an AOI21, an OAI21, an AO22, an XOR2 and one flop with a set and a reset,
+and the change takes nine of them (see the release record).
