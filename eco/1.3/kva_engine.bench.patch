@@ -10,20 +10,27 @@ diff -u a/tb/kva_tb.sv b/tb/kva_tb.sv
    localparam logic [6:0] AXI_ATTR_EXPECTED_RESET = 7'h23;
  
    // clocks and resets
-@@ -256,6 +256,12 @@
-     $display("%s: ARPROT[1] judged in %0d cycles with axi_arvalid high", test, nonsecure_cycles);
-     if (nonsecure_misses > NONSECURE_SHOWN)
-       fail($sformatf("ARPROT[1] was 0 in %0d cycles with axi_arvalid high", nonsecure_misses));
-+    $display("%s: %0d reads judged as axi_arvalid rose, %0d AXI_ATTR changes", test, read_rises, changes_made);
-+    if (changes_carried > 0)
-+      $display("%s: %0d changes first carried by a read inside their window, %0d to %0d cycles after their cause", test,
-+               changes_carried, carried_min, carried_max);
-+    if (attr_misses > NONSECURE_SHOWN)
-+      fail($sformatf("arprot/arcache changed between reads %0d times", attr_misses));
-     $display("FIGURE cycles %0d", cycle);
-     if (all_errors() == 0) $display("BENCH PASS");
-     else $display("BENCH FAIL %s: %0d errors", test, all_errors());
-@@ -340,6 +346,175 @@
+@@ -249,19 +249,6 @@
+     return errors + u_slave.errors + u_source.errors + u_sink.errors + u_ring.errors;
+   endfunction
+ 
+-  task automatic finish_run();
+-    repeat (8) @(posedge clk);
+-    $display("%s: %0d result beats checked, %0d bursts read, %0d command beats taken, %0d ring frames, %0d ring bytes checked",
+-             test, u_sink.received, u_slave.bursts_accepted, u_source.accepted, u_ring.frames_sent, u_ring.bytes_checked);
+-    $display("%s: ARPROT[1] judged in %0d cycles with axi_arvalid high", test, nonsecure_cycles);
+-    if (nonsecure_misses > NONSECURE_SHOWN)
+-      fail($sformatf("ARPROT[1] was 0 in %0d cycles with axi_arvalid high", nonsecure_misses));
+-    $display("FIGURE cycles %0d", cycle);
+-    if (all_errors() == 0) $display("BENCH PASS");
+-    else $display("BENCH FAIL %s: %0d errors", test, all_errors());
+-    $finish;
+-  endtask
+-
+   // watchdog
+   bit started = 0;
+   longint watchdog_cycles = 60000;
+@@ -340,6 +327,194 @@
      end
    endtask
  
@@ -195,6 +202,25 @@ diff -u a/tb/kva_tb.sv b/tb/kva_tb.sv
 +      clear_changes();
 +    end
 +  end
++
++  task automatic finish_run();
++    repeat (8) @(posedge clk);
++    $display("%s: %0d result beats checked, %0d bursts read, %0d command beats taken, %0d ring frames, %0d ring bytes checked",
++             test, u_sink.received, u_slave.bursts_accepted, u_source.accepted, u_ring.frames_sent, u_ring.bytes_checked);
++    $display("%s: ARPROT[1] judged in %0d cycles with axi_arvalid high", test, nonsecure_cycles);
++    if (nonsecure_misses > NONSECURE_SHOWN)
++      fail($sformatf("ARPROT[1] was 0 in %0d cycles with axi_arvalid high", nonsecure_misses));
++    $display("%s: %0d reads judged as axi_arvalid rose, %0d AXI_ATTR changes", test, read_rises, changes_made);
++    if (changes_carried > 0)
++      $display("%s: %0d changes first carried by a read inside their window, %0d to %0d cycles after their cause", test,
++               changes_carried, carried_min, carried_max);
++    if (attr_misses > NONSECURE_SHOWN)
++      fail($sformatf("arprot/arcache changed between reads %0d times", attr_misses));
++    $display("FIGURE cycles %0d", cycle);
++    if (all_errors() == 0) $display("BENCH PASS");
++    else $display("BENCH FAIL %s: %0d errors", test, all_errors());
++    $finish;
++  endtask
 +
    // Case files
  
