@@ -79,12 +79,13 @@ clock-report: kva_engine-finish
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
-# Sign-off: every level rebuilt from nothing to GDS and views (the top as the 1.1 base, its hashes
-# compared with the v1.1 build's, and release 1.2's metal change on it); the sign-off command on the
-# partition as soon as its views exist, beside the top's layout; then on the routed top the
-# project's clock report, flat timing, hand-off, equivalence, scan shift and BIST; the sign-off
-# command on the top once the partition's run has ended (its levels check reads that run); the
-# target check on both; and the worst paths of both runs. SIGNOFF_ARGS passes --record or
+# Sign-off: every level rebuilt from nothing to GDS and views (the top as the 1.1 base, release
+# 1.2's metal change on it and release 1.3's on that, the bases' hashes compared with the v1.1 and
+# v1.2 builds'); the sign-off command on the partition as soon as its views exist, beside the top's
+# layout; then on the routed top the project's clock report, flat timing, hand-off, equivalence,
+# scan shift, BIST and the four-state check of the routed netlists; the sign-off command on the top
+# once the partition's run has ended (its levels check reads that run); the target check on both;
+# and the worst paths of both runs. SIGNOFF_ARGS passes --record or
 # --release to both sign-off runs. The power and drop of the test modes (make mode-power) run
 # after it, each into a folder of its own.
 # It runs outside CI: a sign-off of either level takes much of the machine's memory. The top's
@@ -108,7 +109,7 @@ signoff:
 	    $(MAKE) flat-timing-run flat-timing-cases || status=1; \
 	    $(MAKE) handoff-run || status=1; \
 	    $(MAKE) check-equivalence check-equivalence-base || status=1; \
-	    $(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases || status=1; \
+	    $(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases check-four-state-gate check-four-state-gate-cases || status=1; \
 	else \
 	    status=1; \
 	fi; \

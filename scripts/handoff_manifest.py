@@ -51,7 +51,8 @@ def main():
     parser.add_argument("folder", help="the hand-off folder")
     parser.add_argument("--source", action="append", default=[], help="a routed level's build folder, named in the header")
     parser.add_argument("--previous", help="an earlier release's MANIFEST, to mark the views that differ from it")
-    parser.add_argument("--previous-gds", help="that release's GDS hashes with the dates set to zero (top/, partition/)")
+    parser.add_argument("--previous-gds", action="append", default=[],
+                        help="that release's GDS hashes with the dates set to zero (top/, partition/), one file or more")
     arguments = parser.parse_args()
 
     previous = {}
@@ -61,12 +62,13 @@ def main():
                 words = line.split()
                 if words and not line.startswith("#") and words[0] != "file":
                     previous[words[0]] = next(word for word in words if len(word) == 64)
-        with open(arguments.previous_gds) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) == 2 and words[1].endswith("final.gds"):
-                    level = TOP if words[1].startswith("top/") else "kva_attn"
-                    previous[f"{level}/{level}.gds"] = "gds:" + words[0]
+        for path in arguments.previous_gds:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) == 2 and words[1].endswith("final.gds"):
+                        level = TOP if words[1].startswith("top/") else "kva_attn"
+                        previous[f"{level}/{level}.gds"] = "gds:" + words[0]
         if not previous:
             sys.exit(f"handoff_manifest: nothing read from {arguments.previous}")
 
