@@ -453,5 +453,6 @@ each fail it.
      - ``attr`` in ``tests/unit/review/run.sh``, which counts such reads
 
 The review did not look at the layout. Each of the top's 56 spare modules holds two inverters,
-two NAND2, two NOR2, an AOI21, an OAI21, an AO22, an XOR2 and one flop with a set and a reset,
-and the change takes nine of them (see the release record).
+two NAND2, two NOR2, an AOI21, an OAI21, an AO22, an XOR2 and one flop with a set and a reset.
+The change takes eleven of them, one for each register and four for the issue and reset
+buffers, which leaves 45 free against the plan's 50 (run 031).

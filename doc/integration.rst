@@ -155,11 +155,13 @@ The KV base has bits 11:0 zero and every entry is below 2^28, so a page lies in 
 4 KB frame and no burst crosses a 4 KB boundary. ARID is the index of the partition that owns
 the page (0 to 3). The slave must return the data of one ID in order and may interleave the
 beats of different IDs. Each partition has at most two coefficient bursts and two value bursts
-outstanding. ARCACHE and ARPROT come from the ``AXI_ATTR`` register (ARCACHE 3 and ARPROT 2
-after reset). From version 1.2 every read is non-secure: ARPROT[1] is 1 on every read whatever
-is written, since a ring frame carries no security state. ARCACHE and ARPROT can change while a
-read waits for ARREADY, when an ``AXI_ATTR`` write crosses or the ring is reset (an open review
-finding), so the interconnect should not rely on their holding still before the handshake. ``axi_rready`` may fall for up to 4 cycles while a partition drains a beat, and
+outstanding. ARCACHE and ARPROT come from the ``AXI_ATTR`` register, taken together with the
+read's address, so they hold with ARADDR from ARVALID rising to the handshake. A write of
+``AXI_ATTR`` goes out with the first read whose ARVALID rises after the value has crossed to the
+main domain, and a ring reset alone leaves a waiting read as it is (since version 1.3; in 1.1 and
+1.2 the two ports could change under a waiting read). They read ARCACHE 3 and ARPROT 2 after
+``rst_n``. From version 1.2 every read is non-secure: ARPROT[1] is 1 on every read whatever is
+written, since a ring frame carries no security state. ``axi_rready`` may fall for up to 4 cycles while a partition drains a beat, and
 it never depends on ``axi_rid`` in the same cycle. A beat with an RRESP other than OKAY sets a
 sticky error bit, and its data is used as returned.
 
