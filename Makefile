@@ -129,6 +129,31 @@ lockstep-release: eco-sources
 	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh
 	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh --self-test
 
+# The sign-off's DRC deck draws a fifth of the top's windows, so it also runs at seeds 2 and 3,
+# and a script finds which windows hold the nets that the metal changes rerouted, and which of
+# those each run drew. The script must fail on a run whose clips and report disagree.
+DRC_WINDOW_RUNS = default=build/signoff/kva_engine seed2=build/signoff-drc-seed2 seed3=build/signoff-drc-seed3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+.PHONY: drc-seeds drc-windows drc-windows-cases
+drc-seeds:
+	for seed in 2 3; do \
+	    signoff run signoff/kva_engine.toml --only drc --seed $$seed -j 3 --out build/signoff-drc-seed$$seed || exit 1; \
+	done
+
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def build/kva_engine/final.def \
+	    --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --nets 1.2=$(KVA_ENGINE_12)/eco/layers.txt --nets 1.3=build/kva_engine/eco/layers.txt \
+	    $(foreach run,$(DRC_WINDOW_RUNS),--drc $(run)) --out build/drc-windows.txt
+
+drc-windows-cases:
+	mkdir -p build/tests
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --def build/kva_engine/final.def \
+	    --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --nets 1.3=build/kva_engine/eco/layers.txt \
+	    --drc bad=tests/cases/drc_windows > build/tests/drc_windows_bad.txt
+	grep -q "^FAIL drc-windows: .* holds 0 window clips, the report says 5" build/tests/drc_windows_bad.txt
+	@echo "drc windows: failed on a run whose clips and report disagree"
+
 # setup and hold across both levels flat, each mode and corner in a session of its own
 FLAT_MODES = func bist shift
 FLAT_CORNERS = ss ff

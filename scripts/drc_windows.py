@@ -184,6 +184,7 @@ def main():
 
     lines = []
     unseen = {}
+    undrawn = {}
     for item in arguments.drc:
         run, folder = item.split("=", 1)
         columns, rows, pitch_x, pitch_y, windows = run_windows(folder, die, layers)
@@ -213,12 +214,19 @@ def main():
                                 seen_nets.add(net)
             unseen.setdefault(group, set(names))
             unseen[group] -= seen_nets
+            undrawn.setdefault(group, set(held))
+            undrawn[group] -= drawn
+            grid_pitch = (pitch_x, pitch_y)
             lines.append(f"{run} {group}: {len(held)} windows of {columns} x {rows} hold its {len(names)} nets, "
                          f"{len(drawn)} of them drawn; {len(seen_nets)} nets seen in a drawn window")
     for group, names in groups.items():
         missing = sorted(unseen[group])
         lines.append(f"{group}: {len(missing)} of {len(names)} nets in no drawn window of any run"
                      + (f": {' '.join(missing)}" if missing else ""))
+        for column, row in sorted(undrawn[group]):
+            x, y = die[0] + column * grid_pitch[0], die[1] + row * grid_pitch[1]
+            lines.append(f"{group}: window ({column}, {row}) at x {x:.1f} to {x + grid_pitch[0]:.1f}, "
+                         f"y {y:.1f} to {y + grid_pitch[1]:.1f} um drawn by no run, not checked by the deck")
     text = "\n".join(lines)
     print(text)
     if arguments.out:
