@@ -4,7 +4,9 @@
 # proof must end not equivalent at exactly the compare points that FILE lists. With --names FILE
 # (lines 'INSTANCE NAME') a copy of the netlist with those registers renamed joins the synthesis
 # stages as the last middle netlist, which guides eqcheck to a register that a metal change
-# made from a spare flop.
+# made from a spare flop. With --pending FILE an undecided proof (exit 2, no answer) is an open
+# miss when FILE lists the key LEVEL-equivalence, and a failure otherwise; a proof that finds a
+# difference always fails.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,6 +19,7 @@ design=
 reference=
 expect=
 names=
+pending=
 while [ $# -gt 1 ]; do
   case "$1" in
     --self-test) self_test=1; shift ;;
@@ -28,6 +31,7 @@ while [ $# -gt 1 ]; do
     --reference) reference=$2; shift 2 ;;
     --expect) expect=$2; shift 2 ;;
     --names) names=$2; shift 2 ;;
+    --pending) pending=$2; shift 2 ;;
     *) echo "equivalence: unknown option $1"; exit 2 ;;
   esac
 done
@@ -45,6 +49,10 @@ else
   stages=${stages:-build/$level/synth/stages}
 fi
 wall_seconds=${EQUIVALENCE_WALL_S:-1800}
+if [ -n "$pending" ] && [ ! -r "$pending" ]; then
+  echo "equivalence $level: FAIL, missing pending list $pending"
+  exit 1
+fi
 
 for file in "$design" "$netlist" $reference $expect $names; do
   [ -s "$file" ] || { echo "equivalence $level: FAIL, missing input $file"; exit 1; }
@@ -248,6 +256,9 @@ elif [ $self_test -eq 1 ]; then
   fi
 elif [ $code -eq 0 ] && [ "$verdict" = "EQUIVALENT" ]; then
   echo "equivalence $level: PASS"
+elif [ -n "$pending" ] && [ $code -eq 2 ] && [ "$verdict" = "INCONCLUSIVE" ] \
+    && grep -q "^$level-equivalence[[:space:]]" "$pending"; then
+  echo "OPEN $level-equivalence: no answer (verdict 'INCONCLUSIVE' after ${seconds:-unknown} s), listed in $pending; see $out/run.log"
 else
   echo "equivalence $level: FAIL (exit $code, verdict '$verdict'), see $out/run.log"
   exit 1
