@@ -96,11 +96,14 @@ check-slack-cases:
 	@echo "slack check: failed on its bad input"
 
 # the last netlist of each level proved equal to its RTL (the top's to release 1.3's patched
-# copy), and the proof seen to fail on a changed gate
+# copy), and the proof seen to fail on a changed gate; the top's proof, which has ended without
+# an answer, is an open miss while signoff/pending lists it, and an undecided proof fails
+# otherwise
 .PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
-	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) --names eco/1.3/kva_engine.registers kva_engine
+	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) --names eco/1.3/kva_engine.registers \
+	    --pending signoff/pending kva_engine
 
 # The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
 # that the change names.
@@ -110,6 +113,15 @@ check-equivalence-base: kva_engine-finish
 
 check-equivalence-cases: kva_attn-finish
 	bash tools/equivalence.sh --self-test kva_attn
+	mkdir -p build/tests
+	! EQUIVALENCE_WALL_S=10 bash tools/equivalence.sh --pending /dev/null --out build/kva_attn/equivalence-undecided \
+	    kva_attn > build/tests/equivalence_undecided.txt
+	grep -q "^equivalence kva_attn: FAIL" build/tests/equivalence_undecided.txt
+	! grep -q "^OPEN" build/tests/equivalence_undecided.txt
+	EQUIVALENCE_WALL_S=10 bash tools/equivalence.sh --pending tests/cases/equivalence/pending \
+	    --out build/kva_attn/equivalence-undecided kva_attn > build/tests/equivalence_listed.txt
+	grep -q "^OPEN kva_attn-equivalence: no answer" build/tests/equivalence_listed.txt
+	@echo "equivalence: an undecided proof failed unless listed"
 
 # scan shift through every chain and memory BIST on the routed netlists, and their failing cases
 .PHONY: gate-scan gate-scan-cases gate-bist gate-bist-cases
