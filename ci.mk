@@ -12,7 +12,7 @@ test: ci
 # The function runs at the two levels need no layout, so they go side by side with the flow and
 # the checks on its netlists, which run one after another.
 ci: eco-sources
-	$(MAKE) -j 3 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-layout TOP_EQUIVALENCE_WALL_S=300
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-layout:
@@ -98,12 +98,14 @@ check-slack-cases:
 # the last netlist of each level proved equal to its RTL (the top's to release 1.3's patched
 # copy), and the proof seen to fail on a changed gate; the top's proof, which has ended without
 # an answer, is an open miss while signoff/pending lists it, and an undecided proof fails
-# otherwise
+# otherwise. The release gives the top's proof 1,800 s; CI gives it 300 s, since it either ended
+# proved in about a minute or ran to its budget with no answer.
+TOP_EQUIVALENCE_WALL_S ?= 1800
 .PHONY: check-equivalence check-equivalence-base check-equivalence-cases
 check-equivalence: kva_engine-finish
 	bash tools/equivalence.sh kva_attn
-	bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) --names eco/1.3/kva_engine.registers \
-	    --pending signoff/pending kva_engine
+	EQUIVALENCE_WALL_S=$(TOP_EQUIVALENCE_WALL_S) bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) \
+	    --names eco/1.3/kva_engine.registers --pending signoff/pending kva_engine
 
 # The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
 # that the change names.
