@@ -6,7 +6,9 @@
 # stages as the last middle netlist, which guides eqcheck to a register that a metal change
 # made from a spare flop. With --pending FILE an undecided proof (exit 2, no answer) is an open
 # miss when FILE lists the key LEVEL-equivalence, and a failure otherwise; a proof that finds a
-# difference always fails.
+# difference always fails. Against a reference with --expect, a diagnosis that leaves points
+# undecided and finds only listed points failing is an open miss when FILE lists
+# LEVEL-equivalence-reference; a failing point outside the list always fails.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -223,16 +225,20 @@ fi
 (cd "$out" && eqcheck --config job.yaml) > "$out/run.log" 2>&1
 code=$?
 grep "Verdict:" "$out/run.log"
-read -r verdict seconds memory differences < <(python3 -c "
+read -r verdict seconds memory differences undecided failing < <(python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))
 points = [difference['candidate'] for difference in report['comparison']['differences']]
 # eqcheck stops at the first difference; its diagnosis then lists every point that differs,
-# which the run against a reference netlist compares with its list.
+# which the run against a reference netlist compares with its list. Where the diagnosis leaves
+# points undecided, the points that it found failing are kept apart.
 diagnosis = report.get('diagnosis') or {}
-if sys.argv[2] == 'diagnosis' and diagnosis.get('failing') and diagnosis.get('undecided') == 0:
-    points = [failing['candidate'] for failing in diagnosis['failing']]
-print(report['verdict'], round(report['resources']['wall_s']), report['resources']['peak_rss_mb'], ','.join(points) or '-')
+failing = [entry['candidate'] for entry in diagnosis.get('failing') or []]
+undecided = diagnosis.get('undecided')
+if sys.argv[2] == 'diagnosis' and failing and undecided == 0:
+    points = failing
+print(report['verdict'], round(report['resources']['wall_s']), report['resources']['peak_rss_mb'], ','.join(points) or '-',
+      'unknown' if undecided is None else undecided, ','.join(failing) or '-')
 " "$out/report.json" "$([ -n "$expect" ] && echo diagnosis || echo first)" 2>/dev/null)
 echo "time: ${seconds:-unknown} s, peak memory: ${memory:-unknown} MB"
 
@@ -240,8 +246,12 @@ if [ -n "$expect" ]; then
   wanted=$(grep -v '^#' "$expect" | sort | paste -sd, -)
   found=$(echo "${differences:-}" | tr ',' '\n' | sort | paste -sd, -)
   echo "differences: ${found:-none}"
+  outside=$(comm -23 <(echo "${failing:--}" | tr ',' '\n' | grep -v '^-$' | sort) <(echo "$wanted" | tr ',' '\n' | sort) | paste -sd, -)
   if [ "$verdict" = "NOT-EQUIVALENT" ] && [ "$found" = "$wanted" ]; then
     echo "equivalence $level against $reference: PASS, it differs at exactly the listed points ($wanted)"
+  elif [ -n "$pending" ] && [ "$verdict" = "NOT-EQUIVALENT" ] && [ "${undecided:-0}" != 0 ] && [ "${undecided:-}" != unknown ] \
+      && [ "${failing:--}" != - ] && [ -z "$outside" ] && grep -q "^$level-equivalence-reference[[:space:]]" "$pending"; then
+    echo "OPEN $level-equivalence-reference: the diagnosis left $undecided points undecided and found only listed points failing ($failing), listed in $pending; see $out/run.log"
   else
     echo "equivalence $level against $reference: FAIL, verdict '$verdict', differences '${found:-none}' against the listed '$wanted'"
     exit 1
