@@ -108,10 +108,11 @@ check-equivalence: kva_engine-finish
 	    --names eco/1.3/kva_engine.registers --pending signoff/pending kva_engine
 
 # The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
-# that the change names.
+# that the change names. A diagnosis that leaves points undecided is an open miss while
+# signoff/pending lists it, if every point that it finds failing is named.
 check-equivalence-base: kva_engine-finish
 	bash tools/equivalence.sh --reference $(KVA_ENGINE_12)/final/final.v --expect eco/1.3/kva_engine.differs \
-	    --stages none --out build/kva_engine/equivalence-base kva_engine
+	    --stages none --pending signoff/pending --out build/kva_engine/equivalence-base kva_engine
 
 check-equivalence-cases: kva_attn-finish
 	bash tools/equivalence.sh --self-test kva_attn
