@@ -3,23 +3,46 @@ SIGNOFF_JOBS ?= 4
 EARLY_JOBS ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci ci-layout ci-function-kva_attn ci-function-kva_engine test units bench function early \
-    check-slack check-slack-cases
+.PHONY: ci ci-checks ci-layout ci-partition-proofs ci-top ci-top-proofs ci-top-checks ci-top-hashes \
+    ci-function-kva_attn ci-function-kva_engine test units bench function early check-slack check-slack-cases
 
 # the README's test command
 test: ci
 
-# The function runs at the two levels need no layout, so they go side by side with the flow and
-# the checks on its netlists, which run one after another.
+# The function runs at the two levels and the checks that need no layout go side by side with the
+# flow. Once the partition is routed and its views written, its proofs run beside the top's layout; once the top is
+# routed, its checks run in three queues. Only the last queue may still run a layout stage (the
+# bases' GDS for their hashes), so the other two take the layout targets as made (make -o): no
+# two queues run a stage of the same level at once.
+CI_MADE = -o eco-sources -o kva_attn-finish -o kva_attn-abstract -o kva_engine-synth -o kva_engine-finish
 ci: eco-sources
-	$(MAKE) -j 3 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-layout TOP_EQUIVALENCE_WALL_S=300
+	$(MAKE) -j 4 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-checks ci-layout \
+	    TOP_EQUIVALENCE_WALL_S=300 EARLY_JOBS=4
 	@echo "ci: every check passed or is listed in signoff/pending"
 
-ci-layout:
+ci-checks:
 	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
-	    kva_engine-finish check-slack check-slack-cases check-floorplan check-floorplan-cases \
-	    check-targets-routed check-targets-cases check-equivalence check-equivalence-base check-equivalence-cases \
-	    gate-scan gate-scan-cases gate-bist early mode-power-cases worst-paths-cases review base-hashes base-hashes-cases
+	    check-slack-cases check-floorplan-cases check-targets-cases mode-power-cases worst-paths-cases review
+
+ci-layout:
+	$(MAKE) kva_attn-abstract
+	$(MAKE) -j 2 --output-sync=target ci-partition-proofs ci-top
+
+ci-partition-proofs:
+	$(MAKE) $(CI_MADE) check-equivalence-kva_attn check-equivalence-cases
+
+ci-top:
+	$(MAKE) kva_engine-finish
+	$(MAKE) -j 3 --output-sync=target ci-top-proofs ci-top-checks ci-top-hashes
+
+ci-top-proofs:
+	$(MAKE) $(CI_MADE) check-equivalence-kva_engine check-equivalence-base
+
+ci-top-checks:
+	$(MAKE) $(CI_MADE) check-slack check-floorplan check-targets-routed gate-scan gate-scan-cases gate-bist early
+
+ci-top-hashes:
+	$(MAKE) base-hashes base-hashes-cases
 
 ci-function-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
@@ -101,9 +124,14 @@ check-slack-cases:
 # otherwise. The release gives the top's proof 1,800 s; CI gives it 300 s, since it either ended
 # proved in about a minute or ran to its budget with no answer.
 TOP_EQUIVALENCE_WALL_S ?= 1800
-.PHONY: check-equivalence check-equivalence-base check-equivalence-cases
-check-equivalence: kva_engine-finish
+.PHONY: check-equivalence check-equivalence-kva_attn check-equivalence-kva_engine check-equivalence-base \
+    check-equivalence-cases
+check-equivalence: check-equivalence-kva_attn check-equivalence-kva_engine
+
+check-equivalence-kva_attn: kva_attn-finish
 	bash tools/equivalence.sh kva_attn
+
+check-equivalence-kva_engine: kva_engine-finish
 	EQUIVALENCE_WALL_S=$(TOP_EQUIVALENCE_WALL_S) bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) \
 	    --names eco/1.3/kva_engine.registers --pending signoff/pending kva_engine
 
