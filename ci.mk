@@ -10,10 +10,11 @@ CI_OUT = build/ci
 test: ci
 
 # The function runs at the two levels and the checks that need no layout go side by side with the
-# flow. Once the partition is routed and its views written, its proofs run beside the top's layout; once the top is
-# routed, its checks run in three queues. Only the last queue may still run a layout stage (the
-# bases' GDS for their hashes), so the other two take the layout targets as made (make -o): no
-# two queues run a stage of the same level at once.
+# flow. Once the partition is routed and its views written, its proofs and the sign-off's early
+# checks of it run beside the top's layout; once the top is routed, its checks run in three
+# queues. Only the last queue may still run a layout stage (the bases' GDS for their hashes), so
+# the other two take the layout targets as made (make -o): no two queues run a stage of the same
+# level at once.
 CI_MADE = -o eco-sources -o kva_attn-finish -o kva_attn-abstract -o kva_engine-synth -o kva_engine-finish
 ci: eco-sources
 	$(MAKE) -j 4 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-checks ci-layout \
@@ -29,7 +30,7 @@ ci-layout:
 	$(MAKE) -j 2 --output-sync=target ci-partition-proofs ci-top
 
 ci-partition-proofs:
-	$(MAKE) $(CI_MADE) check-equivalence-kva_attn check-equivalence-cases
+	$(MAKE) $(CI_MADE) check-equivalence-kva_attn check-equivalence-cases early-kva_attn
 
 ci-top:
 	$(MAKE) kva_engine-finish
@@ -39,7 +40,8 @@ ci-top-proofs:
 	$(MAKE) $(CI_MADE) check-equivalence-kva_engine check-equivalence-base
 
 ci-top-checks:
-	$(MAKE) $(CI_MADE) check-slack check-floorplan check-targets-routed gate-scan gate-scan-cases gate-bist early
+	$(MAKE) $(CI_MADE) check-slack check-floorplan check-targets-routed gate-scan gate-scan-cases gate-bist \
+	    early-kva_engine
 
 ci-top-hashes:
 	$(MAKE) base-hashes base-hashes-cases
@@ -91,8 +93,13 @@ bench-cases: eco-sources
 function: ci-function-kva_attn ci-function-kva_engine
 
 # constraints and taps of each placed level
-early:
+.PHONY: early-kva_attn early-kva_engine
+early: early-kva_attn early-kva_engine
+
+early-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(EARLY_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
+
+early-kva_engine:
 	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early $(KVA_ENGINE_BASE)/place.def --out $(CI_OUT)/kva_engine-early
 
 # placed and routed slack, and router violations, against signoff/pending
