@@ -172,11 +172,28 @@ for line in open(names):
     if count != 1:
         sys.exit(f"{names}: {instance} found {count} times in {netlist}")
     print(f"hint: {instance} renamed {name}")
-open(f"{stages}/renamed.v", "w").write(text)
 hints = open(f"{stages}/hints.lec").read()
 guide = re.search(r"^guide .*$", hints, flags=re.M)
 if not guide:
     sys.exit(f"{stages}/hints.lec has no guide line")
+# The netlist holds the level's own module alone, where each middle netlist also declares the
+# blocks that it instantiates (a hardened partition), and eqcheck takes no middle netlist that
+# leaves an instance's module undefined. The renamed copy takes those declarations from the
+# middle netlist before it in the guide.
+last = guide.group(0).split()[-1]
+middle = re.search(r"^middle " + re.escape(last) + r" (\S+) ", hints, flags=re.M)
+if not middle:
+    sys.exit(f"{stages}/hints.lec has no middle netlist {last}")
+previous = open(f"{stages}/{middle.group(1)}").read()
+own = set(re.findall(r"^module\s+(\w+)", text, flags=re.M))
+# A declaration keeps the attributes before it, such as the blackbox mark.
+blocks = [match for match in re.finditer(r"^(?:\(\*[^\n]*\*\)\s*\n)*module\s+(\w+).*?^endmodule\b", previous,
+                                         flags=re.M | re.S) if match.group(1) not in own]
+for block in blocks:
+    print(f"hint: the renamed copy declares {block.group(1)} as {middle.group(1)} does")
+blocks = [block.group(0) for block in blocks]
+text = text.rstrip("\n") + "\n\n" + "\n\n".join(blocks) + ("\n" if blocks else "")
+open(f"{stages}/renamed.v", "w").write(text)
 hints = hints[:guide.start()] + f"middle renamed renamed.v {level}\n" + guide.group(0) + " renamed" + hints[guide.end():]
 open(f"{stages}/hints.lec", "w").write(hints)
 PY
