@@ -38,3 +38,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 031-eco,2026-12-23,5db75ae,kva_engine,final,20.1,0.0,11.2,-,0,7692.3,82.25
 032-release-attn,2026-12-23,6afdb02,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
 032-release-engine,2026-12-23,6afdb02,kva_engine,signoff,21.0,-,10.7,1,0,7692.3,-
+033-release-attn,2026-12-23,2e8bab9,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
+033-release-engine,2026-12-23,2e8bab9,kva_engine,signoff,21.0,-,10.7,1,0,7692.3,-
