@@ -349,11 +349,14 @@ module kva_engine
     .table_valid(table_valid),
     .table_data(table_data),
     .attr_valid(attr_valid),
+    .attr(attr),
     .axi_arvalid(arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_arlen(axi_arlen),
     .axi_arid(axi_arid),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
     .burst_push(burst_push),
     .burst_partition(burst_partition),
     .burst_kind(burst_kind),
@@ -364,8 +367,6 @@ module kva_engine
 
   assign axi_arsize = 3'd6;
   assign axi_arburst = 2'b01;
-  assign axi_arcache = attr[3:0];
-  assign axi_arprot = attr[6:4];
 
   // fetch
   logic                    rready;

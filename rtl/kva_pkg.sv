@@ -33,7 +33,12 @@ package kva_pkg;
   parameter logic [6:0] REG_BIST_FAIL_LO = 7'h05;
   parameter logic [6:0] REG_BIST_FAIL_HI = 7'h06;
   parameter logic [6:0] REG_SCRATCH = 7'h07;
-  parameter logic [31:0] ID_VALUE = 32'h4B56_4101;
+  // The low byte of ID is the design's revision.
+  parameter logic [31:0] ID_VALUE = 32'h4B56_4104;
+
+  // AXI_ATTR bit 5 (ARPROT[1]) is held at 1, so every read is non-secure, since a ring frame
+  // carries no security state.
+  parameter logic [6:0] AXI_ATTR_NONSECURE = 7'h20;
   parameter int RING_LATENCY = 3;
   parameter int RING_RESET_QUIET = 16;
 

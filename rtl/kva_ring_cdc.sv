@@ -41,7 +41,7 @@ module kva_ring_cdc (
   input  logic        illegal_command
 );
 
-  localparam logic [6:0] AXI_ATTR_RESET = 7'h03;
+  localparam logic [6:0] AXI_ATTR_RESET = 7'h23;
 
   logic        both_resets_n;
   logic        ring_end_reset;

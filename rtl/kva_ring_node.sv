@@ -34,7 +34,7 @@ module kva_ring_node
   input  logic [1:0]  report_errors
 );
 
-  localparam logic [6:0] AXI_ATTR_RESET = 7'h03;
+  localparam logic [6:0] AXI_ATTR_RESET = 7'h23;
 
   // ring_reset comes from kva_reset_sync, whose domain reset holds through the third edge with
   // ring_rst_n high, so the node's first working edge is cycle 4 of the quiet window.
@@ -210,7 +210,7 @@ module kva_ring_node
       scratch <= 32'b0;
     end else begin
       if (axi_attr_write) begin
-        axi_attr <= write_value[6:0];
+        axi_attr <= write_value[6:0] | AXI_ATTR_NONSECURE;
       end
       if (write_strobe && frame_address == REG_SCRATCH) begin
         scratch <= write_value;

@@ -30,11 +30,14 @@ module kva_walker
 
   // read-address channel
   input  logic                   attr_valid,
+  input  logic [6:0]             attr,
   output logic                   axi_arvalid,
   input  logic                   axi_arready,
   output logic [39:0]            axi_araddr,
   output logic [7:0]             axi_arlen,
   output logic [1:0]             axi_arid,
+  output logic [3:0]             axi_arcache,
+  output logic [2:0]             axi_arprot,
 
   // burst descriptors for the fill path
   output logic                   burst_push,
@@ -51,6 +54,8 @@ module kva_walker
     W_WAIT,
     W_ISSUE
   } walker_state_t;
+
+  localparam logic [6:0] AXI_ATTR_RESET = 7'h23;
 
   walker_state_t state;
 
@@ -145,6 +150,21 @@ module kva_walker
       axi_arid <= page[1:0];
     end
   end
+
+  // The attributes are taken with the address, so they hold while the read waits for ARREADY
+  // even when a new AXI_ATTR value crosses or the ring is reset.
+  logic [6:0] read_attr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_attr <= AXI_ATTR_RESET;
+    end else if (issue) begin
+      read_attr <= attr;
+    end
+  end
+
+  assign axi_arcache = read_attr[3:0];
+  assign axi_arprot = read_attr[6:4];
 
   // descriptors
   always_ff @(posedge clk) begin
