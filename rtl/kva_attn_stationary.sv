@@ -112,9 +112,7 @@ module kva_attn_stationary #(
       page_index <= 8'd0;
       page_token <= 5'd0;
       load_index <= '0;
-      coef_free <= 1'b0;
     end else begin
-      coef_free <= decide_read && last_token;
       if (swap) begin
         load_index <= '0;
         if (swap_last_pass) begin
@@ -152,6 +150,40 @@ module kva_attn_stationary #(
           slot_rows[s] <= slot_rows[s] + 6'd1;
         end
       end
+    end
+  end
+
+  // Slot release. A burst carries all 32 rows of its page whatever the page's count, so a slot
+  // whose last token has been taken is freed only once its last row is written. Otherwise the
+  // walker could issue a third burst while this one still arrives.
+  logic [1:0] slot_take;
+  logic [1:0] slot_taken;
+  logic [1:0] slot_whole;
+  logic [1:0] slot_release;
+
+  for (genvar s = 0; s < 2; s++) begin : g_release
+    assign slot_take[s] = decide_read && last_token && page_slot == 1'(s);
+    assign slot_whole[s] = slot_rows[s] == 6'(kva_pkg::PAGE_TOKENS);
+  end
+
+  assign slot_release[0] = (slot_take[0] || slot_taken[0]) && slot_whole[0];
+  assign slot_release[1] = (slot_take[1] || slot_taken[1]) && slot_whole[1] && !slot_release[0];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (rst || slot_release[s]) begin
+        slot_taken[s] <= 1'b0;
+      end else if (slot_take[s]) begin
+        slot_taken[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_free <= 1'b0;
+    end else begin
+      coef_free <= |slot_release;
     end
   end
 

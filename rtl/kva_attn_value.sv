@@ -234,18 +234,42 @@ module kva_attn_value #(
     end
   end
 
-  // page slot release after the last word of a page's last token
+  // Page slot release after the last word of a page's last token. A burst carries the code rows
+  // of all 32 tokens whatever the page's count, so the slot is freed only once its last row is
+  // written as well. Otherwise the walker could issue a third burst while this one still arrives.
   logic [5:0] current_token;
+  logic [1:0] slot_take;
+  logic [1:0] slot_taken;
+  logic [1:0] slot_whole;
+  logic [1:0] slot_release;
 
   assign current_token = entry_token[entry][6*token +: 6];
   assign free_now = busy && (token_mode != MODE_SKIP) && (word == 5'd31) && entry_page_last[entry][token];
   assign free_slot = current_token[5];
 
+  for (genvar s = 0; s < 2; s++) begin : g_release
+    assign slot_take[s] = free_now && free_slot == 1'(s);
+    assign slot_whole[s] = slot_rows[s] == 8'(kva_pkg::PAGE_TOKENS * 4);
+  end
+
+  assign slot_release[0] = (slot_take[0] || slot_taken[0]) && slot_whole[0];
+  assign slot_release[1] = (slot_take[1] || slot_taken[1]) && slot_whole[1] && !slot_release[0];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (rst || slot_release[s]) begin
+        slot_taken[s] <= 1'b0;
+      end else if (slot_take[s]) begin
+        slot_taken[s] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       value_free <= 1'b0;
     end else begin
-      value_free <= free_now;
+      value_free <= |slot_release;
     end
   end
 

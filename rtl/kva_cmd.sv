@@ -130,6 +130,7 @@ module kva_cmd
   logic [2:0]  query_loaded;
   logic        freq_loaded;
   logic [PT_ENTRIES-1:0] entry_valid;
+  logic        clearing;
 
   // step queue state
   logic [1:0]  retire_count;
@@ -142,7 +143,7 @@ module kva_cmd
   assign live[0] = retire_pointer ? (live_count == 2'd2) : (live_count != 2'd0);
   assign live[1] = retire_pointer ? (live_count != 2'd0) : (live_count == 2'd2);
   assign busy = live_count != 2'd0;
-  assign idle = (state == S_HEADER) && !busy && !head_valid;
+  assign idle = (state == S_HEADER) && !busy && !head_valid && !clearing;
 
   // payload progress
   logic [6:0]   beat_index;
@@ -209,6 +210,7 @@ module kva_cmd
 
   // entry scan of a RUN, sixteen marks a cycle
   logic [15:0] group_marks;
+  logic [15:0] group_in_range;
   logic        group_bad;
 
   assign group_marks = entry_valid[scan_group * 16 +: 16];
@@ -216,7 +218,8 @@ module kva_cmd
   always_comb begin
     group_bad = 1'b0;
     for (int j = 0; j < 16; j++) begin
-      if (({2'b0, scan_group, j[3:0]} >= {2'b0, field_first}) && ({2'b0, scan_group, j[3:0]} < range_end) && !group_marks[j]) begin
+      group_in_range[j] = ({2'b0, scan_group, j[3:0]} >= {2'b0, field_first}) && ({2'b0, scan_group, j[3:0]} < range_end);
+      if (group_in_range[j] && !group_marks[j]) begin
         group_bad = 1'b1;
       end
     end
@@ -258,7 +261,7 @@ module kva_cmd
   always_comb begin
     buffer_pop = 1'b0;
     case (state)
-      S_HEADER: buffer_pop = head_valid && !bist_busy;
+      S_HEADER: buffer_pop = head_valid && !bist_busy && !clearing;
       S_PAYLOAD: buffer_pop = head_valid && load_grant;
       S_WORDS: buffer_pop = words_framing_bad || word_done;
       S_DISCARD: buffer_pop = head_valid;
@@ -275,7 +278,7 @@ module kva_cmd
       illegal_event <= 1'b0;
       case (state)
         S_HEADER: begin
-          if (head_valid && !bist_busy) begin
+          if (head_valid && !bist_busy && !clearing) begin
             state <= S_DECODE;
           end
         end
@@ -393,9 +396,26 @@ module kva_cmd
         beat_index <= beat_index + 7'd1;
         word_index <= 3'd0;
       end
-      if (state == S_SCAN) begin
+      if (state == S_SCAN || clearing) begin
         scan_group <= scan_group + 5'd1;
       end
+    end
+  end
+
+  // A LOAD_PAGES cut short, on its header or a payload beat, leaves the valid marks of its whole
+  // range clear. The range is cleared sixteen marks a cycle through the RUN's scan, and the next
+  // header waits for it.
+  logic pages_cut;
+
+  assign pages_cut = is_pages && ((state == S_DECODE && header_last && !pages_bad) || words_framing_bad);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b0;
+    end else if (pages_cut) begin
+      clearing <= 1'b1;
+    end else if (scan_group == scan_last_group) begin
+      clearing <= 1'b0;
     end
   end
 
@@ -432,6 +452,13 @@ module kva_cmd
       end
       if (page_write) begin
         entry_valid[entry_index] <= page_write_data[31:28] == 4'd0;
+      end
+      if (clearing) begin
+        for (int j = 0; j < 16; j++) begin
+          if (group_in_range[j]) begin
+            entry_valid[{scan_group, j[3:0]}] <= 1'b0;
+          end
+        end
       end
     end
   end
