@@ -15,56 +15,8 @@ all: kva_engine-final
 $(addprefix kva_attn-,$(STAGES)): kva_attn-%:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn $*
 
-# Sources of releases 1.2 and 1.3: copies of the frozen RTL, bench and design description, each
-# with the patches of its release and of those before it applied (eco/1.2, then eco/1.3).
-ECO_PATCHES_12 = $(sort $(wildcard eco/1.2/*.patch))
-ECO_PATCHES_13 = $(ECO_PATCHES_12) $(sort $(wildcard eco/1.3/*.patch))
-ECO_SOURCES_12 = build/eco/1.2/src
-ECO_SOURCES = build/eco/src
-export KVA_ENGINE_DESIGN_12 = $(ECO_SOURCES_12)/designs/kva_engine.json
-export KVA_ENGINE_DESIGN = $(ECO_SOURCES)/designs/kva_engine.json
-.PHONY: eco-sources
-eco-sources: $(KVA_ENGINE_DESIGN) $(KVA_ENGINE_DESIGN_12)
-
-$(KVA_ENGINE_DESIGN_12): $(ECO_PATCHES_12) scripts/eco_sources.sh $(wildcard rtl/*.sv tb/*.sv designs/*.json)
-	sh scripts/eco_sources.sh $(ECO_SOURCES_12) $(ECO_PATCHES_12)
-
-$(KVA_ENGINE_DESIGN): $(ECO_PATCHES_13) scripts/eco_sources.sh $(wildcard rtl/*.sv tb/*.sv designs/*.json)
-	sh scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_PATCHES_13)
-
-# Frozen 1.1 layout of the top, from rtl/ as it stands, and the 1.2 layout, its metal change and
-# the base of release 1.3
-KVA_ENGINE_BASE = build/kva_engine-base
-KVA_ENGINE_12 = build/kva_engine-1.2
-export KVA_ENGINE_PLACE_LOG = $(KVA_ENGINE_BASE)/logs/place.log
-BASE_FLOW = $(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_BASE) ECO_RELEASE=1.1
-.PHONY: kva_engine-base-final kva_engine-1.2-gds base-hashes base-hashes-cases
-kva_engine-base-final: kva_attn-final
-	$(BASE_FLOW) final
-
-kva_engine-1.2-gds: kva_attn-final eco-sources
-	$(MAKE) -f flow/flow.mk LEVEL=kva_engine RESULTS_DIR=$(KVA_ENGINE_12) ECO_RELEASE=1.2 gds
-
-# The rebuilt bases and the partition must give the hashes of the v1.1 build and of the v1.2
-# release build, and the comparison must fail on a record with one hash changed.
-BASE_RECORD = runs/029-base-1.1.sha256
-BASE_RECORD_12 = runs/031-base-1.2.sha256
-base-hashes: kva_engine-base-final kva_engine-1.2-gds
-	status=0; \
-	python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn --record $(BASE_RECORD) || status=1; \
-	python3 scripts/base_hashes.py --top $(KVA_ENGINE_12) --record $(BASE_RECORD_12) || status=1; \
-	exit $$status
-
-base-hashes-cases: kva_engine-base-final
-	mkdir -p build/tests
-	sed '0,/  top\/final.odb$$/s/^5/6/' $(BASE_RECORD) > build/tests/base_bad.sha256
-	! python3 scripts/base_hashes.py --top $(KVA_ENGINE_BASE) --partition build/kva_attn \
-	    --record build/tests/base_bad.sha256 > build/tests/base_bad.txt
-	grep -q "^FAIL base-hashes top/final.odb" build/tests/base_bad.txt
-	@echo "base hashes: failed on a record with one hash changed"
-
 # top; its layout stages read the routed partition's views, and its GDS holds the partition's
-kva_engine-synth: eco-sources
+kva_engine-synth:
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine synth
 
 $(addprefix kva_engine-,$(filter-out synth gds final,$(STAGES))): kva_engine-%: kva_attn-abstract kva_engine-synth
@@ -79,15 +31,13 @@ clock-report: kva_engine-finish
 	$(MAKE) -f flow/flow.mk LEVEL=kva_attn clock-report
 	$(MAKE) -f flow/flow.mk LEVEL=kva_engine clock-report
 
-# Sign-off: every level rebuilt from nothing to GDS and views (the top as the 1.1 base, release
-# 1.2's metal change on it and release 1.3's on that, the bases' hashes compared with the v1.1 and
-# v1.2 builds'); the sign-off command on the partition as soon as its views exist, beside the top's
-# layout; then on the routed top the project's clock report, flat timing, hand-off, equivalence,
-# scan shift, BIST and the four-state check of the routed netlists; the sign-off command on the top
-# once the partition's run has ended (its levels check reads that run); the target check on both;
-# and the worst paths of both runs. SIGNOFF_ARGS passes --record or
-# --release to both sign-off runs. The power and drop of the test modes (make mode-power) run
-# after it, each into a folder of its own.
+# Sign-off: every level rebuilt from nothing to GDS and views; the sign-off command on the
+# partition as soon as its views exist, beside the top's layout; then on the routed top the
+# project's clock report, flat timing, hand-off, equivalence, scan shift, BIST and the four-state
+# check of the routed netlists; the sign-off command on the top once the partition's run has ended
+# (its levels check reads that run); the target check on both; and the worst paths of both runs.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs. The power and drop of the test
+# modes (make mode-power) run after it, each into a folder of its own.
 # It runs outside CI: a sign-off of either level takes much of the machine's memory. The top's
 # run holds about 11 GB itself and about 5 GB for each timing session, so on this machine's
 # 47 GB it runs at 5 jobs and alone (at 10 jobs, beside other runs, it ran out of memory in the
@@ -98,17 +48,16 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build/signoff-steps
 .PHONY: signoff
 signoff:
-	rm -rf build/kva_attn build/kva_engine $(KVA_ENGINE_BASE) $(KVA_ENGINE_12) build/eco $(SIGNOFF_STEPS)
+	rm -rf build/kva_attn build/kva_engine $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
-	$(MAKE) kva_attn-final eco-sources
+	$(MAKE) kva_attn-final
 	status=0; \
 	( signoff run signoff/kva_attn.toml -j $(SIGNOFF_BLOCK_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_STEPS)/kva_attn.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STEPS)/kva_attn.rc ) & \
-	if $(MAKE) kva_engine-base-final kva_engine-final clock-report; then \
-	    $(MAKE) base-hashes || status=1; \
+	if $(MAKE) kva_engine-final clock-report; then \
 	    $(MAKE) flat-timing-run flat-timing-cases || status=1; \
 	    $(MAKE) handoff-run || status=1; \
-	    $(MAKE) check-equivalence check-equivalence-base || status=1; \
+	    $(MAKE) check-equivalence || status=1; \
 	    $(MAKE) gate-scan gate-scan-cases gate-bist gate-bist-cases check-four-state-gate check-four-state-gate-cases || status=1; \
 	else \
 	    status=1; \
@@ -122,37 +71,12 @@ signoff:
 	[ $$status = 0 ] && echo "make signoff: every step ended without error" || echo "make signoff: a step failed"; \
 	exit $$status
 
-# Release 1.3's RTL in lockstep with 1.2's under every run of the top bench, and its planted
-# faults. It runs outside CI and is recorded by hand.
-.PHONY: lockstep-release
-lockstep-release: eco-sources
-	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh
-	LOCKSTEP_OUT=build/lockstep-release sh tests/unit/lockstep/run_release.sh --self-test
-
-# The sign-off's DRC deck draws a fifth of the top's windows, so it also runs at seeds 2 and 3,
-# and a script finds which windows hold the nets that the metal changes rerouted, and which of
-# those each run drew. The script must fail on a run whose clips and report disagree.
-DRC_WINDOW_RUNS = default=build/signoff/kva_engine seed2=build/signoff-drc-seed2 seed3=build/signoff-drc-seed3
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-.PHONY: drc-seeds drc-windows drc-windows-cases
+# The sign-off's DRC deck draws a fifth of the top's windows, so it also runs at seeds 2 and 3.
+.PHONY: drc-seeds
 drc-seeds:
 	for seed in 2 3; do \
 	    signoff run signoff/kva_engine.toml --only drc --seed $$seed -j 3 --out build/signoff-drc-seed$$seed || exit 1; \
 	done
-
-drc-windows:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def build/kva_engine/final.def \
-	    --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --nets 1.2=$(KVA_ENGINE_12)/eco/layers.txt --nets 1.3=build/kva_engine/eco/layers.txt \
-	    $(foreach run,$(DRC_WINDOW_RUNS),--drc $(run)) --out build/drc-windows.txt
-
-drc-windows-cases:
-	mkdir -p build/tests
-	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --def build/kva_engine/final.def \
-	    --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --nets 1.3=build/kva_engine/eco/layers.txt \
-	    --drc bad=tests/cases/drc_windows > build/tests/drc_windows_bad.txt
-	grep -q "^FAIL drc-windows: .* holds 0 window clips, the report says 5" build/tests/drc_windows_bad.txt
-	@echo "drc windows: failed on a run whose clips and report disagree"
 
 # setup and hold across both levels flat, each mode and corner in a session of its own
 FLAT_MODES = func bist shift
@@ -236,7 +160,7 @@ check-targets:
 # routed levels of CI's flow against the same targets
 check-targets-routed:
 	python3 scripts/check_targets.py level kva_attn --def build/kva_attn/route.def
-	python3 scripts/check_targets.py level kva_engine --def $(KVA_ENGINE_BASE)/route.def
+	python3 scripts/check_targets.py level kva_engine --def build/kva_engine/route.def
 
 # The target check must fail every check on its bad inputs.
 check-targets-cases:
@@ -334,7 +258,7 @@ bist-map: kva_engine-finish
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan:
 	python3 scripts/check_floorplan.py flow/kva_attn.mk build/kva_attn/place.def
-	python3 scripts/check_floorplan.py flow/kva_engine.mk $(KVA_ENGINE_BASE)/place.def
+	python3 scripts/check_floorplan.py flow/kva_engine.mk build/kva_engine/place.def
 
 # The check must fail every rule on its bad input.
 check-floorplan-cases:

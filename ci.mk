@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 EARLY_JOBS ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci ci-checks ci-layout ci-partition-proofs ci-top ci-top-proofs ci-top-checks ci-top-hashes \
+.PHONY: ci ci-checks ci-layout ci-partition-proofs ci-top ci-top-proofs ci-top-checks \
     ci-function-kva_attn ci-function-kva_engine test units bench function early check-slack check-slack-cases
 
 # the README's test command
@@ -11,12 +11,11 @@ test: ci
 
 # The function runs at the two levels and the checks that need no layout go side by side with the
 # flow. Once the partition is routed and its views written, its proofs and the sign-off's early
-# checks of it run beside the top's layout; once the top is routed, its checks run in three
-# queues. Only the last queue may still run a layout stage (the bases' GDS for their hashes), so
-# the other two take the layout targets as made (make -o): no two queues run a stage of the same
-# level at once.
-CI_MADE = -o eco-sources -o kva_attn-finish -o kva_attn-abstract -o kva_engine-synth -o kva_engine-finish
-ci: eco-sources
+# checks of it run beside the top's layout; once the top is routed, its checks run in two queues.
+# The queues take the layout targets as made (make -o), so that no two of them run a stage of the
+# same level at once.
+CI_MADE = -o kva_attn-finish -o kva_attn-abstract -o kva_engine-synth -o kva_engine-finish
+ci:
 	$(MAKE) -j 4 --output-sync=target ci-function-kva_attn ci-function-kva_engine ci-checks ci-layout \
 	    TOP_EQUIVALENCE_WALL_S=300 EARLY_JOBS=4
 	@echo "ci: every check passed or is listed in signoff/pending"
@@ -34,17 +33,14 @@ ci-partition-proofs:
 
 ci-top:
 	$(MAKE) kva_engine-finish
-	$(MAKE) -j 3 --output-sync=target ci-top-proofs ci-top-checks ci-top-hashes
+	$(MAKE) -j 2 --output-sync=target ci-top-proofs ci-top-checks
 
 ci-top-proofs:
-	$(MAKE) $(CI_MADE) check-equivalence-kva_engine check-equivalence-base
+	$(MAKE) $(CI_MADE) check-equivalence-kva_engine
 
 ci-top-checks:
 	$(MAKE) $(CI_MADE) check-slack check-floorplan check-targets-routed gate-scan gate-scan-cases gate-bist \
 	    early-kva_engine
-
-ci-top-hashes:
-	$(MAKE) base-hashes base-hashes-cases
 
 ci-function-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kva_attn-function
@@ -76,17 +72,17 @@ check-four-state-gate-cases: kva_engine-finish
 
 # the review benches of the top's memory clock gates, and their planted faults
 .PHONY: review
-review: eco-sources
+review:
 	REVIEW_OUT=$(CI_OUT)/review sh tests/unit/review/run.sh
 	REVIEW_OUT=$(CI_OUT)/review-cases sh tests/unit/review/run.sh --self-test
 
 # the top-level bench alone, outside the sign-off
-bench: eco-sources
+bench:
 	bash tests/run_bench.sh
 
 # the bench failing on bad case files and on a reset released an edge early
 .PHONY: bench-cases
-bench-cases: eco-sources
+bench-cases:
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --self-test
 
 # lock, design description, bench, mutants and coverage at both levels
@@ -100,17 +96,16 @@ early-kva_attn:
 	signoff run signoff/kva_attn.toml -j $(EARLY_JOBS) --early build/kva_attn/place.def --out $(CI_OUT)/kva_attn-early
 
 early-kva_engine:
-	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early $(KVA_ENGINE_BASE)/place.def --out $(CI_OUT)/kva_engine-early
+	signoff run signoff/kva_engine.toml -j $(EARLY_JOBS) --early build/kva_engine/place.def --out $(CI_OUT)/kva_engine-early
 
 # placed and routed slack, and router violations, against signoff/pending
 check-slack:
 	python3 scripts/check_slack.py kva_attn place build/kva_attn/reports/place.figures
-	python3 scripts/check_slack.py kva_engine place $(KVA_ENGINE_BASE)/reports/place.figures
+	python3 scripts/check_slack.py kva_engine place build/kva_engine/reports/place.figures
 	python3 scripts/check_slack.py kva_attn grt build/kva_attn/reports/grt.figures
-	python3 scripts/check_slack.py kva_engine grt $(KVA_ENGINE_BASE)/reports/grt.figures
+	python3 scripts/check_slack.py kva_engine grt build/kva_engine/reports/grt.figures
 	python3 scripts/check_slack.py kva_attn route build/kva_attn/reports/route.figures
-	python3 scripts/check_slack.py kva_engine route $(KVA_ENGINE_BASE)/reports/route.figures
-	python3 scripts/check_slack.py kva_engine eco build/kva_engine/reports/final.figures
+	python3 scripts/check_slack.py kva_engine route build/kva_engine/reports/route.figures
 
 # The slack check must fail on a negative slack and on a missing figure.
 check-slack-cases:
@@ -125,29 +120,18 @@ check-slack-cases:
 	grep -q "^FAIL kva_engine-grt-overflow: 45 tracks" build/tests/slack_bad_grt.txt
 	@echo "slack check: failed on its bad input"
 
-# the last netlist of each level proved equal to its RTL (the top's to release 1.3's patched
-# copy), and the proof seen to fail on a changed gate; the top's proof, which has ended without
-# an answer, is an open miss while signoff/pending lists it, and an undecided proof fails
-# otherwise. The release gives the top's proof 1,800 s; CI gives it 300 s, since it either ended
-# proved in about a minute or ran to its budget with no answer.
+# The last netlist of each level proved equal to its RTL, and the proof seen to fail on a changed
+# gate. A proof that ends with no answer fails unless signoff/pending lists it, and is then an
+# open miss. The release gives the top's proof 1,800 s and CI 300 s.
 TOP_EQUIVALENCE_WALL_S ?= 1800
-.PHONY: check-equivalence check-equivalence-kva_attn check-equivalence-kva_engine check-equivalence-base \
-    check-equivalence-cases
+.PHONY: check-equivalence check-equivalence-kva_attn check-equivalence-kva_engine check-equivalence-cases
 check-equivalence: check-equivalence-kva_attn check-equivalence-kva_engine
 
 check-equivalence-kva_attn: kva_attn-finish
 	bash tools/equivalence.sh kva_attn
 
 check-equivalence-kva_engine: kva_engine-finish
-	EQUIVALENCE_WALL_S=$(TOP_EQUIVALENCE_WALL_S) bash tools/equivalence.sh --design $(KVA_ENGINE_DESIGN) \
-	    --names eco/1.3/kva_engine.registers --pending signoff/pending kva_engine
-
-# The top's metal change against the 1.2 netlist: not equivalent at exactly the compare points
-# that the change names. A diagnosis that leaves points undecided is an open miss while
-# signoff/pending lists it, if every point that it finds failing is named.
-check-equivalence-base: kva_engine-finish
-	bash tools/equivalence.sh --reference $(KVA_ENGINE_12)/final/final.v --expect eco/1.3/kva_engine.differs \
-	    --stages none --pending signoff/pending --out build/kva_engine/equivalence-base kva_engine
+	EQUIVALENCE_WALL_S=$(TOP_EQUIVALENCE_WALL_S) bash tools/equivalence.sh --pending signoff/pending kva_engine
 
 check-equivalence-cases: kva_attn-finish
 	bash tools/equivalence.sh --self-test kva_attn

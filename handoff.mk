@@ -41,7 +41,7 @@ handoff-run:
 	    -newer $(HANDOFF_OUT)/logs/started); \
 	    [ -z "$$changed" ] || { echo "handoff: the layout changed during the run: $$changed"; exit 1; }
 	python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --source $(HANDOFF_TOP) --source $(HANDOFF_BLOCK) \
-	    --previous runs/031-handoff-1.2.manifest --previous-gds $(BASE_RECORD) --previous-gds $(BASE_RECORD_12)
+	    --previous runs/033-handoff.manifest
 
 # Each level's constraints, one file a mode, written by the timer from the committed SDC on the
 # routed database. Files written so stand alone, which the committed ones, sourcing the sign-off's

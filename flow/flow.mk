@@ -39,7 +39,7 @@ PLACE_VARIABLES = $(PDN_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DEN
 
 synth:
 	mkdir -p $(RESULTS_DIR)/synth
-	python3 flow/sources.py $(LEVEL) $(RESULTS_DIR)/synth/files.f $(DESIGN_JSON)
+	python3 flow/sources.py $(LEVEL) $(RESULTS_DIR)/synth/files.f
 	$(STAGE) --stage $(LEVEL).synth --stamp $(RESULTS_DIR)/synth/stamp --log $(LOG_DIR)/synth.log \
 	    --variables $(SYNTH_VARIABLES) \
 	    --inputs $(CONSTRAINTS) $(SYNTH_SCRIPT) $(RESULTS_DIR)/synth/files.f $$(cat $(RESULTS_DIR)/synth/files.f) \
@@ -110,7 +110,6 @@ fill: route
 	    --outputs $(RESULTS_DIR)/fill.odb $(RESULTS_DIR)/fill.def \
 	    -- $(PNR) flow/fill.tcl
 
-ifeq ($(ECO_BASE),)
 finish: fill
 	$(STAGE) --stage $(LEVEL).finish --stamp $(RESULTS_DIR)/finish.stamp --log $(LOG_DIR)/finish.log \
 	    --variables $(FINAL_VARIABLES) \
@@ -118,48 +117,6 @@ finish: fill
 	    --outputs $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final/final.v \
 	        $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef) \
 	    -- $(PNR) flow/finish.tcl
-else
-# A level released as a metal-only change of a frozen layout: ECO_BASE holds the layout of the
-# release before, and this stage patches its final database with spare cells and ties. The edits
-# are listed in ECO_EDITS_FILE, or else found against the synthesis of the changed sources. The
-# earlier stages of such a level are the base's.
-ECO_LIBERTY = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,INVBUF_$(vt)_TT_nldm_220122 SIMPLE_$(vt)_TT_nldm_211120 \
-    AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-export ECO_BASE
-export ECO_EDITS = $(if $(ECO_EDITS_FILE),$(ECO_EDITS_FILE),$(RESULTS_DIR)/eco/edits.txt)
-ifeq ($(ECO_EDITS_FILE),)
-ECO_FIND = $(STAGE) --stage $(LEVEL).eco_find --stamp $(RESULTS_DIR)/eco/find.stamp --log $(LOG_DIR)/eco_find.log \
-    --variables SPARE_CELLS ASAP7_USE_VT \
-    --inputs $(ECO_BASE)/final/final.v $(NETLIST) flow/eco_find.py $(ECO_LIBERTY) \
-    --outputs $(ECO_EDITS) $(RESULTS_DIR)/eco/find.txt \
-    -- python3 flow/eco_find.py --base $(ECO_BASE)/final/final.v --new $(NETLIST) --top $(DESIGN_NAME) \
-        --liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 --ignore "scan_out*" \
-        --spare-gates $(filter-out DFF%,$(SPARE_CELLS)) \
-        --out $(RESULTS_DIR)/eco/find.json --report $(RESULTS_DIR)/eco/find.txt --edits $(ECO_EDITS)
-else
-ECO_FIND = echo "$(LEVEL).eco_find: edits listed in $(ECO_EDITS_FILE)"
-endif
-BASE_MAKE = $(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) RESULTS_DIR=$(ECO_BASE) ECO_RELEASE=$(ECO_BASE_RELEASE)
-floorplan pdn place cts grt route fill:
-	$(BASE_MAKE) $@
-
-finish: synth
-	$(BASE_MAKE) finish
-	mkdir -p $(RESULTS_DIR)/eco
-	$(ECO_FIND)
-	$(STAGE) --stage $(LEVEL).eco --stamp $(RESULTS_DIR)/eco/eco.stamp --log $(LOG_DIR)/eco.log \
-	    --variables $(FINAL_VARIABLES) ECO_TOP_LAYER \
-	    --inputs $(CONSTRAINTS) $(ECO_BASE)/final.odb $(ECO_EDITS) flow/eco.tcl $(LIBRARIES) flow/report.tcl \
-	    --outputs $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final/final.v \
-	        $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/final/$(corner).spef) $(RESULTS_DIR)/eco/changes.txt \
-	    -- $(PNR) flow/eco.tcl
-	$(STAGE) --stage $(LEVEL).eco_layers --stamp $(RESULTS_DIR)/eco/layers.stamp --log $(LOG_DIR)/eco_layers.log \
-	    --inputs $(ECO_BASE)/final.def $(RESULTS_DIR)/final.def flow/eco_layers.py \
-	    --outputs $(RESULTS_DIR)/eco/layers.txt \
-	    -- python3 flow/eco_layers.py $(ECO_BASE)/final.def $(RESULTS_DIR)/final.def \
-	        $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(RESULTS_DIR)/eco/layers.txt
-endif
 
 # GDS of the level, merged by KLayout from the final DEF, the kit's cell layouts and each block's
 # own GDS. The memories have no layout and stay black boxes.

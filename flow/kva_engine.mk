@@ -2,24 +2,6 @@
 
 export DESIGN_NAME = kva_engine
 
-# Releases 1.2 and 1.3 are metal-only changes, 1.2 of the frozen 1.1 layout and 1.3 of the 1.2
-# layout. The 1.1 base is built from rtl/ as it stands, and each release from the patched copy that
-# make eco-sources writes. 1.2's edits are found by search, 1.3's are listed in eco/1.3.
-ECO_RELEASE ?= 1.3
-ifeq ($(ECO_RELEASE),1.3)
-ECO_BASE = $(BUILD_DIR)/kva_engine-1.2
-ECO_BASE_RELEASE = 1.2
-DESIGN_JSON = $(BUILD_DIR)/eco/src/designs/kva_engine.json
-ECO_EDITS_FILE = eco/1.3/kva_engine.edits
-else ifeq ($(ECO_RELEASE),1.2)
-ECO_BASE = $(BUILD_DIR)/kva_engine-base
-ECO_BASE_RELEASE = 1.1
-DESIGN_JSON = $(BUILD_DIR)/eco/1.2/src/designs/kva_engine.json
-else
-ECO_BASE =
-DESIGN_JSON =
-endif
-export ECO_TOP_LAYER = M4
 export MACROS = fakeram_256x128 fakeram7_256x32
 export BLOCKS = kva_attn
 export BLOCK_LEFS = $(BUILD_DIR)/kva_attn/views/kva_attn.lef

@@ -1,11 +1,10 @@
 # kva_engine in scan shift: power and drop with every chain shifting at 100 MHz. The design
 # description differs from the top's only in its bench and clocks, so this configuration repeats
 # what the power and drop checks read of signoff/kva_engine.toml, and takes the drop analysis
-# sources from the power grid stage's own list, of which signoff/kva_engine.toml holds a copy. The
-# grid is the 1.1 base's, so the list is the base's, and the sources are release 1.3's patched copy.
+# sources from the power grid stage's own list, of which signoff/kva_engine.toml holds a copy.
 # Each partition counts with the power of its own shift run (signoff/kva_attn.shift_power.toml).
-include = ["signoff/kva_engine.limits.toml", "build/kva_engine-base/reports/bumps.toml", "$partition_power"]
-design = "build/eco/src/designs/kva_engine.shift.json"
+include = ["signoff/kva_engine.limits.toml", "build/kva_engine/reports/bumps.toml", "$partition_power"]
+design = "designs/kva_engine.shift.json"
 patience = 4
 
 [vars]

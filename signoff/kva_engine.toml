@@ -1,25 +1,12 @@
 # kva_engine: the top level, with four kva_attn partitions and the shared logic and memories
 include = "signoff/kva_engine.limits.toml"
-# Release 1.3 is a metal-only change of the 1.2 layout, itself a metal-only change of the frozen
-# 1.1 layout. Its sources are rtl/, tb/ and designs/ with the patches in eco/1.2 and eco/1.3
-# applied (make eco-sources).
-design = "build/eco/src/designs/kva_engine.json"
+design = "designs/kva_engine.json"
 patience = 4
 
 [files]
 synth = "build/kva_engine/synth/netlist.v"
 def = "build/kva_engine/final.def"
 gds = "build/kva_engine/final.gds"
-
-# The change is made with spare cells, spare flops and ties on the routed 1.2 layout, built again
-# from the 1.1 base and the 1.2 stage in build/kva_engine-1.2. The layers that its wires and vias
-# reach are the masks made again (build/kva_engine/eco/layers.txt). The check holds every layer
-# above them unchanged.
-[frozen]
-start = "build/kva_engine-1.2/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.3 changes the function in metal alone: ARCACHE and ARPROT taken with the read's address, revision 3 in ID"
 
 # Drop analysis sources: three points on each of the rail's M9 straps under each bump's 16 um pad, with each
 # rail's bumps 50 um apart along x and y and VSS half a pitch off VDD in y. The lists are written

@@ -5,7 +5,7 @@ module kva_read_attr_review_tb;
 
   // values from the interface, typed in so that the package can't hide a fault
   localparam logic [6:0] ATTR_RESET = 7'h23;
-  localparam logic [31:0] ID_EXPECTED = 32'h4B56_4103;
+  localparam logic [31:0] ID_EXPECTED = 32'h4B56_4104;
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_ATTR = 7'h02;
 

@@ -5,8 +5,6 @@
 #
 #   REVIEW_OUT=DIR      build and log in DIR instead of build/review
 #   REVIEW_CYCLES=N     clock edges of each store run (default 200000)
-#   ECO_SOURCES=DIR     release 1.3's sources (default build/eco/src)
-#   ECO_SOURCES_12=DIR  release 1.2's sources (default build/eco/1.2/src)
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root" || exit 1
@@ -66,16 +64,17 @@ store_sources() {
     "$out/frozen/kva_store_frozen.sv" models/fakeram_256x128.sv models/fakeram7_256x32.sv "$here/kva_store_review_tb.sv"
 }
 
-# The AXI_ATTR benches read release 1.3's sources, a patched copy of rtl/ (make eco-sources), and
-# release 1.2's as the bad input of the held attributes.
-eco_rtl=${ECO_SOURCES:-build/eco/src}/rtl
-eco_rtl_12=${ECO_SOURCES_12:-build/eco/1.2/src}/rtl
-for dir in "$eco_rtl" "$eco_rtl_12"; do
-  if [ ! -f "$dir/kva_ring_node.sv" ]; then
-    echo "MISS no patched sources in $dir (run make eco-sources)"
-    exit 1
-  fi
+# The AXI_ATTR benches read rtl/, and release 1.2's RTL as the bad input of the held attributes:
+# the frozen RTL of commit 3e6dbc7 with the patch of eco/1.2.
+attr_rtl=rtl
+attr_rtl_12=$out/release_12/rtl
+rm -rf "$out/release_12"
+mkdir -p "$attr_rtl_12"
+for file in $(git ls-tree --name-only 3e6dbc7 rtl/); do
+  git show "3e6dbc7:$file" > "$out/release_12/$file" || { echo "MISS no copy of $file at 3e6dbc7"; exit 1; }
 done
+patch --quiet --no-backup-if-mismatch -d "$out/release_12" -p1 < eco/1.2/kva_engine.rtl.patch \
+  || { echo "MISS eco/1.2/kva_engine.rtl.patch does not apply to the RTL of 3e6dbc7"; exit 1; }
 
 # attr_sources RTL_DIR: the ring node, the crossing and the walker from RTL_DIR. The attributes
 # reach the ports either through the walker's attribute ports (1.3) or by assignments from the
@@ -142,23 +141,23 @@ if [ "${1:-}" = "--self-test" ]; then
   # AXI_ATTR faults: bit 5 of the ring register following writes, the main copy resetting to
   # 0x03 as in 1.1, the main copy kept through the end resets, reads allowed before the main
   # side has taken AXI_ATTR after rst_n, and ARCACHE driven by the main copy as in 1.2.
-  if plant bit5 kva_ring_node.sv 'write_value\[6:0\] | AXI_ATTR_NONSECURE;' 'write_value[6:0];' "$eco_rtl" \
+  if plant bit5 kva_ring_node.sv 'write_value\[6:0\] | AXI_ATTR_NONSECURE;' 'write_value[6:0];' "$attr_rtl" \
     && build "$out/selftest/bit5/attr" kva_attr_review_tb $(attr_sources "$out/selftest/bit5/rtl"); then
     run selftest_bit5 "ring reads 02 as\|ARPROT.1. is 0" "$out/selftest/bit5/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant main03 kva_ring_cdc.sv "AXI_ATTR_RESET = 7'h23" "AXI_ATTR_RESET = 7'h03" "$eco_rtl" \
+  if plant main03 kva_ring_cdc.sv "AXI_ATTR_RESET = 7'h23" "AXI_ATTR_RESET = 7'h03" "$attr_rtl" \
     && build "$out/selftest/main03/attr" kva_attr_review_tb $(attr_sources "$out/selftest/main03/rtl"); then
     run selftest_main03 "main copy 03\|ARPROT.1. is 0" "$out/selftest/main03/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant kept kva_ring_cdc.sv 'axi_attr <= AXI_ATTR_RESET;' 'axi_attr <= axi_attr;' "$eco_rtl" \
+  if plant kept kva_ring_cdc.sv 'axi_attr <= AXI_ATTR_RESET;' 'axi_attr <= axi_attr;' "$attr_rtl" \
     && build "$out/selftest/kept/attr" kva_attr_review_tb $(attr_sources "$out/selftest/kept/rtl"); then
     run selftest_kept "main copy\|ARPROT.1. is 0" "$out/selftest/kept/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant early kva_ring_cdc.sv 'axi_attr_valid <= 1.b0;' "axi_attr_valid <= 1'b1;" "$eco_rtl" \
+  if plant early kva_ring_cdc.sv 'axi_attr_valid <= 1.b0;' "axi_attr_valid <= 1'b1;" "$attr_rtl" \
     && build "$out/selftest/early/attr" kva_attr_review_tb $(attr_sources "$out/selftest/early/rtl"); then
     run selftest_early "first read after rst_n" "$out/selftest/early/attr/kva_attr_review_tb" +verilator+seed+1
   fi
-  if plant direct kva_walker.sv 'assign axi_arcache = read_attr\[3:0\];' 'assign axi_arcache = attr[3:0];' "$eco_rtl" \
+  if plant direct kva_walker.sv 'assign axi_arcache = read_attr\[3:0\];' 'assign axi_arcache = attr[3:0];' "$attr_rtl" \
     && build "$out/selftest/direct/attr" kva_attr_review_tb $(attr_sources "$out/selftest/direct/rtl"); then
     run selftest_direct "the read's or the last read's attributes" "$out/selftest/direct/attr/kva_attr_review_tb" +verilator+seed+1
   fi
@@ -176,13 +175,13 @@ fi
 
 # AXI_ATTR through each reset alone, and with +hold the attributes of a read that waits for ARREADY.
 # In 1.2 the main copy drives the ports, so they move under a waiting read (design review N1).
-if build "$out/attr" kva_attr_review_tb $(attr_sources "$eco_rtl"); then
+if build "$out/attr" kva_attr_review_tb $(attr_sources "$attr_rtl"); then
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+1
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+2
   run attr pass "$out/attr/kva_attr_review_tb" +verilator+seed+3
   run attr_hold pass "$out/attr/kva_attr_review_tb" +verilator+seed+1 +hold
 fi
-if build "$out/attr_12" kva_attr_review_tb $(attr_sources "$eco_rtl_12"); then
+if build "$out/attr_12" kva_attr_review_tb $(attr_sources "$attr_rtl_12"); then
   run attr_hold_12 "review: 34 held-read changes while ARVALID waited for ARREADY" "$out/attr_12/kva_attr_review_tb" \
     +verilator+seed+1 +hold
 fi
@@ -194,12 +193,12 @@ read_attr_sources() {
   echo "$1/kva_pkg.sv" "$1/kva_sync.sv" "$1/kva_reset_sync.sv" "$1/kva_cdc_handshake.sv" "$1/kva_ring_node.sv" \
     "$1/kva_ring_cdc.sv" "$1/kva_walker.sv" "$here/kva_read_attr_review_tb.sv"
 }
-if build "$out/read_attr" kva_read_attr_review_tb $(read_attr_sources "$eco_rtl"); then
+if build "$out/read_attr" kva_read_attr_review_tb $(read_attr_sources "$attr_rtl"); then
   run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+1
   run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+2
   run read_attr pass "$out/read_attr/kva_read_attr_review_tb" +verilator+seed+3
 fi
-if build "$out/read_attr_12" kva_read_attr_review_tb +define+ATTR_FROM_MAIN_COPY $(read_attr_sources "$eco_rtl_12"); then
+if build "$out/read_attr_12" kva_read_attr_review_tb +define+ATTR_FROM_MAIN_COPY $(read_attr_sources "$attr_rtl_12"); then
   run read_attr_12 "completed with" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=write
   run read_attr_12 "a read waiting with" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=ring
   run read_attr_12 "before the first read" "$out/read_attr_12/kva_read_attr_review_tb" +verilator+seed+1 +only=main
