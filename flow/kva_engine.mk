@@ -59,7 +59,10 @@ export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = clk 7 ring_clk 1
 export SCAN_PORT_OFFSET = 64
 export SCAN_CHAIN_LIMIT = 1250
-export HOLD_SLACK_MARGIN = 10
+# The flat timing of both levels takes the port budgets against the mean clock arrival of every
+# register, the partitions' among them, which lay 10.7 ps earlier than the top's own mean at FF
+# in run 035. Hold on the ports is therefore repaired 5 ps above that.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # spare modules
