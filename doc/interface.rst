@@ -211,8 +211,9 @@ A command is illegal, is dropped, and sets the sticky ``ERRORS.illegal_command``
 
 * its opcode is unknown, or a query slot is 3;
 * ``cmd_tlast`` comes before the command's last beat, or is missing on it. A load cut short
-  leaves its mark clear. Beats after a missing ``tlast`` are discarded up to and including the
-  next beat with ``tlast``;
+  leaves its mark clear, and a ``LOAD_PAGES`` cut short, on its header or on any payload beat,
+  leaves the valid mark of every entry in its range clear. Beats after a missing ``tlast`` are
+  discarded up to and including the next beat with ``tlast``;
 * ``LOAD_PAGES`` has a count of 0 or first + count above 512;
 * ``RUN`` has L = 0 or L above 16,384, a KV base with bits 11:0 not zero, a basis slot, query
   slot or frequency table that is not loaded, first entry + ceil(L / 32) above 512, or an entry
@@ -349,8 +350,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4B564103
-     - identity. [7:0] is the design's revision (0x03), [31:8] is 0x4B5641
+     - 0x4B564104
+     - identity. [7:0] is the design's revision (0x04), [31:8] is 0x4B5641
    * - 0x01
      - ``CONTROL``
      - W1S
@@ -617,8 +618,10 @@ ceil(T0 / B) passes a step, where T0 is the number of tokens that partition 0 ho
 any partition); a partition that has fewer tokens fills the later passes with invalid slots.
 Passes run back to back unless a load or a partition holds them.
 
-A partition frees a coefficient slot once the last of its tokens has been taken into a pass, and
-a value slot once the last value pass of its tokens is complete. Its value passes run in pass
+A partition frees a coefficient slot once the last of its tokens has been taken into a pass and
+the slot holds all 32 rows of its burst, and a value slot once the last value pass of its tokens
+is complete and the slot holds all 128 code rows of its burst. A page with fewer than 32 valid
+tokens still arrives as whole bursts. Its value passes run in pass
 order, and the first value pass of a step waits until the previous step's accumulators have been
 read out. ``step_ready`` is low while both batch buffers are taken.
 

@@ -265,7 +265,8 @@ Page k of a step goes to partition k mod 4. Each page is read as a 16-beat coeff
 and a 34-beat value burst, both with ARID = k mod 4, and coefficient bursts go out ahead of
 value bursts. A partition has two coefficient slots and two value slots. It frees a coefficient
 slot once the last of its tokens has been taken into a pass, and a value slot once the last
-value pass of its tokens is complete. Splitting the page in two lets the coefficients of the
+value pass of its tokens is complete, in both cases not before the slot's whole burst has been
+written, because a burst carries all 32 tokens of its page however many are valid. Splitting the page in two lets the coefficients of the
 next page arrive while the codes of the current one are still in use.
 
 Pass start rule
