@@ -1263,14 +1263,14 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        with 300 cycles of latency that returns whole bursts, printing ``FIGURE
        tokens_per_kcycle`` and ``FIGURE partition_tokens``, and giving the activity for power
    * - ``+test=lengths``
-     - L = 1, 31, 32, 33, 40, 97 and 129
+     - L = 1, 31, 32, 33, 40, 97 and 129, then the runs ``coefficient_slots`` and ``value_slots``
    * - ``+test=long``
      - L = 16,384
    * - ``+test=ooo``
      - read data of different IDs interleaved and out of order, AR, R and result
        back-pressure with a long ``res_tready`` stall between steps, an RRESP error
    * - ``+test=illegal``
-     - each illegal command of the interface chapter, then a legal RUN
+     - each illegal command of the interface chapter, then a legal RUN, then the run ``cut_pages``
    * - ``+test=loads``
      - loads of other slots and of the page table during a step, a load into a slot in use,
        a RUN right behind its loads
@@ -1286,6 +1286,19 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        a RUN right after BIST
    * - ``+test=nan_start``
      - a first step of L = 1 after reset, with the accumulators holding a NaN pattern
+   * - ``+test=coefficient_slots``
+     - pairs of steps sent back to back, the first of 1 to 4 tokens and the second of five or six
+       pages, against a slave that returns whole bursts in order 0 or 100 cycles after their
+       address, so that partition 0 can be offered its second page while the first page's
+       coefficients are still arriving
+   * - ``+test=value_slots``
+     - the same pairs against a slave that offers a beat on average every 7, 12 or 20 cycles, the
+       second RUN sent once the first step's coefficient burst has been taken
+   * - ``+test=cut_pages``
+     - ``LOAD_PAGES`` cut in each way (``tlast`` on the header, on payload beat 0 or 1, or missing
+       on the last beat) right after a whole load of the same entries, then RUNs over single
+       entries and over the range, each of which must set ``ERRORS.illegal_command`` and issue no
+       read, and last the range loaded whole and run
    * - partition bench ``+test=workload``
      - the partition's main bench run and its power workload: the 48 pages that partition 0
        takes in the top's workload, passes back to back, with the idle fields held as the top's
@@ -1305,6 +1318,13 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
    * - partition bench with ``+stalls``
      - gaps in fill beats and readout requests, late pass starts and a readout 300 cycles after
        ``step_done``
+
+In every run the bench's read slave counts each partition's outstanding bursts of each kind
+from the AR and R channels, and fails on a third. In ``coefficient_slots``, ``value_slots`` and
+``cut_pages`` a pair of steps, or the last step, that has not ended 24,000 cycles after the
+bench sent its last RUN fails the run. The sign-off takes twelve runs at most, so ``lengths`` and ``illegal`` also run
+these three, each from a reset of its own, and ``tests/run_bench.sh`` runs each of them alone by
+name.
 
 The throughput goal is ``throughput_ratio`` = tokens per 1,000 cycles x 32 / (1,000 x B), at
 least 0.95.

@@ -148,18 +148,24 @@ class Case:
             self.beat(word, b == 7)
         self.freq = freq.copy()
 
-    def load_pages(self, first, entries):
+    def load_pages(self, first, entries, cut=None, late=False):
+        """cut = N sends N payload beats with tlast on the last of them (0: on the header); late sends
+        every payload beat without tlast and one more beat with it. Both leave the range's marks clear."""
         count = len(entries)
-        self.beat(OP_LOAD_PAGES | field(first, 16) | field(count, 32), False)
         beats = (count + 7) // 8
-        for b in range(beats):
+        sent = beats if cut is None else cut
+        self.beat(OP_LOAD_PAGES | field(first, 16) | field(count, 32), sent == 0)
+        for b in range(sent):
             word = 0
             for k in range(8):
                 if 8 * b + k < count:
                     word |= field(entries[8 * b + k], 32 * k)
-            self.beat(word, b == beats - 1)
+            self.beat(word, b == sent - 1 and not late)
+        if late:
+            self.beat(0, True)
         for k, entry in enumerate(entries):
-            self.entries[first + k] = int(entry) if entry < 2 ** 28 else None
+            whole = cut is None and not late
+            self.entries[first + k] = int(entry) if whole and entry < 2 ** 28 else None
 
     def legal(self, basis_slot, query_slot, first, length, base):
         pages = (length + 31) // 32
@@ -596,6 +602,56 @@ def case_jumps():
     return case
 
 
+def case_coefficient_slots():
+    case = Case("coefficient_slots", 23)
+    numbers = frames_for(case, 8)
+    load_all(case)
+    case.load_pages(0, cycle(numbers, 64))
+    # Each pair is a step of one short page on partition 0 and a step of five or six pages, so
+    # that partition 0 takes a second page while the short page's burst may still be arriving.
+    position = 1
+    for first_length, second_first, second_length in ((2, 10, 179), (1, 17, 139), (3, 26, 160), (4, 33, 176)):
+        case.run(0, 0, 0, first_length, position, 0xA9_0000_0000)
+        case.run(0, 0, second_first, second_length, position + 7000, 0xA9_0000_0000)
+        position += 20011
+    case.notes.append("pairs of steps: L = 1 to 4 on entry 0, then five or six pages, partition 0 taking pages 0 and 4")
+    return case
+
+
+def case_value_slots():
+    case = Case("value_slots", 24)
+    numbers = frames_for(case, 8)
+    load_all(case)
+    case.load_pages(0, cycle(numbers, 64))
+    position = 5
+    for first_length, second_length in ((1, 132), (2, 176), (3, 132)):
+        case.run(0, 0, 0, first_length, position, 0xA9_0000_0000)
+        case.run(0, 0, 10, second_length, position + 3000, 0xA9_0000_0000)
+        position += 10007
+    case.notes.append("pairs of steps: L = 1 to 3 on entry 0, then L = 132 or 176 from entry 10")
+    return case
+
+
+def case_cut_pages():
+    case = Case("cut_pages", 25)
+    numbers = frames_for(case, 8)
+    load_all(case)
+    # No legal RUN reads the whole loads that come before each cut one, so their frames have no data.
+    unread = [0x0F00_0000 + k for k in range(24)]
+    for cut, late, how in ((0, False, "tlast on its header"), (1, False, "tlast on payload beat 0"),
+                           (2, False, "tlast on payload beat 1"), (None, True, "tlast missing on its last beat")):
+        case.load_pages(0, unread)
+        case.load_pages(0, cycle(numbers, 24), cut=cut, late=late)
+        # single entries of each payload beat first, since a step that runs by mistake is short then
+        for entry in (0, 8, 16, 23):
+            case.run(0, 0, entry, 1, 0, 0xA9_0000_0000, legal=False, note=f"entry {entry} after a load with {how}")
+        case.run(0, 0, 0, 768, 0, 0xA9_0000_0000, legal=False, note=f"entries 0 to 23 after a load with {how}")
+    case.load_pages(0, cycle(numbers, 24))
+    case.run(0, 0, 0, 768, 4242, 0xA9_0000_0000, note="entries 0 to 23 loaded whole")
+    case.notes.append("each cut LOAD_PAGES of entries 0 to 23 follows a whole one, and every RUN over them is illegal")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "lengths": case_lengths,
@@ -609,6 +665,9 @@ CASES = {
     "numerics": case_numerics,
     "ranges": case_ranges,
     "jumps": case_jumps,
+    "coefficient_slots": case_coefficient_slots,
+    "value_slots": case_value_slots,
+    "cut_pages": case_cut_pages,
 }
 
 

@@ -3,6 +3,7 @@
 #
 #   tests/run_bench.sh                 build, then run every entry of the design description
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
+#   tests/run_bench.sh cut_pages       a test that no entry names runs alone, as +test=cut_pages
 #   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files and short resets
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
 #   BENCH_OUT=DIR tests/run_bench.sh   build and log in DIR instead of build/bench
@@ -159,13 +160,26 @@ EOF
   exit $status
 fi
 
-failed=0
-total_ms=0
+# the entries whose test is named, or all, then each named test that no entry has
+selected=()
+named=()
 for entry in "${entries[@]}"; do
   test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$entry")
-  if [ $# -gt 0 ] && [[ " $* " != *" $test "* ]]; then
-    continue
+  named+=("$test")
+  if [ $# -eq 0 ] || [[ " $* " == *" $test "* ]]; then
+    selected+=("$entry")
   fi
+done
+for test in "$@"; do
+  if [[ " ${named[*]} " != *" $test "* ]]; then
+    selected+=("+test=$test")
+  fi
+done
+
+failed=0
+total_ms=0
+for entry in "${selected[@]}"; do
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$entry")
   log="$out/logs/$test.log"
   read -r -a args <<< "$entry"
   start=$(date +%s%N)
