@@ -22,7 +22,7 @@ ci: eco-sources
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-checks:
-	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases check-abstract-cases \
+	$(MAKE) -j 1 tools-present units check-four-state check-four-state-cases bench-cases bench-tokens check-abstract-cases \
 	    check-slack-cases check-floorplan-cases check-targets-cases mode-power-cases worst-paths-cases review
 
 ci-layout:
@@ -88,6 +88,12 @@ bench: eco-sources
 .PHONY: bench-cases
 bench-cases: eco-sources
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --self-test
+
+# the runs of the slot and page-table cases at B = 3 and 4, each on cases written for it
+.PHONY: bench-tokens
+bench-tokens: eco-sources
+	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --tokens 3 coefficient_slots value_slots cut_pages
+	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --tokens 4 coefficient_slots value_slots cut_pages
 
 # lock, design description, bench, mutants and coverage at both levels
 function: ci-function-kva_attn ci-function-kva_engine

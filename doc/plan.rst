@@ -1324,7 +1324,8 @@ from the AR and R channels, and fails on a third. In ``coefficient_slots``, ``va
 ``cut_pages`` a pair of steps, or the last step, that has not ended 24,000 cycles after the
 bench sent its last RUN fails the run. The sign-off takes twelve runs at most, so ``lengths`` and ``illegal`` also run
 these three, each from a reset of its own, and ``tests/run_bench.sh`` runs each of them alone by
-name.
+name. ``tests/run_bench.sh --tokens 3`` (or 4) builds the bench with that B and runs it on cases
+that the model writes for it.
 
 The throughput goal is ``throughput_ratio`` = tokens per 1,000 cycles x 32 / (1,000 x B), at
 least 0.95.

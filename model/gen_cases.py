@@ -672,10 +672,14 @@ CASES = {
 
 
 def main():
+    global PASS_TOKENS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--tokens", type=int, choices=(2, 3, 4), default=PASS_TOKENS,
+                        help="B of the results, rtl/kva_pkg.sv's by default")
     arguments = parser.parse_args()
+    PASS_TOKENS = arguments.tokens
     for name in arguments.cases:
         case = CASES[name]()
         case.write(os.path.join(arguments.out, name))

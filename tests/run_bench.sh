@@ -4,6 +4,7 @@
 #   tests/run_bench.sh                 build, then run every entry of the design description
 #   tests/run_bench.sh ring bist       build, then only the entries whose test is named
 #   tests/run_bench.sh cut_pages       a test that no entry names runs alone, as +test=cut_pages
+#   tests/run_bench.sh --tokens 4 ...  the same with PASS_TOKENS = 4 (2 to 4), on cases written for it
 #   tests/run_bench.sh --self-test     build, then show the bench failing on bad case files and short resets
 #   NO_BUILD=1 tests/run_bench.sh ...  reuse the last build
 #   BENCH_OUT=DIR tests/run_bench.sh   build and log in DIR instead of build/bench
@@ -14,7 +15,23 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=${BENCH_OUT:-build/bench}
+# Another B builds from a copy of the package in its own folder, and the model writes every case
+# for it there, since the expected results depend on B.
+tokens=
+if [ "${1:-}" = "--tokens" ]; then
+  tokens=${2:-}
+  if [[ ! "$tokens" =~ ^[234]$ ]]; then
+    echo "run_bench: --tokens takes 2, 3 or 4"
+    exit 1
+  fi
+  shift 2
+  if [ "${1:-}" = "--self-test" ]; then
+    echo "run_bench: the self-test runs at the built B only"
+    exit 1
+  fi
+fi
+
+out=${BENCH_OUT:-build/bench}${tokens:+/b$tokens}
 mkdir -p "$out/logs"
 
 read_json() {
@@ -35,6 +52,30 @@ mapfile -t entries < <(read_json plusargs)
 if [ ${#files[@]} -eq 0 ] || [ ${#entries[@]} -eq 0 ]; then
   echo "run_bench: no files or plusargs in designs/kva_engine.json"
   exit 1
+fi
+
+cases=()
+if [ -n "$tokens" ]; then
+  package=$out/kva_pkg.sv
+  sed "s/parameter int PASS_TOKENS = [0-9]*;/parameter int PASS_TOKENS = $tokens;/" rtl/kva_pkg.sv > "$package"
+  if ! grep -q "parameter int PASS_TOKENS = $tokens;" "$package"; then
+    echo "run_bench: PASS_TOKENS could not be set in a copy of rtl/kva_pkg.sv"
+    exit 1
+  fi
+  for i in "${!files[@]}"; do
+    [ "${files[$i]}" = rtl/kva_pkg.sv ] && files[$i]=$package
+  done
+  if [[ " ${files[*]} " != *" $package "* ]]; then
+    echo "run_bench: designs/kva_engine.json does not list rtl/kva_pkg.sv"
+    exit 1
+  fi
+  rm -rf "$out/cases"
+  if ! python3 model/gen_cases.py --tokens "$tokens" --out "$out/cases" > "$out/logs/cases.log" 2>&1; then
+    tail -n 5 "$out/logs/cases.log"
+    echo "run_bench: the cases for B = $tokens could not be written, see $out/logs/cases.log"
+    exit 1
+  fi
+  cases=("+cases=$out/cases")
 fi
 
 if [ -z "${NO_BUILD:-}" ]; then
@@ -183,7 +224,7 @@ for entry in "${selected[@]}"; do
   log="$out/logs/$test.log"
   read -r -a args <<< "$entry"
   start=$(date +%s%N)
-  timeout 600 "$out/obj/kva_tb" +verilator+seed+1 "${args[@]}" +period_ns=0.851 > "$log" 2>&1
+  timeout 600 "$out/obj/kva_tb" +verilator+seed+1 "${args[@]}" "${cases[@]}" +period_ns=0.851 > "$log" 2>&1
   code=$?
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   total_ms=$(( total_ms + ms ))
