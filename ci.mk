@@ -87,7 +87,7 @@ bench-cases:
 
 # the runs of the slot and page-table cases at B = 3 and 4, each on cases written for it
 .PHONY: bench-tokens
-bench-tokens: eco-sources
+bench-tokens:
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --tokens 3 coefficient_slots value_slots cut_pages
 	BENCH_OUT=$(CI_OUT)/bench bash tests/run_bench.sh --tokens 4 coefficient_slots value_slots cut_pages
 
