@@ -1295,10 +1295,11 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
      - the same pairs against a slave that offers a beat on average every 7, 12 or 20 cycles, the
        second RUN sent once the first step's coefficient burst has been taken
    * - ``+test=cut_pages``
-     - ``LOAD_PAGES`` cut in each way (``tlast`` on the header, on payload beat 0 or 1, or missing
-       on the last beat) right after a whole load of the same entries, then RUNs over single
-       entries and over the range, each of which must set ``ERRORS.illegal_command`` and issue no
-       read, and last the range loaded whole and run
+     - ``LOAD_PAGES`` of entries 0 to 23 cut in each way (``tlast`` on the header, on payload beat
+       0 or 1, or missing on the last beat), and of entries 250 to 261 cut on payload beat 0, each
+       right after a whole load of the same entries, then RUNs over single entries and over the
+       range, each of which must set ``ERRORS.illegal_command`` and issue no read, and last
+       entries 0 to 23 loaded whole and run
    * - partition bench ``+test=workload``
      - the partition's main bench run and its power workload: the 48 pages that partition 0
        takes in the top's workload, passes back to back, with the idle fields held as the top's

@@ -646,6 +646,12 @@ def case_cut_pages():
         for entry in (0, 8, 16, 23):
             case.run(0, 0, entry, 1, 0, 0xA9_0000_0000, legal=False, note=f"entry {entry} after a load with {how}")
         case.run(0, 0, 0, 768, 0, 0xA9_0000_0000, legal=False, note=f"entries 0 to 23 after a load with {how}")
+    # a range that starts inside a group of marks and crosses from one page-table memory to the other
+    case.load_pages(250, unread[:12])
+    case.load_pages(250, cycle(numbers, 12), cut=1)
+    for entry in (250, 256, 261):
+        case.run(0, 0, entry, 1, 0, 0xA9_0000_0000, legal=False, note=f"entry {entry} after a load of 250 to 261 cut")
+    case.run(0, 0, 250, 384, 0, 0xA9_0000_0000, legal=False, note="entries 250 to 261 after a load of them cut")
     case.load_pages(0, cycle(numbers, 24))
     case.run(0, 0, 0, 768, 4242, 0xA9_0000_0000, note="entries 0 to 23 loaded whole")
     case.notes.append("each cut LOAD_PAGES of entries 0 to 23 follows a whole one, and every RUN over them is illegal")
