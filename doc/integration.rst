@@ -161,9 +161,12 @@ read's address, so they hold with ARADDR from ARVALID rising to the handshake. A
 main domain, and a ring reset alone leaves a waiting read as it is (since version 1.3; in 1.1 and
 1.2 the two ports could change under a waiting read). They read ARCACHE 3 and ARPROT 2 after
 ``rst_n``. From version 1.2 every read is non-secure: ARPROT[1] is 1 on every read whatever is
-written, since a ring frame carries no security state. ``axi_rready`` may fall for up to 4 cycles while a partition drains a beat, and
-it never depends on ``axi_rid`` in the same cycle. A beat with an RRESP other than OKAY sets a
-sticky error bit, and its data is used as returned.
+written, since a ring frame carries no security state. After every beat taken ``axi_rready``
+stays low for at most 7 cycles at B = 2, as the block is built, 9 at B = 3 and 10 at B = 4,
+while the beat's partition takes the burst's header beat, if it is still pending, and the beat's
+four quarters between its own coefficient and code reads. It never depends on ``axi_rid`` in the
+same cycle. A beat with an RRESP other than OKAY sets a sticky error bit, and its data is used
+as returned.
 
 The block is built with B = 2 tokens a pass, so its full throughput is B/32 tokens a cycle, 62.5
 tokens per 1,000 cycles. The bench's sustained workload, against a slave that returns each burst
@@ -193,13 +196,13 @@ the kit's scan flop has only an inverted output. Every chain shifts at its stitc
 polarity on the routed netlists (run 012).
 
 Memory BIST runs March C- over all 37 macros at the main clock. It starts with a ring write of
-``CONTROL.bist_start``, which is taken only when the engine is idle and otherwise sets
-``ERRORS.bist_refused``. ``cmd_tready`` stays low while BIST runs. At the end ``bist_done``
-rises, with ``bist_pass`` when no macro failed, on their pins in the ``ring_clk`` domain and in
-``STATUS``, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` hold one fail bit for each macro, by the
-index of the BIST map. A run takes 2,655 ``clk`` cycles on the RTL and on both routed netlists
-(run 012). BIST leaves every macro at zero and clears every loaded mark, so the host loads the
-basis, query and page table again before the next step.
+``CONTROL.bist_start``, which is taken only when the engine is idle and no BIST runs, and
+otherwise sets ``ERRORS.bist_refused``. ``cmd_tready`` stays low while BIST runs. At the end
+``bist_done`` rises, with ``bist_pass`` when no macro failed, on their pins in the ``ring_clk``
+domain and in ``STATUS``, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` hold one fail bit for each
+macro, by the index of the BIST map. A run takes 2,655 ``clk`` cycles on the RTL and on both
+routed netlists (run 012). BIST leaves every macro at zero and clears every loaded mark, so the
+host loads the basis, query and page table again before the next step.
 
 Power
 -----

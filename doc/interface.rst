@@ -112,7 +112,8 @@ Top-level ports
      - out
      - 1, 1
      - ring_clk
-     - copies of ``STATUS.bist_done`` and ``STATUS.bist_pass``
+     - copies of ``STATUS.bist_done`` and ``STATUS.bist_pass``, 0 from the second ``ring_clk``
+       edge with ``ring_rst_n`` low, undefined before it
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
@@ -218,14 +219,15 @@ A command is illegal, is dropped, and sets the sticky ``ERRORS.illegal_command``
   slot or frequency table that is not loaded, first entry + ceil(L / 32) above 512, or an entry
   in that range whose valid mark is clear (not loaded since reset or BIST, or 2^28 or more).
 
-A dropped ``RUN`` gives no result.
+An illegal header without ``cmd_tlast`` is discarded with every beat up to and including the
+next beat with ``cmd_tlast``. A dropped ``RUN`` gives no result.
 
 Steps
 -----
 
 A legal ``RUN`` becomes a step. One step runs and one more may be accepted behind it; a third
-``RUN`` waits, with ``cmd_tready`` low, until the running step ends. A step ends when its last
-result beat has been sent. Results leave in ``RUN`` order.
+``RUN``, legal or not, waits, with ``cmd_tready`` low, until the running step ends. A step ends
+when its last result beat has been sent. Results leave in ``RUN`` order.
 
 The step walks page-table entries first to first + ceil(L/32) - 1. Page k holds tokens 32k to
 32k + 31 (those below L are valid) at frame entry[first + k], whose byte address is KV base +
@@ -250,13 +252,17 @@ Group g holds the rows of tokens 4g to 4g + 3. Row 4t' + r of a group (t' = 0 to
 bit 3 the sign). Byte 4t' + r of the scale beat is that row's E8M0 scale.
 
 Each page is read as two INCR bursts of 64-byte beats with ``axi_arid`` set to the page's
-partition (k mod 4): 16 beats of coefficients from the frame's start and 34 beats of values
-from byte 1,024. Coefficient bursts are issued ahead of value bursts. A burst is issued only
-when its partition has a free page slot of that kind, so ``axi_rready`` is never held low for
-lack of room for more than the time a partition takes to drain a beat (4 cycles). Read data of
-one ID arrives in order, and beats of different IDs may interleave. ``axi_rready`` does not
-depend on ``axi_rid`` in the same cycle. A beat with ``axi_rresp`` other than OKAY sets the
-sticky ``ERRORS.axi_rresp`` bit, and its data is used as returned.
+partition (k mod 4): 16 beats of coefficients from the frame's start and 34 beats of values from
+byte 1,024. Coefficient bursts are issued ahead of value bursts. A burst is issued only when its
+partition has a free page slot of that kind. Read data of one ID arrives in order, and beats of
+different IDs may interleave. ``axi_rready`` does not depend on ``axi_rid`` in the same cycle.
+It is high only while the top's four holding registers of read data, one for each partition, are
+free, and after every beat taken it stays low for at most 7 cycles at B = 2, 9 at B = 3 and 10
+at B = 4. In that time the beat's partition takes the burst's header beat, if it is still
+pending, and the beat's four quarters, and it holds ``fill_ready`` low for each coefficient read
+(up to B in a row after a pass starts) and each code read (one in 8 cycles) that it plans (see
+Fill). A beat with ``axi_rresp`` other than OKAY sets the sticky ``ERRORS.axi_rresp`` bit, and
+its data is used as returned.
 
 A read's ``axi_arcache`` and ``axi_arprot`` are taken together with its address. They are the
 main domain's copy of ``AXI_ATTR`` in the cycle before ``axi_arvalid`` rises, and they hold from
@@ -279,14 +285,16 @@ Loads and ``RUN`` are accepted while a step runs, with the outcomes below.
    * - Request
      - Outcome
    * - ``LOAD_BASIS`` or ``LOAD_QUERY`` into a slot that the running or accepted step uses
-     - waits (``cmd_tready`` low after the header) until that step ends, then loads
+     - waits (``cmd_tready`` low after the header) until no running or accepted step uses the
+       slot, then loads
    * - ``LOAD_BASIS`` or ``LOAD_QUERY`` into another slot during a step
      - is written between two passes. The next pass starts after the load's last beat, so the
        step is delayed by the load's beats
    * - ``LOAD_FREQ`` while a step runs or is accepted
-     - waits until no step runs or is accepted
+     - waits (``cmd_tready`` low after the header) until no step runs or is accepted
    * - ``LOAD_PAGES`` that overlaps the entries of the running or accepted step
-     - waits until that step ends
+     - waits (``cmd_tready`` low after the header) until no running or accepted step uses those
+       entries
    * - ``LOAD_PAGES`` into other entries
      - written in cycles that the walker leaves free
    * - ``RUN`` behind a load of the same slot
@@ -319,16 +327,24 @@ consecutive cycles with ``ring_in_valid`` high:
    * - 2 to 5
      - data, bits 7:0 first
 
+The node counts six bytes a frame from the first byte with ``ring_in_valid`` high, and starts
+again after any cycle with ``ring_in_valid`` low. After ``ring_rst_n`` rises it counts from the
+first byte with ``ring_in_valid`` high in ring cycle 4 or later, counted as for the quiet window
+below, and drops the bytes before it.
+
 The node forwards every byte to ``ring_out_*`` exactly ``RING_LATENCY`` (3) ring cycles after
 it arrives, with byte 0 decremented by one (modulo 256). For a frame addressed to it, the node
 performs a write and forwards the data unchanged, or replaces the data of a read with the
-register's value. An unknown address reads as 0 and ignores writes. A frame whose
-``ring_in_valid`` drops before its sixth byte is forwarded as it arrived and not acted on.
+register's value. A write takes effect at the ``ring_clk`` edge after the one that takes its
+sixth byte. An unknown address reads as 0 and ignores writes. A frame whose ``ring_in_valid``
+drops before its sixth byte is not acted on. Its bytes are forwarded as any frame's, with byte 0
+decremented, and a read for this node cut after its fifth byte carries the register's byte 0 in
+its byte 2.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and incoming bytes are dropped. A frame
 whose first byte arrives within ``RING_RESET_QUIET`` (16) ring cycles after ``ring_rst_n`` rises
 (the first rising edge of ``ring_clk`` with ``ring_rst_n`` high counts as cycle 1) is dropped
-whole. A frame starting in cycle 17 or later is taken.
+whole: it is neither forwarded nor acted on. A frame starting in cycle 17 or later is taken.
 
 A frame carries no security state, so the engine cannot tell whether the software that wrote
 ``AXI_ATTR`` may make secure accesses. Every read is therefore non-secure: ARPROT[1] is fixed
@@ -373,7 +389,8 @@ Registers
      - ``ERRORS``
      - W1C
      - 0
-     - [0] ``axi_rresp``, [1] ``illegal_command``, [2] ``bist_refused``
+     - [0] ``axi_rresp``, [1] ``illegal_command``, [2] ``bist_refused``. An error event that
+       reaches ``ERRORS`` at the ``ring_clk`` edge of a clearing write sets its bit
    * - 0x05
      - ``BIST_FAIL_LO``
      - RO
@@ -390,31 +407,38 @@ Registers
      - 0
      - free for the host
 
-The registers live in the ring domain. ``AXI_ATTR`` and ``CONTROL.bist_start`` cross to the
-main domain, and ``STATUS``, the BIST results and error events cross back, each by a
-request and acknowledge handshake. A write that the main domain uses reaches it a few main
-cycles after the frame, and a status change reaches the registers a few ring cycles after it
-happens.
+The registers live in the ring domain. ``AXI_ATTR`` and ``CONTROL.bist_start`` cross to the main
+domain, and ``STATUS``, the BIST results and error events cross back, each by a request and
+acknowledge handshake. When no earlier write of the same register is crossing, a write of
+``AXI_ATTR``, or of 1 to ``CONTROL.bist_start``, reaches the main domain at the third ``clk``
+edge after the first ``ring_clk`` edge that follows the register's write, or at the fourth when
+the synchronizer's first stage resolves late. ``CONTROL.bist_start`` clears at the third or
+fourth ``ring_clk`` edge after the main domain starts or refuses BIST. A change of the main
+domain's status or an error event there reaches ``STATUS``, ``ERRORS`` and the BIST registers
+within 9 ring cycles.
 
 Both ends of every crossing are reset when either domain is reset. After either reset ends, the
 ring side sends its configuration again and the main side its status, so no transfer is
 replayed or lost:
 
 * ``rst_n`` alone clears ``CONTROL.bist_start``, ``STATUS`` and the BIST fail bits (the main
-  domain's BIST results are gone), and keeps ``AXI_ATTR``, ``ERRORS`` and ``SCRATCH``. After
-  the release the main side takes ``AXI_ATTR`` again before it issues a read.
+  domain's BIST results are gone), and keeps ``AXI_ATTR``, ``ERRORS`` and ``SCRATCH``. Error
+  events that have not reached ``ERRORS`` are lost. After the release the main side takes
+  ``AXI_ATTR`` again before it issues a read, so a step waits while ``ring_rst_n`` is low.
 * ``ring_rst_n`` alone returns every register to its reset value. The main side keeps running;
   a BIST that runs goes on, and its result and current status are sent again after the
   release. Error events that were in flight are lost. ``AXI_ATTR`` returns to 0x23 in the
   main domain too.
 
-When no earlier write is crossing, the main copy takes a write of ``AXI_ATTR`` at the third
-``clk`` edge after the first ``ring_clk`` edge that follows the register's write, or at the
-fourth when the synchronizer's first stage resolves late. When ``ring_rst_n`` falls, the main
-copy returns to 0x23 at the second ``clk`` edge. A read that waits for ``axi_arready`` then keeps
-its address and attributes until its handshake, and the next reads carry 0x23 until a write
-crosses. When ``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped (see
-Clocks and resets). From the second ``clk`` edge with ``rst_n`` low, ``axi_arcache`` and
+After either reset ``STATUS`` and the BIST registers hold the main domain's status again from
+ring cycle 5 after the release, counted as for the quiet window, or from cycle 6 when a
+synchronizer's first stage resolves late.
+
+The main copy of ``AXI_ATTR`` takes a write at the edge given above. When ``ring_rst_n`` falls,
+the main copy returns to 0x23 at the second ``clk`` edge. A read that waits for ``axi_arready``
+then keeps its address and attributes until its handshake, and the next reads carry 0x23 until a
+write crosses. When ``rst_n`` is asserted, ``axi_arvalid`` falls at once and the read is dropped
+(see Clocks and resets). From the second ``clk`` edge with ``rst_n`` low, ``axi_arcache`` and
 ``axi_arprot`` read 3 and 2. Until then they keep the dropped read's values, except that the
 walker's own reset arrives one edge after ``rst_n`` falls, so the walker can still take another
 read's address at the first edge. That read never shows ``axi_arvalid``, but its attributes are
@@ -425,9 +449,10 @@ Memory BIST
 -----------
 
 A write of ``CONTROL.bist_start`` = 1 asks for BIST. It is taken only when the engine is idle:
-no step runs or is accepted, and the command decoder is between commands (no header taken
-whose payload is still due). Otherwise it is refused, ``ERRORS.bist_refused`` is set, and the
-request clears. While BIST runs, ``cmd_tready`` is low and ``STATUS.bist_running`` is set.
+no step runs or is accepted, and the command decoder is between commands (no header taken whose
+payload is still due). Otherwise it is refused, ``ERRORS.bist_refused`` is set, and the request
+clears. A request while BIST runs is refused. While BIST runs, ``cmd_tready`` is low and
+``STATUS.bist_running`` is set.
 
 BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 37 macros in
 lockstep over a 256-word sweep. A macro with fewer words skips the addresses it lacks, and the
@@ -604,8 +629,9 @@ beat, bits 127:0 of the read beat first. A header beat has:
 A partition's pages, across steps, use slots 0, 1, 0, 1 in the order they are sent, and the top
 sends a page into a slot only after the partition has freed it. Both slots of each kind are free
 after reset. A partition writes a coefficient row when it has both halves of a token, keeps a
-scale beat in a register, and writes each code row with its scale byte. A fill write yields to a
-compute read of the same memory, with ``fill_ready`` low in that cycle.
+scale beat in a register, and writes each code row with its scale byte. A fill write never
+meets a compute read, because ``fill_ready`` is low for one cycle for each coefficient or code
+read that the partition plans, whatever the beat.
 
 Passes
 ~~~~~~

@@ -258,8 +258,8 @@ fetch of step n+1 starts as soon as step n frees a page slot. Loads are accepted
 runs. A load into the basis or query memory, which the running step reads every cycle, is
 written between two passes and delays the next pass by its beats. A page-table load takes the
 cycles the walker leaves free. A load never changes a slot that a running or accepted step
-uses, and waits for that step's end. The outcomes are listed in the interface chapter, Loads
-while steps run.
+uses, and waits until no such step uses it. The outcomes are listed in the interface chapter,
+Loads while steps run.
 
 Page k of a step goes to partition k mod 4. Each page is read as a 16-beat coefficient burst
 and a 34-beat value burst, both with ARID = k mod 4, and coefficient bursts go out ahead of
@@ -412,8 +412,9 @@ timing through them carries a 10% derate and is an estimate.
 
 Both basis macros are read every cycle of a pass. The query memory is single-port, so within
 a pair one cycle reads the pair's query word and the other its frequency word, and registers
-align both with the columns. A fill write into a single-port partition memory yields to a
-compute read of the same memory, with ``fill_ready`` low in that cycle.
+align both with the columns. A fill write into a single-port partition memory never meets a
+compute read, because ``fill_ready`` is low for one cycle for each compute read that the
+partition plans (the interface chapter, Fill).
 
 Clocks
 ======
@@ -427,7 +428,8 @@ a separate macro tree, because a macro tree clocks the SRAMs well ahead of the r
 hold buffers on every macro input.
 
 ``ring_clk`` enters on the west edge and clocks only the ring node, the ring end of each
-crossing and the ``bist_done`` and ``bist_pass`` registers. It has no timed path to ``clk``.
+crossing and the ``bist_done`` and ``bist_pass`` registers. Its paths to and from ``clk`` are
+the crossings, bounded as Crossings says.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 25 ps of setup uncertainty, 8 ps of
 hold uncertainty and 5% OCV early and late on cells and nets. In ``shift`` both clocks run at
@@ -646,9 +648,9 @@ w0), (r0), 10 operations a word, over a 256-word sweep. A macro with fewer words
 at the addresses it lacks, and the 1R1W accumulators take each read and write in separate
 cycles like the others. Every bit gets the pattern, the unused accumulator bits included.
 
-A ring write of ``CONTROL.bist_start`` asks for BIST, and the request crosses to the main
-domain as a level with an acknowledge. It is taken only when the engine is idle, which means
-no step runs or is accepted and the command decoder is between commands. Otherwise it is
+A ring write of ``CONTROL.bist_start`` asks for BIST, and the request crosses to the main domain
+as a level with an acknowledge. It is taken only when no BIST runs and the engine is idle, which
+means no step runs or is accepted and the command decoder is between commands. Otherwise it is
 refused and sets ``ERRORS.bist_refused``. A start in the middle of a load is refused, because
 BIST would otherwise zero a slot whose mark the load then sets. While BIST runs ``cmd_tready``
 is low. BIST leaves every macro at zero and clears every loaded and valid mark, the frequency
