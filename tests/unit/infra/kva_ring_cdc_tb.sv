@@ -102,7 +102,7 @@ module kva_ring_cdc_tb;
 
   always @(posedge ring_clk) begin
     if (ring_reset) begin
-      attr_register <= 7'h03;
+      attr_register <= 7'h23;
     end else if (attr_write_request) begin
       attr_register <= attr_write_value;
     end
@@ -312,12 +312,12 @@ module kva_ring_cdc_tb;
     restart_counts();
     main_starts = 0;
 
-    // ring_rst_n alone: the main copy of AXI_ATTR returns to 0x03 and stays valid
+    // ring_rst_n alone: the main copy of AXI_ATTR returns to 0x23 and stays valid
     write_attr(7'h55);
     settle();
     ring_rst_n = 1'b0;
     #9.0;
-    if (axi_attr !== 7'h03 || axi_attr_valid !== 1'b1) begin
+    if (axi_attr !== 7'h23 || axi_attr_valid !== 1'b1) begin
       $display("ERROR: main axi_attr %h valid %b during the ring reset", axi_attr, axi_attr_valid);
       errors++;
     end

@@ -221,7 +221,7 @@ module kva_ring_node_tb;
     // reset values and read-only registers
     check_read(REG_ID, ID_VALUE);
     check_read(REG_CONTROL, 32'h0);
-    check_read(REG_AXI_ATTR, 32'h3);
+    check_read(REG_AXI_ATTR, 32'h23);
     check_read(REG_STATUS, 32'h0);
     check_read(REG_ERRORS, 32'h0);
     check_read(REG_BIST_FAIL_LO, 32'h0);
@@ -235,10 +235,10 @@ module kva_ring_node_tb;
     write_register(REG_STATUS, 32'hFFFF_FFFF);
     check_read(REG_STATUS, 32'h0);
 
-    // AXI_ATTR keeps 7 bits and signals each write
+    // AXI_ATTR keeps 7 bits with bit 5 held at 1, and signals each write
     write_register(REG_AXI_ATTR, 32'hFFFF_FF5A);
-    check_read(REG_AXI_ATTR, 32'h5A);
-    if (axi_attr !== 7'h5A || attr_writes != 1) begin
+    check_read(REG_AXI_ATTR, 32'h7A);
+    if (axi_attr !== 7'h7A || attr_writes != 1) begin
       $display("ERROR: axi_attr %h after %0d writes", axi_attr, attr_writes);
       errors++;
     end
@@ -301,7 +301,7 @@ module kva_ring_node_tb;
     check_read(REG_BIST_FAIL_LO, 32'h0);
     check_read(REG_BIST_FAIL_HI, 32'h0);
     check_read(REG_ERRORS, 32'h3);
-    check_read(REG_AXI_ATTR, 32'h5A);
+    check_read(REG_AXI_ATTR, 32'h7A);
     check_read(REG_SCRATCH, 32'h3333_3333);
 
     // a ring reset in mid-frame returns every register to its reset value
@@ -320,9 +320,9 @@ module kva_ring_node_tb;
     released_at = cycle + 1;
     wait_for_window_cycle(released_at, 17);
     check_read(REG_SCRATCH, 32'h0);
-    check_read(REG_AXI_ATTR, 32'h3);
+    check_read(REG_AXI_ATTR, 32'h23);
     check_read(REG_ERRORS, 32'h0);
-    if (axi_attr !== 7'h03) begin
+    if (axi_attr !== 7'h23) begin
       $display("ERROR: axi_attr %h after the ring reset", axi_attr);
       errors++;
     end
