@@ -74,7 +74,9 @@ export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAN
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SPARE_CLOCK = clk
-export SPARE_PITCH = 30
+# At a 30 um pitch the top's registers covered 40 tiles in run 035, which gave 44 modules against
+# the plan's 50.
+export SPARE_PITCH = 25
 
 # clock tree
 # The trunk's buffers stand 35 um apart, which keeps each stage's edge sharp on M5 and up.
