@@ -166,3 +166,17 @@ lassign [macro_size $table_west] table_width table_height
 set y [expr {ceil($margin_y / 0.27) * 0.27}]
 place_macro -macro_name $table_west -location [list [expr {$spine_left + $keepout}] $y] -orientation MY
 place_macro -macro_name $table_east -location [list [expr {$spine_right - $keepout - $table_width}] $y] -orientation R0
+
+# collar muxes
+# Synthesis keeps each memory's collar mux whole, one AO21 a bit between the functional register
+# and the macro pin. Setup repair at the clock tree stage remapped one of them into an AND2 and an
+# OR2 (run 035), two gates at the pin, so their cells are held as synthesis left them.
+set collar_cells 0
+foreach inst [$block getInsts] {
+    if {[string match {u_store.*_mux/_*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr collar_cells
+    }
+}
+if {$collar_cells == 0} { error "floorplan: no collar mux cells under u_store" }
+puts "floorplan: $collar_cells collar mux cells held"
