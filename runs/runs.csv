@@ -40,3 +40,8 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 032-release-engine,2026-12-23,6afdb02,kva_engine,signoff,21.0,-,10.7,1,0,7692.3,-
 033-release-attn,2026-12-23,2e8bab9,kva_attn,signoff,22.0,-,13.2,4,0,12664.9,67.70
 033-release-engine,2026-12-23,2e8bab9,kva_engine,signoff,21.0,-,10.7,1,0,7692.3,-
+035-layout-attn,2026-12-24,3c2a0f5,kva_attn,final,17.4,0.0,12.4,2,0,12736.7,67.75
+035-layout-engine-1,2026-12-24,b1de305,kva_engine,final,16.7,0.0,10.6,15,0,7908.6,82.33
+035-layout-engine-2,2026-12-24,a0053db,kva_engine,final,20.1,0.0,15.9,17,0,7970.6,82.38
+035-layout-engine-3,2026-12-24,697aed8,kva_engine,final,15.7,0.0,17.0,13,0,7989.1,82.39
+035-layout-engine,2026-12-24,29fcf29,kva_engine,final,6.3,0.0,17.9,15,0,8078.9,82.46

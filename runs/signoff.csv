@@ -1,18 +1,18 @@
 name,figure,value
 kva_attn,bench_broadcast_share,0.998
 kva_attn,bench_cycles,98494
-kva_attn,cell_area_um2,12664.9
-kva_attn,core_area_um2,23809.9
-kva_attn,die_area_um2,24153.9
+kva_attn,cell_area_um2,12736.7
+kva_attn,core_area_um2,23895.7
+kva_attn,die_area_um2,24240.3
 kva_attn,excepted_endpoints,0
 kva_attn,exceptions,4
-kva_attn,hold_slack_ns,0.013196
+kva_attn,hold_slack_ns,0.012366
 kva_attn,period_ns,0.851
-kva_attn,power_mw,71.1743
-kva_attn,setup_slack_ns,0.022024
-kva_attn,synth_cells,82035
-kva_attn,timed_endpoints,73891
-kva_attn,wire_length_um,456539
+kva_attn,power_mw,71.7408
+kva_attn,setup_slack_ns,0.024971
+kva_attn,synth_cells,82209
+kva_attn,timed_endpoints,73915
+kva_attn,wire_length_um,454181
 kva_engine,bench_cycles,101084
 kva_engine,bench_partition_tokens,2
 kva_engine,bench_tokens_per_kcycle,60.992
