@@ -1296,7 +1296,13 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        coefficients are still arriving
    * - ``+test=value_slots``
      - the same pairs against a slave that offers a beat on average every 7, 12 or 20 cycles, the
-       second RUN sent once the first step's coefficient burst has been taken
+       second RUN sent once the first step's coefficient burst has been taken; then six pairs sent
+       back to back whose first step ends in a one-token page on partition 1, 2 or 3, in either
+       of its value slots while the other holds an earlier page. The slave holds that page's
+       value burst, and all read data behind it, after 6 of its 34 beats until the first step has
+       sent its results, so the page's value pass is over and the other partitions have freed
+       their slots while the burst still arrives, and the second step's second page for that
+       partition must wait for the whole burst
    * - ``+test=cut_pages``
      - ``LOAD_PAGES`` of entries 0 to 23 cut in each way (``tlast`` on the header, on payload beat
        0 or 1, or missing on the last beat), and of entries 250 to 261 cut on payload beat 0, each

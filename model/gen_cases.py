@@ -629,6 +629,14 @@ def case_value_slots():
         case.run(0, 0, 10, second_length, position + 3000, 0xA9_0000_0000)
         position += 10007
     case.notes.append("pairs of steps: L = 1 to 3 on entry 0, then L = 132 or 176 from entry 10")
+    # Then a page of one token that ends a step on partition 1, 2 or 3, twice each, so that it
+    # lands in either value slot of that partition while the other slot holds an earlier page.
+    # Eight pages follow in a step of their own, two for every partition.
+    for last in (2, 2, 3, 3, 1, 1):
+        case.run(0, 0, 0, 32 * last + 1, position, 0xA9_0000_0000)
+        case.run(0, 0, 10, 256, position + 3000, 0xA9_0000_0000)
+        position += 10007
+    case.notes.append("pairs of steps: L = 33, 65 or 97 on entry 0, twice each, then L = 256 from entry 10")
     return case
 
 
