@@ -60,9 +60,9 @@ load.
      - 4,000
 
 ``clk`` and ``rst_n`` are on the south edge with the AXI and command pins, 844 pins between
-x = 231.4 and 299.5 um. The results take 131 pins on the east edge, and the ring, scan, BIST
+x = 225.0 and 297.6 um. The results take 131 pins on the east edge, and the ring, scan, BIST
 status, ``test_mode`` and ``scan_en`` take 168 pins on the west edge, both between y = 116.9
-and 146.8 um around the mouths of the channel between the partition rows (layout of run 012).
+and 146.8 um around the mouths of the channel between the partition rows (layout of run 035).
 
 Clocks
 ------
@@ -71,7 +71,7 @@ Clocks
 4 ns, asynchronous to ``clk``, and at 10 ns in ``shift``. The block forwards no clock and uses
 no divided clock. The insertion delays below run from each clock port to the clock pins of the
 registers and memories, with both levels' routed netlists and parasitics read flat (the clock
-report of the layout of commit 7dca966, run 024).
+report of the layout of run 035).
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +82,26 @@ report of the layout of commit 7dca966, run 024).
      - ``clk`` to the memories (ps)
      - ``ring_clk`` (ps)
    * - SS
-     - 442.2 to 456.7, mean 446.8
-     - 416.4 to 440.1, mean 424.5
-     - 433.0 to 460.2
-     - 197.6 to 199.6
+     - 421.2 to 433.6, mean 428.2
+     - 409.8 to 432.3, mean 420.0
+     - 415.9 to 436.9
+     - 183.1 to 184.5
    * - TT
-     - 329.2 to 337.1, mean 332.8
-     - 313.9 to 337.3, mean 322.3
-     - 326.8 to 340.0
-     - 149.9 to 152.1
+     - 317.3 to 327.8, mean 324.2
+     - 308.0 to 329.1, mean 317.2
+     - 310.6 to 323.8
+     - 138.2 to 140.1
    * - FF
-     - 264.3 to 274.9, mean 268.7
-     - 254.2 to 279.6, mean 264.7
-     - 266.7 to 278.2
-     - 122.5 to 124.9
+     - 256.9 to 269.4, mean 265.2
+     - 248.3 to 271.9, mean 259.8
+     - 251.9 to 261.7
+     - 113.0 to 115.2
 
 The interface registers are among the top's and lie within 10 ps of the top's mean for their
-clock, so the chip's tree can be balanced to that mean (446.8 ps at SS for ``clk`` and 198.7 ps
-for ``ring_clk``). The spread of ``clk`` over the registers of each partition is at most 25.4 ps
-(at FF), and each partition's memories are clocked between its registers' mean and 6 ps after
-its latest register (run 024).
+clock, so the chip's tree can be balanced to that mean (428.2 ps at SS for ``clk`` and 183.8 ps
+for ``ring_clk``). The spread of ``clk`` over the registers of each partition is at most 21.4 ps
+(at FF), and each partition's memories are clocked within 4 ps of its registers' mean on average
+and never after its latest register (run 035).
 
 Resets
 ------
@@ -190,10 +190,10 @@ Test interface
 ``test_mode`` and ``scan_en`` are 0 in functional use and in BIST. For scan shift both are 1
 and both clocks run at 10 ns (100 MHz). The block has 72 scan chains on ``scan_in[71:0]`` and
 ``scan_out[71:0]``. Chain 16N + k is chain k of partition N and holds at most 746 flops, and
-chains 64 to 71 are the top's, with at most 1,197 (run 011). Chain 71 holds the ring domain's
+chains 64 to 71 are the top's, with at most 1,198 (run 035). Chain 71 holds the ring domain's
 flops and shifts on ``ring_clk``, the others on ``clk``. A chain may invert its data, because
 the kit's scan flop has only an inverted output. Every chain shifts at its stitched length and
-polarity on the routed netlists (run 012).
+polarity on the routed netlists (run 035).
 
 Memory BIST runs March C- over all 37 macros at the main clock. It starts with a ring write of
 ``CONTROL.bist_start``, which is taken only when the engine is idle and no BIST runs, and
@@ -201,7 +201,7 @@ otherwise sets ``ERRORS.bist_refused``. ``cmd_tready`` stays low while BIST runs
 ``bist_done`` rises, with ``bist_pass`` when no macro failed, on their pins in the ``ring_clk``
 domain and in ``STATUS``, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` hold one fail bit for each
 macro, by the index of the BIST map. A run takes 2,655 ``clk`` cycles on the RTL and on both
-routed netlists (run 012). BIST leaves every macro at zero and clears every loaded mark, so the
+routed netlists (run 035). BIST leaves every macro at zero and clears every loaded mark, so the
 host loads the basis, query and page table again before the next step.
 
 Power
@@ -220,17 +220,17 @@ specification's figure added to its Liberty power (the specification, section IR
      - Each ``kva_attn`` (mW)
      - Run
    * - functional, sustained workload (three back-to-back steps of L = 2,048)
-     - 327.58
-     - 71.17
-     - 028
+     - 330.14
+     - 71.74
+     - 036
    * - BIST, March C- over all 37 macros (the sweep of the bench's BIST run)
-     - 331.12
-     - 70.57
-     - 028
+     - 332.57
+     - 70.85
+     - 036
    * - scan shift at 100 MHz, every chain shifting
-     - 117.79
-     - 24.89
-     - 028
+     - 118.50
+     - 25.03
+     - 036
    * - idle
      - not measured
      - not measured
@@ -242,11 +242,11 @@ The partition's memories and its register banks that hold for most of a step are
 run, a partition's memories draw 25.7 mW, its sequential cells 18.0 mW, its combinational cells
 21.9 mW and its clock tree 5.7 mW; the top's own cells draw 22.2 mW beside its memories and the
 four partitions (run 026). Version 1.1 gates the top's five memories as well (run 027), which
-took the engine to 327.58 mW with each partition at 71.17 mW (run 028). The top's own register
+took the engine to 327.58 mW with each partition at 71.17 mW (run 028), and 1.4 draws 330.14 mW with 71.74 mW a partition (run 036). The top's own register
 banks stay ungated.
 Leakage is 1.2 mW a partition at the typical corner, and it was not measured at SS or FF.
 
-The BIST and shift figures come from the sign-off's power check on the layout of run 028,
+The BIST and shift figures come from the sign-off's power check on the layout of 1.4 (run 036),
 each in its own mode and on its own workload (``make mode-power``), and the top counts each
 partition at the partition's figure in the same mode. BIST is counted over the March C- sweep
 alone (2,576 cycles), without the steps that the bench runs around it. In BIST every memory of a
@@ -275,16 +275,16 @@ bumps with no drop of its own charged to the block.
    * - VDD
      - 55
      - x = 9.1 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 4)
-     - 0.93% (6.5 mV), run 028
-     - 0.32% (2.2 mV), run 028
+     - 0.75% (5.2 mV), run 036
+     - 0.31% (2.2 mV), run 036
    * - VSS
      - 55
      - x = 6.0 + 50i (i = 0 to 10), y = 50 + 50j (j = 0 to 4)
-     - 0.82% (5.7 mV), run 028
-     - 0.35% (2.4 mV), run 028
+     - 0.68% (4.7 mV), run 036
+     - 0.35% (2.4 mV), run 036
 
 Each level's worst drop in each mode, and the two levels added together against the 3% of each
-rail, are given below. All come from run 028, the functional ones from the sign-off of each
+rail, are given below. All come from run 036, the functional ones from the sign-off of each
 level, the others from ``make mode-power``, and the sums from the project's drop check.
 
 .. list-table::
@@ -297,34 +297,34 @@ level, the others from ``make mode-power``, and the sums from the project's drop
      - Together (limit 3%)
    * - functional
      - VDD
-     - 0.32%
-     - 0.93%
-     - 1.25%
+     - 0.31%
+     - 0.75%
+     - 1.06%
    * - functional
      - VSS
      - 0.35%
-     - 0.82%
-     - 1.17%
+     - 0.68%
+     - 1.02%
    * - BIST
      - VDD
-     - 0.53% (3.7 mV)
-     - 0.91% (6.4 mV)
-     - 1.44%
+     - 0.52% (3.6 mV)
+     - 0.90% (6.3 mV)
+     - 1.42%
    * - BIST
      - VSS
-     - 0.58% (4.0 mV)
-     - 0.89% (6.3 mV)
-     - 1.47%
+     - 0.57% (4.0 mV)
+     - 0.87% (6.1 mV)
+     - 1.44%
    * - scan shift
      - VDD
      - 0.14% (1.0 mV)
-     - 0.35% (2.5 mV)
+     - 0.35% (2.4 mV)
      - 0.49%
    * - scan shift
      - VSS
      - 0.16% (1.1 mV)
-     - 0.34% (2.4 mV)
-     - 0.50%
+     - 0.33% (2.3 mV)
+     - 0.49%
 
 In BIST the partition misses its 0.5% share on both rails. The worst point lies at the
 accumulator register file ``u_value.u_accumulator.u_macro1`` on the partition's outer edge, where
@@ -349,18 +349,15 @@ lists every file with the build it came from. It holds these views of ``kva_engi
   ``u_attn2`` NE MY, ``u_attn3`` SE R180);
 * LEF abstract;
 * Liberty timing views at SS, TT and FF, each written in a session with one corner loaded, each
-  giving the block's footprint from the LEF as its area (138,506.4 um2 at the top, 24,153.9 um2
+  giving the block's footprint from the LEF as its area (139,075.4 um2 at the top, 24,240.3 um2
   for the partition);
 * netlist of the routed level;
 * SPEF at SS, TT and FF;
 * SDC for each mode (``func``, ``bist``, ``shift``);
 * the BIST map, from macro index to instance, cell and placed location of all 37 macros.
 
-Version 1.2 changes the top in metal alone. The MANIFEST's ``as_before`` column says which views
-equal 1.1's (GDS compared with their dates set to zero). The partition's views are 1.1's. The
-top's GDS, netlist and SPEF carry the change, and its LEF abstract is 1.1's. Its Liberty views
-differ by at most 1.03 ps in any table value at SS, and its SDC files name another register of
-the clock tree as the reference pin of the port budgets (run 030).
+Version 1.4 is a new layout of both levels, so every view differs from 1.3's. The MANIFEST's
+``as_before`` column compares each view with 1.3's hand-off (run 033).
 
 Partition port budgets
 ----------------------
@@ -516,27 +513,28 @@ sit 101 um on average and up to 177 um from the partition pins for the broadcast
 237 um for the fill data, and the broadcast crosses the spine through three repeaters. Its side
 of the worst broadcast path therefore takes 465 ps, 55% of the period. The partitions use far
 less than their 65% on the same paths, so no group has less than +52.6 ps of setup slack flat
-(run 017). On the layout of commit 7dca966 the least group slack flat at SS is +60.4 ps of setup
-(fill) and +63.4 ps of hold (scan) (run 024).
+(run 017). On the layout of 1.4 the least group slack flat is +42.1 ps of setup at SS (fill) and
++27.1 ps of hold at FF (scan) (run 035).
 The shares bound each level's own closure, and it is the flat timing that shows the two levels
 fit together. A partition that spent its whole 65% on the broadcast inputs would fail flat.
 
 Known limits
 ------------
 
-* Both levels are signed off in the release run of 1.1 (run 028): SIGNOFF PASS at
-  ``kva_attn`` and ``kva_engine``. The targets that stay open are listed in the README and in
-  ``signoff/pending``: global-route overflow of 4 and 1 tracks with detailed routing clean, and
-  the partition's static drop in BIST.
+* Version 1.4 is not signed off: the sign-off gives SIGNOFF OPEN at both levels (run 036), since
+  the partition's bench catches 25 of the 30 drawn mutants against the bar of 26 and the top's
+  check of its hardened block stays open behind it. The other targets that stay open are listed
+  in the README and in ``signoff/pending``: global-route overflow of 2 and 15 tracks with detailed
+  routing clean, and the partition's static drop in BIST.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
   their slack, power and drop figures are estimates.
 * Power was measured in the functional workload, in BIST and in shift at the typical corner,
   and not with the engine idle or at SS or FF.
-* In BIST the partition's static drop is 0.53% on VDD and 0.58% on VSS, over its 0.5% share,
-  while both levels together stay within 3% (run 028).
-* The flat timing's least setup slack is +15.1 ps at SS and its least hold slack +11.2 ps at FF
-  (+31.0 ps at SS), on the layout of run 028.
-* Global routing ends 4 tracks (partition) and 1 track (top) over the capacity it keeps for
-  detailed routing, which ends with no violation (run 028).
+* In BIST the partition's static drop is 0.52% on VDD and 0.57% on VSS, over its 0.5% share,
+  while both levels together stay within 3% (run 036).
+* The flat timing's least setup slack is +17.4 ps at SS and its least hold slack +12.4 ps at FF
+  (+35.5 ps at SS), on the layout of run 035.
+* Global routing ends 2 tracks (partition) and 15 tracks (top) over the capacity it keeps for
+  detailed routing, which ends with no violation (run 035).
 * Each level carries spare modules for metal-only fixes (the specification, Spare cells). A
   register added by such a fix is not on a scan chain.

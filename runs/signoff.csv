@@ -16,17 +16,17 @@ kva_attn,wire_length_um,454181
 kva_engine,bench_cycles,101084
 kva_engine,bench_partition_tokens,2
 kva_engine,bench_tokens_per_kcycle,60.992
-kva_engine,cell_area_um2,7692.32
-kva_engine,core_area_um2,131696
-kva_engine,die_area_um2,138506
-kva_engine,excepted_endpoints,6697
+kva_engine,cell_area_um2,8078.85
+kva_engine,core_area_um2,132251
+kva_engine,die_area_um2,139075
+kva_engine,excepted_endpoints,6695
 kva_engine,exceptions,12
-kva_engine,hold_slack_ns,0.010718
+kva_engine,hold_slack_ns,0.017437
 kva_engine,max_delays_ns,58.255
 kva_engine,period_ns,0.851
-kva_engine,power_mw,327.584
-kva_engine,setup_slack_ns,0.021009
-kva_engine,synth_cells,44213
+kva_engine,power_mw,330.144
+kva_engine,setup_slack_ns,0.010575
+kva_engine,synth_cells,45758
 kva_engine,throughput_ratio,0.975872
-kva_engine,timed_endpoints,59452
-kva_engine,wire_length_um,640332
+kva_engine,timed_endpoints,59477
+kva_engine,wire_length_um,653197
