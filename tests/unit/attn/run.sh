@@ -1,5 +1,6 @@
 #!/bin/sh
-# Partition bench for B = 2, 3 and 4 and the page-last proof; exits 1 on any miss
+# Partition bench for B = 2, 3 and 4 and the formal checks of the softmax and value unit; exits 1
+# on any miss
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${ATTN_BUILD:-$root/build/attn/unit}
@@ -87,6 +88,44 @@ if patch -s -p1 -d "$formal/patched" < tests/cases/attn_mutants/page_last_enable
   done
 else
   echo "MISS page_last: tests/cases/attn_mutants/page_last_enable.patch does not apply"
+  status=1
+fi
+
+# A value slot's row count may reset to 1, since a header clears it before any logic reads it:
+# a proof on the value unit and its copy so changed, a cover that a slot is released after its
+# header and rows and that rows arrive before any header, and the output comparison alone against
+# a copy whose slots also start loaded, which must fail. yosys reads no concurrent assertion with
+# $past, so the unit's three input checks, which drive no logic, are left out of every copy.
+formal=$build/value_slot_rows
+rm -rf "$formal"
+mkdir -p "$formal/patched/rtl"
+for file in kva_pkg kva_attn_delay kva_clock_gate kva_fp4_decode kva_fp32_mul kva_fp32_add kva_sram_code kva_sram_acc; do
+  cp "rtl/$file.sv" "$formal/"
+done
+sed '/^  assert property/d' rtl/kva_attn_value.sv > "$formal/kva_attn_value.sv"
+cp rtl/kva_attn_value.sv "$formal/patched/rtl/"
+cp "$here/value_slot_rows_check.sv" "$here/value_slot_rows.sby" "$formal/"
+if patch -s -p1 -d "$formal/patched" < tests/cases/attn_mutants/value_slot_rows_reset.patch; then
+  sed -e 's/^module kva_attn_value #(/module kva_attn_value_copy #(/' -e '/^  assert property/d' \
+    "$formal/patched/rtl/kva_attn_value.sv" > "$formal/kva_attn_value_copy.sv"
+  # without a reset line to change there is no loaded copy, and its task misses at once
+  sed "0,/slot_loaded\[s\] <= 1'b0;/s//slot_loaded[s] <= 1'b1;/" "$formal/kva_attn_value_copy.sv" \
+    > "$formal/kva_attn_value_loaded.sv"
+  cmp -s "$formal/kva_attn_value_copy.sv" "$formal/kva_attn_value_loaded.sv" && rm "$formal/kva_attn_value_loaded.sv"
+  for task in proof reach loaded_copy; do
+    (cd "$formal" && timeout 600 sby -f value_slot_rows.sby $task > $task.log 2>&1)
+    code=$?
+    if [ $task = loaded_copy ] && [ $code -eq 2 ] && grep -q "DONE (FAIL" "$formal/$task.log"; then
+      echo "pass value_slot_rows $task (fails as it must)"
+    elif [ $task != loaded_copy ] && [ $code -eq 0 ] && grep -q "DONE (PASS" "$formal/$task.log"; then
+      echo "pass value_slot_rows $task"
+    else
+      echo "MISS value_slot_rows $task (see $formal/$task.log)"
+      status=1
+    fi
+  done
+else
+  echo "MISS value_slot_rows: tests/cases/attn_mutants/value_slot_rows_reset.patch does not apply"
   status=1
 fi
 
