@@ -2,8 +2,8 @@
 ======================================================
 
 The partition's mutant bar is the one check of run 036 that keeps ``kva_attn`` open. This run
-looks at why the sign-off replaced none of its five survivors, and repeats the project's own
-proofs of three of them on the netlist of 1.4, in the build of run 035 (commit 13215f6, no input
+looks at why the sign-off replaced none of its five survivors, repeats the project's own
+proofs of three of them on the netlist of 1.4 and adds one of a fourth, in the build of run 035 (commit 13215f6, no input
 of the layout changed since 29fcf29).
 
 The sign-off's proof limit
@@ -47,17 +47,38 @@ the 1.4 RTL in the units run of run 035: the page-last flags agree at every ``ba
 (``proof``), a push with the flags set is reached (``reach``), and the claim that they agree in
 every cycle fails as it must (``every_cycle``).
 
-So three survivors change no output: 12 (``kva_fp_horner_step.sv:18``) and 14
-(``kva_exp.sv:139``) by proof against the netlist, 24 (``kva_attn_softmax.sv:282``) at the only
-cycle in which its register is read. The bench catches 25 of the 27 others (92.6%). Of the two
-left, survivor 11 (``kva_attn_value.sv:145``) is equal by reasoning only (the project's proof gave
-no answer after 1,509 s in run 036), and survivor 7 (``kva_attn_stationary.sv:107``) shows only on
-a pass start while ``step_ready`` is low, for which the interface defines no result.
+A formal check of the value unit (``tests/unit/attn/value_slot_rows.sby``, new in ``make units``)
+compares the unit with its copy whose slot row counts reset to 1 (survivor 11): every output and
+every macro pin equal in every cycle from reset, with the memories cut out (the same free read data
+into both copies, their pins compared) and an invariant that is proved with the claim, not
+assumed (the two counts agree once a header has come since reset; before it the slot is neither
+loaded nor taken nor named by the running batch). It assumes test enable low, as in functional use
+and BIST, and that no batch is pushed while both batch buffers are full unless the running batch
+leaves in that cycle (interface, Passes: ``step_ready`` stays low while both buffers are taken);
+that rule is argued, not proved from the partition's ports. Without either assumption
+``value_free`` can differ (scan shift reloads the buffers in every cycle). At B = 2, in the units
+run of this record::
+
+    pass value_slot_rows proof
+    pass value_slot_rows reach
+    pass value_slot_rows loaded_copy (fails as it must)
+
+The proof takes 11 to 22 s and the cover (a slot released after its header and 128 rows, and rows
+before any header) 36 to 47 s; the bad input, the output comparison alone against a copy whose
+slots start loaded, fails at step 5 on ``batch_start``. The proof also passed once at B = 3
+(42 s) and B = 4 (64 s), outside ``make units``.
+
+So four survivors change no output in the partition's use: 12 (``kva_fp_horner_step.sv:18``) and
+14 (``kva_exp.sv:139``) by proof against the netlist, 24 (``kva_attn_softmax.sv:282``) at the only
+cycle in which its register is read, and 11 (``kva_attn_value.sv:145``) under the assumptions
+above. The bench catches 25 of the 26 others (96.2%). The one left, survivor 7
+(``kva_attn_stationary.sv:107``), shows only on a pass start while ``step_ready`` is low, for
+which the interface defines no result.
 
 Not run
 -------
 
 Within this run the sign-off was not run again: the change touches no input of its checks but the
 pending list. The three replacements that the sign-off would draw for the proved mutants are not
-known, so the 92.6% is the bench's rate over the 27 drawn mutants that are not proved equal, not
+known, so the 96.2% is the bench's rate over the 26 drawn mutants that are not proved equal, not
 the sign-off's figure.
