@@ -47,3 +47,5 @@ run,date,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,c
 035-layout-engine,2026-12-24,29fcf29,kva_engine,final,6.3,0.0,17.9,15,0,8078.9,82.46
 036-signoff-attn,2026-12-24,2820f0a,kva_attn,signoff,25.0,-,12.4,2,0,12736.7,-
 036-signoff-engine,2026-12-24,2820f0a,kva_engine,signoff,10.6,-,17.4,15,0,8078.9,-
+038-signoff-attn,2026-12-24,a9b7bc8,kva_attn,signoff,25.0,-,12.4,2,0,12736.7,-
+038-signoff-engine,2026-12-24,a9b7bc8,kva_engine,signoff,10.6,-,17.4,15,0,8078.9,-
