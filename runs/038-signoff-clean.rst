@@ -63,6 +63,26 @@ Excerpts of the two verdicts::
     SIGNOFF OPEN kva_engine (not signed off): 28 passed; open: levels; not applicable: frozen,
     antenna, rebuilt, faults, record
 
+DRC at seeds 2 and 3
+--------------------
+
+In the same clone, after ``make signoff``, ``signoff run signoff/LEVEL.toml --only drc --seed N``
+with an ``--out`` of its own for each run (the top at 5 jobs, the partition at 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - Result
+   * - kva_attn, 2
+     - PASS, 52 of 260 windows, 32,951 stock-class markers in 13 rules, 649 s
+   * - kva_attn, 3
+     - PASS, 52 of 260 windows, 32,667 stock-class markers in 14 rules, 806 s
+   * - kva_engine, 2
+     - PASS, 287 of 1,431 windows, 295,238 stock-class markers in 17 rules, 2,421 s
+   * - kva_engine, 3
+     - PASS, 287 of 1,431 windows, 287,908 stock-class markers in 17 rules, 2,305 s
+
 Not run
 -------
 
