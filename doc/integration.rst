@@ -521,9 +521,11 @@ fit together. A partition that spent its whole 65% on the broadcast inputs would
 Known limits
 ------------
 
-* Version 1.4 is not signed off: the sign-off gives SIGNOFF OPEN at both levels (run 036), since
-  the partition's bench catches 25 of the 30 drawn mutants against the bar of 26 and the top's
-  check of its hardened block stays open behind it. The other targets that stay open are listed
+* Version 1.4 is not signed off: the sign-off gives SIGNOFF OPEN at both levels (runs 036 and
+  038), since the partition's bench catches 25 of the 30 drawn mutants against the bar of 26 and
+  the top's check of its hardened block stays open behind it. Four of the five survivors change no
+  output in use by the project's own proofs, which the sign-off does not count, since its proof of
+  a survivor stops after 20 s of CPU time (run 037). The other targets that stay open are listed
   in the README and in ``signoff/pending``: global-route overflow of 2 and 15 tracks with detailed
   routing clean, and the partition's static drop in BIST.
 * The memories have typical-only Liberty views. Timing through them carries a 10% derate, and
