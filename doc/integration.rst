@@ -196,13 +196,14 @@ the kit's scan flop has only an inverted output. Every chain shifts at its stitc
 polarity on the routed netlists (run 035).
 
 Memory BIST runs March C- over all 37 macros at the main clock. It starts with a ring write of
-``CONTROL.bist_start``, which is taken only when the engine is idle and no BIST runs, and
-otherwise sets ``ERRORS.bist_refused``. ``cmd_tready`` stays low while BIST runs. At the end
-``bist_done`` rises, with ``bist_pass`` when no macro failed, on their pins in the ``ring_clk``
-domain and in ``STATUS``, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` hold one fail bit for each
-macro, by the index of the BIST map. A run takes 2,655 ``clk`` cycles on the RTL and on both
-routed netlists (run 035). BIST leaves every macro at zero and clears every loaded mark, so the
-host loads the basis, query and page table again before the next step.
+``CONTROL.bist_start``, which is taken only when no BIST runs and the engine is idle, as the
+interface chapter defines it (Memory BIST), and otherwise sets ``ERRORS.bist_refused``.
+``cmd_tready`` stays low while BIST runs. At the end ``bist_done`` rises, with ``bist_pass`` when
+no macro failed, on their pins in the ``ring_clk`` domain and in ``STATUS``, and ``BIST_FAIL_LO``
+and ``BIST_FAIL_HI`` hold one fail bit for each macro, by the index of the BIST map. A run takes
+2,655 ``clk`` cycles on the RTL and on both routed netlists (run 035). BIST leaves every macro at
+zero and clears every loaded mark, so the host loads the basis, query and page table again before
+the next step.
 
 Power
 -----

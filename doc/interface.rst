@@ -449,10 +449,19 @@ changes come at the first edge.
 Memory BIST
 -----------
 
-A write of ``CONTROL.bist_start`` = 1 asks for BIST. It is taken only when the engine is idle:
-no step runs or is accepted, and the command decoder is between commands (no header taken whose
-payload is still due). Otherwise it is refused, ``ERRORS.bist_refused`` is set, and the request
-clears. A request while BIST runs is refused. While BIST runs, ``cmd_tready`` is low and
+A write of ``CONTROL.bist_start`` = 1 asks for BIST. It is taken only when the engine is idle: no
+step runs or is accepted, and the command decoder is between commands (no header taken that is
+still to be decoded or whose payload is still due, and no ``RUN``'s entries or cut ``LOAD_PAGES``
+range still being checked or cleared, 16 entries a cycle). Otherwise it is refused,
+``ERRORS.bist_refused`` is set, and the request clears. A request that reaches the main domain at
+the second or the first ``clk`` edge before a header's handshake is refused. After the handshake of
+a ``LOAD_PAGES`` of 512 entries cut on its header, or of a ``RUN`` over 512 entries dropped for its
+last entry, a request is refused up to the 25th edge, and after the handshake of the beat that cuts
+such a ``LOAD_PAGES`` on its payload, up to the 24th. The window ends an edge earlier for each
+group of 16 entries (aligned to 16) fewer that the range touches or that a dropped ``RUN`` leaves
+unchecked, and an edge later for each cycle that the header or beat waits in the decoder's buffer
+behind earlier beats. A legal ``RUN`` is accepted as a step, and requests are refused until it
+ends. A request while BIST runs is refused. While BIST runs, ``cmd_tready`` is low and
 ``STATUS.bist_running`` is set.
 
 BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 37 macros in

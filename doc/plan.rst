@@ -649,13 +649,13 @@ w0), (r0), 10 operations a word, over a 256-word sweep. A macro with fewer words
 at the addresses it lacks, and the 1R1W accumulators take each read and write in separate
 cycles like the others. Every bit gets the pattern, the unused accumulator bits included.
 
-A ring write of ``CONTROL.bist_start`` asks for BIST, and the request crosses to the main domain
-as a level with an acknowledge. It is taken only when no BIST runs and the engine is idle, which
-means no step runs or is accepted and the command decoder is between commands. Otherwise it is
-refused and sets ``ERRORS.bist_refused``. A start in the middle of a load is refused, because
-BIST would otherwise zero a slot whose mark the load then sets. While BIST runs ``cmd_tready``
-is low. BIST leaves every macro at zero and clears every loaded and valid mark, the frequency
-table's included, so a RUN after BIST is illegal until the host loads again.
+A ring write of ``CONTROL.bist_start`` asks for BIST, and the request crosses to the main domain as
+a level with an acknowledge. It is taken only when no BIST runs and the engine is idle, as the
+interface chapter defines it (Memory BIST), and is otherwise refused and sets
+``ERRORS.bist_refused``. A start in the middle of a load is refused, because BIST would otherwise
+zero a slot whose mark the load then sets. While BIST runs ``cmd_tready`` is low. BIST leaves every
+macro at zero and clears every loaded and valid mark, the frequency table's included, so a RUN
+after BIST is illegal until the host loads again.
 
 Every macro has a collar, which is one 2-input mux between each functional input register and
 the macro pin, and a comparator that reads the functional capture register one cycle after the
