@@ -223,6 +223,52 @@ A command is illegal, is dropped, and sets the sticky ``ERRORS.illegal_command``
 An illegal header without ``cmd_tlast`` is discarded with every beat up to and including the
 next beat with ``cmd_tlast``. A dropped ``RUN`` gives no result.
 
+Decoder timing
+~~~~~~~~~~~~~~
+
+Edges here are ``clk`` edges, and a beat's handshake is the edge at which ``cmd_tvalid`` and
+``cmd_tready`` are both high. The decoder holds up to two beats and works on one at a time, in
+order. It starts on a beat at the edge of the beat's handshake or at the edge at which it finished
+the beat before, whichever is later, and a header also waits for the clearing of a cut
+``LOAD_PAGES`` range. A beat therefore waits behind the beats ahead of it: a header taken the
+edge after a ``LOAD_PAGES`` beat of 8 entries that did not wait, waits 7 edges. With no step
+running or accepted, the decoder finishes a beat this many edges after it starts on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Edges
+   * - header of a load
+     - 3
+   * - header of a legal ``RUN``, whose step is accepted at the edge that finishes it
+     - 3 + G
+   * - header of a ``RUN`` dropped for an entry in its k-th group
+     - 2 + k
+   * - any other illegal header
+     - 2
+   * - ``LOAD_BASIS`` payload beat
+     - 1
+   * - ``LOAD_QUERY`` or ``LOAD_FREQ`` payload beat
+     - 8
+   * - ``LOAD_PAGES`` payload beat
+     - the entries it writes: 8, or fewer in the last beat
+   * - payload beat with ``cmd_tlast`` wrong, and each beat then discarded
+     - 1
+
+G is the number of groups of 16 entries, aligned to 16, that a ``RUN``'s or a ``LOAD_PAGES``'s
+range touches. A ``LOAD_PAGES`` with a legal range that is cut on its header or on a payload beat
+clears its range in the G edges after that beat is finished; discarded beats go on meanwhile,
+and the next header waits. The error event of an illegal command is raised at the edge that
+finishes the beat that makes it illegal, and the crossing to the ring domain takes it at the next
+edge (see Registers).
+
+While a step runs or is accepted, the figures hold for ``RUN`` headers, illegal headers, wrongly
+framed and discarded beats. A load's header then also waits for its slot (see Loads while steps
+run), the first payload beat of a ``LOAD_BASIS``, ``LOAD_QUERY`` or ``LOAD_FREQ`` waits for the
+running pass to end, and each ``LOAD_PAGES`` entry waits an edge for each page-table read of the
+walker. The ports do not show these three waits, and no figure is given for them.
+
 Steps
 -----
 
@@ -415,8 +461,10 @@ acknowledge handshake. When no earlier write of the same register is crossing, a
 edge after the first ``ring_clk`` edge that follows the register's write, or at the fourth when
 the synchronizer's first stage resolves late. ``CONTROL.bist_start`` clears at the third or
 fourth ``ring_clk`` edge after the main domain starts or refuses BIST. A change of the main
-domain's status or an error event there reaches ``STATUS``, ``ERRORS`` and the BIST registers
-within 9 ring cycles.
+domain's status reaches ``STATUS`` and the BIST registers within 9 ring cycles. An error event
+reaches ``ERRORS`` within 9 ring cycles of the ``clk`` edge at which the crossing takes it: the
+edge after an illegal command's event (see Decoder timing), or the edge after the handshake of a
+read beat with ``axi_rresp`` other than OKAY.
 
 Both ends of every crossing are reset when either domain is reset. After either reset ends, the
 ring side sends its configuration again and the main side its status, so no transfer is
@@ -449,20 +497,19 @@ changes come at the first edge.
 Memory BIST
 -----------
 
-A write of ``CONTROL.bist_start`` = 1 asks for BIST. It is taken only when the engine is idle: no
-step runs or is accepted, and the command decoder is between commands (no header taken that is
-still to be decoded or whose payload is still due, and no ``RUN``'s entries or cut ``LOAD_PAGES``
-range still being checked or cleared, 16 entries a cycle). Otherwise it is refused,
-``ERRORS.bist_refused`` is set, and the request clears. A request that reaches the main domain at
-the second or the first ``clk`` edge before a header's handshake is refused. After the handshake of
-a ``LOAD_PAGES`` of 512 entries cut on its header, or of a ``RUN`` over 512 entries dropped for its
-last entry, a request is refused up to the 25th edge, and after the handshake of the beat that cuts
-such a ``LOAD_PAGES`` on its payload, up to the 24th. The window ends an edge earlier for each
-group of 16 entries (aligned to 16) fewer that the range touches or that a dropped ``RUN`` leaves
-unchecked, and an edge later for each cycle that the header or beat waits in the decoder's buffer
-behind earlier beats. A legal ``RUN`` is accepted as a step, and requests are refused until it
-ends. A request while BIST runs is refused. While BIST runs, ``cmd_tready`` is low and
-``STATUS.bist_running`` is set.
+A write of ``CONTROL.bist_start`` = 1 asks for BIST. It is taken only when the engine is idle, and
+is otherwise refused: ``ERRORS.bist_refused`` is set and the request clears. For a request that
+reaches the main domain at ``clk`` edge A (see Registers), the engine is not idle when BIST runs,
+when a header's handshake is at edge A or A + 1, or when by edge A + 7 a step runs or is accepted, a
+command taken still has beats due, or the decoder has not finished every beat taken or the clearing
+of a cut range (see Decoder timing). After a header whose handshake is at edge h and that does not
+wait, a request is so refused up to edge h + 26 for a ``LOAD_PAGES`` of 512 entries cut on its
+header or a ``RUN`` over 512 entries dropped for its last entry, and up to edge h + 25 when h is the
+handshake of a payload beat that cuts such a ``LOAD_PAGES``. The window ends an edge earlier for
+each group of 16 entries fewer that the range touches or that a dropped ``RUN`` leaves unchecked,
+and an edge later for each edge that the header or beat waits. After a legal ``RUN``, requests are
+refused until its step ends. ``cmd_tready`` is low from edge A + 1 until the edge after a refusal,
+and while BIST runs. While BIST runs, ``STATUS.bist_running`` is set.
 
 BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 37 macros in
 lockstep over a 256-word sweep. A macro with fewer words skips the addresses it lacks, and the
