@@ -66,7 +66,8 @@ interface chapter. The specification and the interface chapter describe the desi
      - BIST starts only when the engine is idle, and is otherwise refused with a sticky error.
        ``cmd_tready`` is low during BIST. BIST clears every loaded mark, and a RUN on an
        unloaded slot is illegal.
-     - ``+test=bist`` (start during a step refused, RUN right after BIST), ``+test=illegal``
+     - ``+test=bist`` (start during a step refused, RUN right after BIST, and after a second
+       BIST one RUN for each kind of mark that only BIST can have cleared), ``+test=illegal``
    * - R6
      - L = 1. Partitions 1 to 3 get no page and never learn that a step began. A masked score
        of minus infinity gives alpha = exp(-inf + inf), a NaN, and the first value pass

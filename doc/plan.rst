@@ -1279,14 +1279,18 @@ AXI slave, command sequencer and result sink reset with ``rst_n``.
        a RUN right behind its loads
    * - ``+test=reset_main``
      - ``rst_n`` in mid-step with reads outstanding, after odd and even numbers of ring
-       writes, then a command in the first cycle after release
+       writes, then a command in the first cycle after release; then every mark set, ``rst_n``
+       at idle, and one RUN for each mark that only the reset can have cleared (the frequency
+       table, query slots 0 and 1, basis slot 0, entry 100), each of which must be illegal
    * - ``+test=reset_ring``
      - ``ring_rst_n`` in mid-traffic, frames inside and just after the quiet window
    * - ``+test=ring``
      - forwarding latency and hop count, every register, a frame cut short
    * - ``+test=bist``
      - BIST with and without an injected macro fault, a start during a step and in mid-load,
-       a RUN right after BIST
+       a RUN right after BIST; then every mark set, a second BIST, and one RUN for each mark
+       that only BIST can have cleared (the frequency table, query slots 1 and 2, basis slot 1,
+       entry 100), each of which must be illegal
    * - ``+test=nan_start``
      - a first step of L = 1 after reset, with the accumulators holding a NaN pattern
    * - ``+test=coefficient_slots``
